@@ -1,104 +1,303 @@
 source $::env(FLOW_DIR)/settings.tcl
-set_thread_count 3
+set_thread_count $cts_threads
 set out $::env(STAGE_DIR)
 
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+# LIBRARIES
+# The macros have one view, which serves every corner.
+define_corners {*}$cts_corners
+foreach corner $cts_corners {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner $corner [string map [list _SS_ [dict get $cts_library_tags $corner]] $lib]
+    }
+}
 read_db $::env(PREVIOUS_DB)
 source $::env(FLOW_DIR)/timing.tcl
+set_wire_rc -clock -layer M5
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set placed_cells [llength [$block getInsts]]
+set core [$block getCoreArea]
+set clk_net [[$block findBTerm clk] getNet]
 
-# CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and above (19 ohm/um on M5), so it is balanced for M5.
-set_wire_rc -clock -layer M5
-
-# SRAM CLOCK PINS
-# The tree builder puts every macro on one tree of its own, whose arrivals
-# spread far from the registers around it. Each SRAM clock pin is taken off
-# here and joined to the leaf net of its nearest ungated register once the
-# tree is built.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        error "macro [$inst getName] has no connected clk pin"
+# CLOCK SINKS
+set registers {}
+set gates {}
+set srams {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend srams $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+    } else {
+        lappend registers $iterm
     }
-    lappend sram_pins [list $pin [[$pin getNet] getName]]
-    $pin disconnect
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
+puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $srams] SRAMs"
 
-# TREE NETS
-# The roots are the two clock ports. Every clock gate output is listed, so
-# that each gate heads a local tree of its own.
-set clock_nets {}
-foreach port {clk pclk} {
-    lappend clock_nets [[$block findBTerm $port] getNet]
-}
-set gate_nets {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        error "clock gate [$inst getName] drives nothing"
+proc new_buffer {master_name name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no cell $master_name"
     }
-    lappend clock_nets $net
-    lappend gate_nets [$net getName]
-}
-puts "cts: [llength $clock_nets] tree nets, [llength $gate_nets] of them behind clock gates"
-
-# BUILD
-# CTS_ARGS carries the skew bound of the tree builder in use.
-set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] \
-    -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -balance_levels {*}$cts_args
-
-# TREE WALK
-proc driver_input {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return NULL
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-        return NULL
-    }
-    foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
 }
 
-proc clock_root {net} {
-    while {[set input [driver_input $net]] ne "NULL"} {
-        set net $input
-    }
+proc new_location {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
     return $net
 }
 
-# CLOCK PINS BY TREE
-# Each register clock pin is listed with the net at the top of its branch,
-# the clk port net for an ungated register or a gate output for a gated one.
-set leaf_roots {}
-set leaf_pins {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set net [$clock_pin getNet]
-    if {![dict exists $leaf_roots [$net getName]]} {
-        dict set leaf_roots [$net getName] [[clock_root $net] getName]
+# TRUNK
+# A one-dimensional H-tree along the strip: every level halves the span, so
+# each tap sits behind the same number of buffers and the same wire length.
+# The root buffer stands at the port and drives the middle of the trunk.
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set trunk_y [expr {[$core yMin] + $trunk_height * ([$core yMax] - [$core yMin])}]
+set port_y [expr {[$core yMin] + 1.08 * $dbu}]
+
+foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+}
+set root [new_buffer $trunk_buffer clk_trunk_root $centre_x $port_y]
+[$root findITerm A] connect $clk_net
+set root_net [new_clock_net clk_trunk_root]
+[$root findITerm Y] connect $root_net
+
+set level_nets [list $root_net]
+set level_x [list $centre_x]
+set trunk_cells [list $root]
+for {set level 0} {$level <= $trunk_levels} {incr level} {
+    set count [expr {1 << $level}]
+    set pitch [expr {$core_width / $count}]
+    set nets {}
+    set xs {}
+    for {set index 0} {$index < $count} {incr index} {
+        set x [expr {[$core xMin] + ($index + 0.5) * $pitch}]
+        set parent [lindex $level_nets [expr {$level == 0 ? 0 : $index / 2}]]
+        set name [expr {$level == $trunk_levels ? "clk_tap_$index" : "clk_trunk_${level}_$index"}]
+        set buffer [new_buffer $trunk_buffer $name $x $trunk_y]
+        [$buffer findITerm A] connect $parent
+        set net [new_clock_net $name]
+        [$buffer findITerm Y] connect $net
+        lappend nets $net
+        lappend xs $x
+        lappend trunk_cells $buffer
     }
-    lassign [$clock_pin getAvgXY] found x y
-    lappend leaf_pins [list $net [dict get $leaf_roots [$net getName]] $x $y "[$inst getName]/CLK"]
+    if {$level == $gate_level} {
+        set gate_sources $nets
+    }
+    set level_nets $nets
+    set level_x $xs
+}
+set tap_nets $level_nets
+set tap_cells [lrange $trunk_cells end-[expr {[llength $tap_nets] - 1}] end]
+set tap_x $level_x
+set tap_count [llength $tap_nets]
+set tap_pitch [expr {$core_width / $tap_count}]
+puts [format "cts: trunk of %d buffers, %d taps %.1f um apart at y %.1f um, first at x %.1f um" \
+    [llength $trunk_cells] $tap_count [expr {double($tap_pitch) / $dbu}] [expr {$trunk_y / $dbu}] [expr {[lindex $tap_x 0] / $dbu}]]
+
+proc tap_index {x} {
+    global core tap_pitch tap_count
+    set index [expr {int(($x - [$core xMin]) / $tap_pitch)}]
+    return [expr {min(max($index, 0), $tap_count - 1)}]
+}
+
+# RIBS
+# Each register goes to the tap whose slice of the strip holds it.
+foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect [lindex $tap_nets [tap_index $x]]
+}
+
+# GATES AT THEIR TAPS
+# A gate moves next to the tap nearest the middle of its registers. Its own
+# tree is deeper than a tap's, so the gates are fed earlier than the taps:
+# each trunk net of gate_level drives one branch buffer amid its gates,
+# and the branch drives them.
+set gate_nets {}
+set gate_groups {}
+set gated_registers {}
+foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+        error "clock gate [$gate getName] drives nothing"
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set sum [expr {$sum + $x}]
+        incr count
+    }
+    set index [tap_index [expr {$sum / max($count, 1)}]]
+    $gate setLocation [expr {round([lindex $tap_x $index])}] [expr {round($trunk_y) - 2160}]
+    dict lappend gate_groups [expr {$index >> ($trunk_levels - $gate_level)}] $gate
+    lappend gate_nets $gclk
+    foreach iterm [$gclk getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend gated_registers $iterm
+        }
+    }
+    puts [format "cts: %s with %d registers at tap %d" [$gate getName] $count $index]
+}
+dict for {source group} $gate_groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex [$gate getLocation] 0}]] / [llength $group]}]
+    set branch [new_buffer $trunk_buffer clk_gate_branch_$source $x [expr {$trunk_y - 4320}]]
+    [$branch findITerm A] connect [lindex $gate_sources $source]
+    set net [new_clock_net clk_gate_branch_$source]
+    [$branch findITerm Y] connect $net
+    foreach gate $group {
+        [$gate findITerm CLK] connect $net
+    }
+    lappend trunk_cells $branch
+    puts [format "cts: gate branch %d at x %.1f um drives %d gates" $source [expr {$x / $dbu}] [llength $group]]
+}
+detailed_placement
+foreach cell $trunk_cells {
+    $cell setPlacementStatus FIRM
+}
+
+# LOCAL TREES
+# The SRAM clock pins stay off until the register trees stand.
+set pclk_net [[$block findBTerm pclk] getNet]
+set tree_nets [concat $tap_nets $gate_nets [list $pclk_net]]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+    -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
+    -max_sink_slew $sink_slew_max
+
+
+# LEAVES TO THEIR REGISTERS
+# Where rows are full, the tree builder leaves a leaf buffer far from its
+# registers, with a slow edge at the far end. Such a leaf moves to the
+# middle of its registers, and the legalizer takes it to the nearest room.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach * $dbu} {
+        new_location $inst $x $y
+        incr moved
+    }
+}
+detailed_placement
+puts "cts: $moved leaf buffers moved to their registers"
+
+# FAR REGISTERS
+# In the channels between SRAMs the leaf still ends at the channel mouth,
+# with a wire down the whole channel whose slow edge is the wire's own.
+# The registers far from a leaf get a buffer of their own amid them, fed
+# beside the leaf. It is fixed in its row, and the legalizer moves the
+# cells under it.
+proc snap_to_row {inst x y} {
+    set best {}
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} continue
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set left [expr {$x - [[$inst getMaster] getWidth] / 2 - [$box xMin]}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {[$box xMin] + round($left / $site) * $site}] [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    lassign [[$inst findITerm Y] getAvgXY] found buffer_x buffer_y
+    set far {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > $far_reach * $dbu} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {[llength $far] < 2} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    set buffer [new_buffer [[$inst getMaster] getName] clkbuf_far_$split $x $y]
+    snap_to_row $buffer $x $y
+    set net [new_clock_net clkbuf_far_$split]
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr split
+}
+detailed_placement
+puts "cts: $split leaves split for their far registers"
+set tree_cells [llength [$block getInsts]]
+
+# HEADS
+# Every clk sink is counted under its head: a tap buffer, a clock gate or
+# the buffer of an SRAM.
+set heads {}
+foreach cell $tap_cells {
+    dict set heads [$cell getName] [list $cell A]
+}
+foreach gate $gates {
+    dict set heads [$gate getName] [list $gate CLK]
+}
+
+proc head_of {net} {
+    global heads
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "cts: net [$net getName] with [llength [$net getITerms]] pins has no driver"
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[dict exists $heads [$inst getName]]} {
+            return [$inst getName]
+        }
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            puts "cts: clock path stops at [$inst getName] ($master)"
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
 }
 
 proc arrival {pin_name} {
@@ -109,122 +308,320 @@ proc arrival {pin_name} {
     return [get_property $pin arrival_max_rise]
 }
 
-proc mean_arrival {leaf_pins root_name} {
-    set sum 0.0
-    set count 0
-    foreach leaf $leaf_pins {
-        if {[lindex $leaf 1] ne $root_name} continue
-        set sum [expr {$sum + [arrival [lindex $leaf 4]]}]
-        incr count
-    }
-    if {!$count} {
-        error "no register under $root_name"
-    }
-    return [expr {$sum / $count}]
-}
-
-# GATES AT THEIR TAPS
-# The tree builder takes each listed gate for a plain sink, so its registers
-# come late by the whole insertion of its own tree. Each gate clock pin is
-# moved to the nearby clk tree net whose arrival best leaves its registers
-# at the mean arrival of the ungated ones.
-estimate_parasitics -placement
-set clk_net [[$block findBTerm clk] getNet]
-set ungated_mean [mean_arrival $leaf_pins [$clk_net getName]]
-puts [format "cts: ungated registers of clk arrive at %.1f ps on average" $ungated_mean]
-
-set tap_reach 100.0                     ;# um from a gate to its tap buffer
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [[clock_root [$output getNet]] getName] ne [$clk_net getName]} continue
-    lassign [$output getAvgXY] found x y
-    lappend tree_nets [list [$output getNet] $x $y [arrival "[$inst getName]/Y"]]
-}
-foreach net_name $gate_nets {
-    set net [$block findNet $net_name]
-    set gate [[$net getFirstOutput] getInst]
-    set clock_pin [$gate findITerm CLK]
-    set gate_pin "[$gate getName]/CLK"
-    set insertion [expr {[mean_arrival $leaf_pins $net_name] - [arrival $gate_pin]}]
-    set wanted [expr {$ungated_mean - $insertion}]
-    lassign [$clock_pin getAvgXY] found gate_x gate_y
-    set best [$clock_pin getNet]
-    set best_error inf
-    foreach tap $tree_nets {
-        lassign $tap tap_net tap_x tap_y tap_arrival
-        if {abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > $tap_reach * $dbu} continue
-        if {abs($tap_arrival - $wanted) < $best_error} {
-            set best_error [expr {abs($tap_arrival - $wanted)}]
-            set best $tap_net
+# {head {pin arrival}} for every clk register and SRAM clock pin
+proc sink_arrivals {} {
+    global registers gated_registers srams
+    estimate_parasitics -placement
+    set found {}
+    foreach iterm [concat $registers $gated_registers $srams] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set head [head_of $net]
+        if {$head eq {}} {
+            error "[[$iterm getInst] getName] hangs under no head of the tree"
         }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        dict set found $head $name [arrival $name]
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "cts: %s, own tree %.1f ps, on %s" [$gate getName] $insertion [$best getName]]
+    return $found
 }
+
+proc spread {times} {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list $low $high $mean [expr {($low + $high) / 2}]]
+}
+
+proc insert_ahead {head_name} {
+    global heads delay_buffer
+    lassign [dict get $heads $head_name] inst pin_name
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    set number [incr ::delay_count]
+    set buffer [new_buffer $delay_buffer clk_delay_$number $x $y]
+    set delayed [new_clock_net clk_delay_$number]
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $pin connect $delayed
+}
+set delay_count 0
+
+proc latest_middle {arrivals} {
+    set target -inf
+    dict for {head pins} $arrivals {
+        if {[string match clk_sram_* $head]} continue
+        set target [expr {max($target, [lindex [spread [dict values $pins]] 3])}]
+    }
+    return $target
+}
+
+# BALANCE
+# The tree builder balances each listed net alone, so heads whose registers
+# come early get delay buffers ahead of them, until every head's midpoint
+# lies within the tolerance of the latest. SRAM heads never set the target.
+# A head gets a buffer only for three quarters of one buffer's delay or
+# more, so that overshoot does not move the target up on every pass.
+proc balance {passes} {
+    global delay_step balance_tolerance
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set arrivals [sink_arrivals]
+        set target [latest_middle $arrivals]
+        set middles [lmap {head pins} $arrivals {list $head [lindex [spread [dict values $pins]] 3]}]
+        foreach entry [lrange [lsort -real -decreasing -index 1 $middles] 0 2] {
+            puts [format "cts: late head %s at %.1f ps" {*}$entry]
+        }
+        set added {}
+        dict for {head pins} $arrivals {
+            set middle [lindex [spread [dict values $pins]] 3]
+            set count [expr {int(($target - $middle) / $delay_step + 0.25)}]
+            if {$target - $middle <= $balance_tolerance || $count < 1} continue
+            for {set step 0} {$step < $count} {incr step} {
+                insert_ahead $head
+            }
+            dict set added $head [list $count $middle]
+        }
+        puts [format "cts: balance pass %d, target %.1f ps, %d heads delayed" $pass $target [dict size $added]]
+        if {![dict size $added]} break
+        detailed_placement
+
+        # One delay buffer's worth, measured on this pass
+        set arrivals [sink_arrivals]
+        set steps {}
+        dict for {head entry} $added {
+            lassign $entry count middle
+            lappend steps [expr {([lindex [spread [dict values [dict get $arrivals $head]]] 3] - $middle) / $count}]
+        }
+        set delay_step [expr {max(5.0, [tcl::mathop::+ {*}$steps] / [llength $steps])}]
+        puts [format "cts: one delay buffer is %.1f ps" $delay_step]
+    }
+}
+# LATE TAPS UP THE TRUNK
+# A tap whose tree is far slower than the rest would set the target for
+# all. It moves one trunk level up, beside its parent buffer.
+set arrivals [sink_arrivals]
+set middles [lsort -real -decreasing -index 1 [lmap {head pins} $arrivals {list $head [lindex [spread [dict values $pins]] 3]}]]
+for {set index 0} {$index < [llength $middles] - 1} {incr index} {
+    lassign [lindex $middles $index] head middle
+    set next [lindex $middles $index+1 1]
+    if {$middle - $next < $tap_lift_gap} break
+    if {![string match clk_tap_* $head]} break
+    set input [[lindex [dict get $heads $head] 0] findITerm A]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    set grandparent [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $grandparent
+    puts [format "cts: %s at %.1f ps, %.1f ps after the next head, moves up to %s" $head $middle [expr {$middle - $next}] [$grandparent getName]]
+}
+
+balance $balance_passes
 
 # SRAMS ON THE REGISTER TREE
-foreach entry $sram_pins {
-    lassign $entry pin root_name
-    lassign [$pin getAvgXY] found sram_x sram_y
+# Each SRAM gets a buffer of its own at its clock pin, fed from the nearby
+# ungated tree net, driven by one of the two largest buffers, whose arrival
+# leaves the SRAM nearest the register target. A weak leaf over a long
+# wire would give it a slow edge. The buffer and the long macro pin take far more than a register
+# leaf, so the source is picked twice: first for a guessed delay, then for
+# the delay measured behind it.
+proc clock_sources {} {
+    global block
+    estimate_parasitics -placement
+    set sources {}
+    foreach inst [$block getInsts] {
+        if {![string match BUFx12f* [[$inst getMaster] getName]] && ![string match BUFx8* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        if {![string match clk_tap_* [head_of $net]] && ![string match clk_trunk* [$net getName]]} continue
+        lassign [$output getAvgXY] found x y
+        lappend sources [list $net $x $y [arrival "[$inst getName]/Y"]]
+    }
+    return $sources
+}
+
+proc pick_source {sources iterm wanted} {
+    global sram_reach dbu
+    lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
-    set best_distance inf
-    foreach leaf $leaf_pins {
-        lassign $leaf net leaf_root x y
-        if {$leaf_root ne $root_name} continue
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
+    set best_arrival -inf
+    foreach source $sources {
+        lassign $source net x y time
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_reach * $dbu} continue
+        if {$time <= $wanted && $time > $best_arrival} {
             set best $net
+            set best_arrival $time
         }
     }
     if {$best eq {}} {
-        error "no ungated register on $root_name for [[$pin getInst] getName]"
+        error "no clk tree net within $sram_reach um of [[$iterm getInst] getName] arrives by $wanted ps"
     }
-    $pin connect $best
-    puts [format "cts: %s on %s, %.1f um from its nearest register" \
-        [[$pin getInst] getName] [$best getName] [expr {$best_distance / $dbu}]]
+    return [list $best $best_arrival]
 }
-set tree_cells [llength [$block getInsts]]
+
+set target [latest_middle [sink_arrivals]]
+set sources [clock_sources]
+set late_heads {}
+set index 0
+foreach iterm $srams {
+    lassign [pick_source $sources $iterm [expr {$target - $sram_delay_guess}]] source time
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set buffer [new_buffer $sram_buffer clk_sram_$index $pin_x $pin_y]
+    set net [new_clock_net clk_sram_$index]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    dict set heads [$buffer getName] [list $buffer A]
+    lappend late_heads [list $iterm [$buffer findITerm A] $buffer $time]
+    incr index
+}
+detailed_placement
+
+set arrivals [sink_arrivals]
+set sources [clock_sources]
+foreach entry $late_heads {
+    lassign $entry anchor input buffer source_time
+    set delay [expr {[lindex [spread [dict values [dict get $arrivals [$buffer getName]]]] 3] - $source_time}]
+    lassign [pick_source $sources $anchor [expr {$target - $delay}]] source time
+    $input disconnect
+    $input connect $source
+    puts [format "cts: %s on %s, %.1f ps behind it" [$buffer getName] [$source getName] $delay]
+}
+balance 2
+
+# LEAVES
+# Within a tap the tree builder leaves some leaves far off the rest, most
+# where SRAM channels are full. A leaf later than the target by more than
+# the leaf tolerance moves up one level of its own tree, and one earlier
+# than that gets delay buffers ahead of it.
+proc trim_leaves {} {
+    global block heads delay_step leaf_tolerance
+    set arrivals [sink_arrivals]
+    set target [latest_middle $arrivals]
+    set leaves {}
+    dict for {head pins} $arrivals {
+        if {[string match clk_sram_* $head]} continue
+        dict for {pin time} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match clkbuf_* [$driver getName]]} continue
+            dict lappend leaves [$driver getName] $time
+        }
+    }
+    set lifted 0
+    set delayed 0
+    dict for {name times} $leaves {
+        set middle [lindex [spread $times] 3]
+        set leaf [$block findInst $name]
+        set input [$leaf findITerm A]
+        if {$middle > $target + $leaf_tolerance} {
+            set parent [[[$input getNet] getFirstOutput] getInst]
+            if {![string match clkbuf_* [$parent getName]]} continue
+            set net [[$parent findITerm A] getNet]
+            $input disconnect
+            $input connect $net
+            incr lifted
+        } elseif {$middle < $target - $leaf_tolerance} {
+            set count [expr {int(($target - $middle) / $delay_step + 0.25)}]
+            if {$count < 1} continue
+            dict set heads $name [list $leaf A]
+            for {set step 0} {$step < $count} {incr step} {
+                insert_ahead $name
+            }
+            dict unset heads $name
+            incr delayed
+        }
+    }
+    detailed_placement
+    puts [format "cts: leaves against %.1f ps, %d moved up, %d delayed" $target $lifted $delayed]
+}
+trim_leaves
+
+# SKEW SUMMARY
+proc skew_summary {} {
+    global heads port_offset_max
+    set arrivals [sink_arrivals]
+    set all {}
+    dict for {head pins} $arrivals {
+        lassign [spread [dict values $pins]] low high mean
+        puts [format "cts: head %-45s %5d sinks %6.1f to %6.1f ps" $head [dict size $pins] $low $high]
+        foreach {pin time} $pins {
+            dict set all [string map {\\ {}} $pin] [list $head $time]
+        }
+    }
+    set times [lmap {pin entry} $all {lindex $entry 1}]
+    lassign [spread $times] low high mean
+    puts [format "cts: clk skew %.1f ps, arrivals %.1f to %.1f ps, mean %.1f ps, %d sinks" \
+        [expr {$high - $low}] $low $high $mean [llength $times]]
+
+    # Port registers
+    set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast verdict_ready}]
+    set outputs [get_ports {s_axis_tready verdict_data[*] verdict_valid}]
+    set port_cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -only_cells]]
+    set worst 0.0
+    set count 0
+    set gated 0
+    foreach cell [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] {
+        if {$cell eq {}} continue
+        set pin [string map {\\ {}} "$cell/CLK"]
+        if {![dict exists $all $pin]} continue
+        lassign [dict get $all $pin] head time
+        if {![string match clk_tap_* $head]} {
+            incr gated
+            puts "cts: port register $cell under $head"
+        }
+        set offset [expr {$time - $mean}]
+        if {abs($offset) > $port_offset_max} {
+            puts [format "cts: port register %s %+.1f ps from the mean" $cell $offset]
+        }
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+        incr count
+    }
+    if {!$count} {
+        error "no port register found on the clk tree"
+    }
+    puts [format "cts: %d port registers, %d gated, worst %+.1f ps from the mean" $count $gated $worst]
+}
+skew_summary
 
 # TIMING WITH THE TREE
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again. The RC set-up that they source resets the
-# clock wires, which go back to M5.
+# constraints are read again, and the clock wires go back to M5.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_clock_skew -clock clk -digits 1
-report_clock_skew -clock pclk -digits 1
+set balanced_cells [llength [$block getInsts]]
 
 # TIMING REPAIR
-# Only the SS libraries are loaded, so setup and hold are repaired at SS
-# alone. The 10 ps of hold margin stands in for the fast corner, which this
-# stage does not time.
+# Hold is repaired at the corners loaded, with the margin of the settings.
 repair_timing -setup
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
+skew_summary
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 foreach clock {clk pclk} {
     report_clock_skew -clock $clock -digits 1
-    report_clock_skew -hold -clock $clock -digits 1
     report_clock_latency -clock $clock -digits 1
 }
 set final_cells [llength [$block getInsts]]
-puts "cts: cells $placed_cells placed, [expr {$tree_cells - $placed_cells}] added by the tree,\
-    [expr {$final_cells - $tree_cells}] by repair, of them $hold_buffers hold buffers, $final_cells in all"
+puts "cts: cells $placed_cells placed, [expr {$tree_cells - $placed_cells}] added by the trunk and tree,\
+    [expr {$balanced_cells - $tree_cells}] by balancing, [expr {$final_cells - $balanced_cells}] by repair,\
+    of them $hold_buffers hold buffers, $final_cells in all"
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \

@@ -2,9 +2,12 @@ source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $thread_count
 set out $::env(STAGE_DIR)
 
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
+source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
+set block [ord::get_db_block]
+set tree_cells [llength [$block getInsts]]
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,16 +15,34 @@ foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -allow_congestion -verbose \
-    -congestion_report_file $out/congestion.rpt \
-    -guide_file $out/$design.guide
-
-# REPORTS
+    -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# REPAIR ON ROUTED WIRES
+# Setup is repaired at SS and hold at both corners. The router keeps its
+# routes and reroutes only the nets that repair touched.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "groute: cells $tree_cells after the tree, [llength [$block getInsts]] after repair"
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
 
 write_db $out/$design.odb
 write_def $out/$design.def

@@ -11,12 +11,16 @@ LAYOUT_MACROS     := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 LAYOUT_MACRO_LEFS := $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 LAYOUT_LIBS       := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
                      $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LAYOUT_FAST_LIBS  := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_FF_nldm_*.lib*)) \
+                     $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LAYOUT_RCX        := $(PLATFORM_DIR)/rcx_patterns.rules
 LAYOUT_RC         := $(PLATFORM_DIR)/setRC.tcl
 LAYOUT_TRACKS     := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 LAYOUT_FLOW := flow
 LAYOUT_ENV  = FLOW_DIR=$(LAYOUT_FLOW) TECH_LEF="$(LAYOUT_TECH_LEF)" CELL_LEFS="$(LAYOUT_CELL_LEFS)" \
-    MACRO_LEFS="$(LAYOUT_MACRO_LEFS)" LIB_FILES="$(LAYOUT_LIBS)" RC_TCL="$(LAYOUT_RC)" \
+    MACRO_LEFS="$(LAYOUT_MACRO_LEFS)" LIB_FILES="$(LAYOUT_LIBS)" FAST_LIB_FILES="$(LAYOUT_FAST_LIBS)" \
+    RC_TCL="$(LAYOUT_RC)" RCX_RULES="$(LAYOUT_RCX)" \
     TRACKS_TCL="$(LAYOUT_TRACKS)" NETLIST="$(LAYOUT_NETLIST)" SDC_FILE="$(LAYOUT_SDC)"
 
 # CONTENT SUMS
@@ -75,21 +79,60 @@ $(LAYOUT_DIR)/3_place/fqv_slice.odb: \
     $(call layout_settings,GENERAL TAPS PLACEMENT)
 	$(call layout_stage,3_place,place.tcl,$(LAYOUT_DIR)/2_pdn/fqv_slice.odb)
 
-$(LAYOUT_DIR)/4_groute/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/groute.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/3_place/fqv_slice.odb) \
-    $(call layout_settings,GENERAL ROUTING)
-	$(call layout_stage,4_groute,groute.tcl,$(LAYOUT_DIR)/3_place/fqv_slice.odb)
-
 $(LAYOUT_DIR)/5_cts/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/cts.tcl tools/tools.mk $(LAYOUT_TIMING) $(LAYOUT_DIR)/3_place/fqv_slice.odb) \
-    $(call layout_settings,GENERAL TAPS)
+    $(call layout_sum,$(LAYOUT_FLOW)/cts.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/3_place/fqv_slice.odb) \
+    $(call layout_settings,GENERAL TAPS CLOCKS)
 	$(call layout_stage,5_cts,cts.tcl,$(LAYOUT_DIR)/3_place/fqv_slice.odb)
 
-.PHONY: floorplan pdn place cts
+LAYOUT_CORNERS := $(LAYOUT_FLOW)/libraries.tcl $(LAYOUT_FAST_LIBS)
+
+$(LAYOUT_DIR)/6_groute/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/groute.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/5_cts/fqv_slice.odb) \
+    $(call layout_settings,GENERAL ROUTING)
+	$(call layout_stage,6_groute,groute.tcl,$(LAYOUT_DIR)/5_cts/fqv_slice.odb)
+
+$(LAYOUT_DIR)/7_route/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/route.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/6_groute/fqv_slice.odb) \
+    $(call layout_settings,GENERAL ROUTING)
+	$(call layout_stage,7_route,route.tcl,$(LAYOUT_DIR)/6_groute/fqv_slice.odb)
+
+LAYOUT_EXTRACTION := $(LAYOUT_FLOW)/parasitics.tcl $(LAYOUT_RCX)
+
+$(LAYOUT_DIR)/8_eco/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
+        $(LAYOUT_DIR)/7_route/fqv_slice.odb) \
+    $(call layout_settings,GENERAL ROUTING ECO)
+	$(call layout_stage,8_eco,eco.tcl,$(LAYOUT_DIR)/7_route/fqv_slice.odb)
+
+$(LAYOUT_DIR)/9_final/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/final.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
+        $(LAYOUT_DIR)/8_eco/fqv_slice.odb) \
+    $(call layout_settings,GENERAL TAPS ROUTING)
+	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_eco/fqv_slice.odb)
+
+# GDS
+# The seven-layer map leaves M8, M9 and their vias out. The SRAMs have an
+# abstract only, so their cells stay empty.
+LAYOUT_GDS_INPUTS := scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.map \
+    $(wildcard $(PLATFORM_DIR)/gds/*.gds)
+
+$(LAYOUT_DIR)/9_final/fqv_slice.gds: $(call layout_sum,$(LAYOUT_GDS_INPUTS) $(LAYOUT_DIR)/9_final/fqv_slice.odb)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(LAYOUT_DIR)/9_final/fqv_slice.def --top fqv_slice \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --map $(PLATFORM_DIR)/KLayout/asap7.map \
+	    --lef $(abspath $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
+	    --gds $(wildcard $(PLATFORM_DIR)/gds/*.gds) --empty 'fakeram*' --out $@.new \
+	    > $(LAYOUT_DIR)/9_final/stream.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/stream.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: floorplan pdn place cts route eco final gds
 floorplan: $(LAYOUT_DIR)/1_floorplan/fqv_slice.odb
 pdn: $(LAYOUT_DIR)/2_pdn/fqv_slice.odb
 place: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 cts: $(LAYOUT_DIR)/5_cts/fqv_slice.odb
+route: $(LAYOUT_DIR)/7_route/fqv_slice.odb
+eco: $(LAYOUT_DIR)/8_eco/fqv_slice.odb
+final: $(LAYOUT_DIR)/9_final/fqv_slice.odb
+gds: $(LAYOUT_DIR)/9_final/fqv_slice.gds
 
 # FEED POINTS FOR SIGN-OFF
 $(LAYOUT_DIR)/2_pdn/power_sources.toml: $(call layout_sum,$(LAYOUT_FLOW)/feed_points.tcl $(LAYOUT_DIR)/2_pdn/fqv_slice.odb) \
@@ -113,17 +156,17 @@ layout-image: $(LAYOUT_DIR)/fqv_slice.png
 
 # GLOBAL ROUTE
 # Outside CI. The congestion picture shows the overflowing gcells over the placement.
-$(LAYOUT_DIR)/4_groute/overflow.rpt: $(LAYOUT_FLOW)/overflow.tcl $(LAYOUT_DIR)/4_groute/fqv_slice.odb
-	tclsh $(LAYOUT_FLOW)/overflow.tcl $(LAYOUT_DIR)/4_groute/congestion.rpt > $@ || { rm -f $@; exit 1; }
+$(LAYOUT_DIR)/6_groute/overflow.rpt: $(LAYOUT_FLOW)/overflow.tcl $(LAYOUT_DIR)/6_groute/fqv_slice.odb
+	tclsh $(LAYOUT_FLOW)/overflow.tcl $(LAYOUT_DIR)/6_groute/congestion.rpt > $@ || { rm -f $@; exit 1; }
 
-$(LAYOUT_DIR)/fqv_slice_congestion.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT_DIR)/4_groute/fqv_slice.odb)
-	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/4_groute/fqv_slice.def CONGESTION_FILE=$(LAYOUT_DIR)/4_groute/congestion.rpt \
-	    CONGESTION_IMAGE=$@ $(LAYOUT_IMAGE) > $(LAYOUT_DIR)/4_groute/image.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/4_groute/image.log; rm -f $@; exit 1; }
+$(LAYOUT_DIR)/fqv_slice_congestion.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT_DIR)/6_groute/fqv_slice.odb)
+	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/6_groute/fqv_slice.def CONGESTION_FILE=$(LAYOUT_DIR)/6_groute/congestion.rpt \
+	    CONGESTION_IMAGE=$@ $(LAYOUT_IMAGE) > $(LAYOUT_DIR)/6_groute/image.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/6_groute/image.log; rm -f $@; exit 1; }
 	@test -s $@
 
 .PHONY: groute
-groute: $(LAYOUT_DIR)/4_groute/overflow.rpt $(LAYOUT_DIR)/fqv_slice_congestion.png
+groute: $(LAYOUT_DIR)/6_groute/overflow.rpt $(LAYOUT_DIR)/fqv_slice_congestion.png
 	@cat $<
 
 # FLOORPLAN CHECK
@@ -147,3 +190,6 @@ check-floorplan-selftest: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 	else \
 	    tail -5 $(LAYOUT_DIR)/selftest/check.log; echo "check-floorplan failed, but not on the rotated macro"; exit 1; \
 	fi
+
+# HAND-OFF VIEWS
+include $(LAYOUT_FLOW)/views.mk

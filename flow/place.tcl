@@ -19,6 +19,23 @@ if {![llength $lane_cells]} {
 set_placement_padding -instances $lane_cells -left $lane_padding -right $lane_padding
 puts "placement: [llength $lane_cells] lane cells padded"
 
+# NORTH BAND
+# The band between the tall macros and the north core edge carries the
+# east-west buses past the macro groups. A partial blockage over it keeps
+# the engine from spreading there and taking the band's M2 and M4 tracks.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box dy] < $band_macro_height * $dbu} continue
+    create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]] -max_density $band_density
+    incr band_count
+}
+puts "placement: $band_count band blockages at $band_density%"
+
 # FIRST PLACEMENT
 global_placement -density $place_density
 

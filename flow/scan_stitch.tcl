@@ -224,7 +224,7 @@ while {$level == 0 || [llength $loads] > $scan_tree_fanout} {
     foreach group [tile_groups $loads $tile $fanout] {
         set name "scan_en_l${level}_[llength $drivers]"
         set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
         set x 0
         set y 0
         foreach iterm $group {

@@ -74,6 +74,8 @@ set v6_cut_pitch 0.078                  ;# V6 cuts 46 nm apart, the deck wants 4
 set place_density 0.45
 set lane_pattern u_engine?*u_lane?*
 set lane_padding 2                      ;# sites on each side
+set band_macro_height 60.0              ;# um, macros with a bus band above them
+set band_density 25                     ;# percent
 set scan_chains_clk 7
 set scan_column_width 3.0
 set scan_sync_pattern *meta_q*
@@ -88,4 +90,37 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
-set layer_adjustments {M2-M4 0.25 M5-M7 0.15}   ;# long straight buses above M4
+set layer_adjustments {M2-M4 0.2 M5-M7 0.1}
+set route_setup_margin 0.0
+set route_hold_margin 5.0               ;# ps, at FF
+set route_threads 8
+set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every Vt, so each implant has a filler
+
+# ECO
+set eco_setup_margin 0.0
+set eco_hold_margin 2.0                ;# ps
+
+# CLOCKS
+set cts_threads 4
+set cts_corners {ss}                    ;# FF hold repair needs 7,500 buffers, over the cell ceiling
+set cts_library_tags {ss _SS_ ff _FF_}
+set trunk_levels 4                      ;# 2^4 taps along the strip
+set gate_level 0                        ;# trunk level whose nets feed the gate branches
+set trunk_height 0.85                   ;# share of the core height, above the tall macros
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 20.0                     ;# ps, first guess for one delay buffer at SS, measured on each pass
+set sink_slew_max 60                    ;# ps at SS, the leaves aim at 4/5 of it
+set leaf_reach 15.0                     ;# um from a leaf buffer to the middle of its registers
+set tap_lift_gap 20.0                   ;# ps by which a tap leads the rest before it moves up
+set far_reach 30.0                      ;# um from a leaf buffer beyond which registers get their own
+set balance_passes 3
+set balance_tolerance 5.0               ;# ps
+set leaf_tolerance 20.0                 ;# ps
+set sram_delay_guess 90.0                ;# ps from the source net to an SRAM clock pin
+set sram_reach 60.0                     ;# um from an SRAM clock pin to its source net
+set port_offset_max 30.0                ;# ps from the mean arrival
+set hold_margin 5                       ;# stands in for the fast corner, which is not loaded

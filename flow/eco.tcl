@@ -1,0 +1,90 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $route_threads
+set out $::env(STAGE_DIR)
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+# The route stage wrote its parasitics beside its database. Extracting here
+# would drop the router's patches from the database.
+set previous_spef [file rootname $::env(PREVIOUS_DB)].spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $previous_spef
+}
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: extracted, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# REPAIR
+# Cells that repair adds or resizes are placed in the gaps of the fill, and
+# only their nets are rerouted. Every other cell is locked through the
+# legalization, so the routes of the rest stand.
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            set master_before [lindex [dict get $before [$inst getName]] 0]
+            if {$master_before ne [$inst getMaster]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+    detailed_placement
+    set changed_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $changed_nets] nets to route again"
+    filler_placement $fill_masters
+    check_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+    source $::env(FLOW_DIR)/violations.tcl
+    check_route_violations $out/route_drc.rpt eco
+} else {
+    puts "eco: nothing to repair"
+}
+write_db $out/$design.odb
+write_def $out/$design.def
+source $::env(FLOW_DIR)/parasitics.tcl
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/hold.rpt
