@@ -37,6 +37,9 @@ endef
 # The floorplan to global route stages live in their own make include.
 -include flow/layout.mk
 
+# The project's own checks of the layout.
+include scripts/checks.mk
+
 ifneq ($(wildcard flow/layout.mk),)
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
