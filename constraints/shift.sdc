@@ -85,11 +85,12 @@ foreach cell [get_fanout -from [all_registers -output_pins -clock clk] -endpoint
 }
 
 # pclk to clk is asynchronous. Paths into the core's synchronizer first stages, and into core registers that take
-# held APB data once a synchronized toggle qualifies it, are bounded by one clk period, and hold does not apply.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [concat $core_first $core_held]
+# held APB data once a synchronized toggle qualifies it, are bounded by one shift period, and hold does not apply.
+# The reset inputs reach the far domain's synchronizers directly in this mode, after their 40% input share, so a
+# bound of one functional clk period would be shorter than their input delay.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [concat $core_first $core_held]
 set_false_path -hold -from [get_clocks pclk] -to [concat $core_first $core_held]
 
-# clk to pclk is asynchronous. Paths into the APB synchronizer first stages, and into APB registers that take the
-# core's held read data once a synchronized toggle qualifies it, are bounded by one clk period, and hold does not apply.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [concat $apb_first $apb_held]
+# clk to pclk is asynchronous, bounded in the same way.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [concat $apb_first $apb_held]
 set_false_path -hold -from [get_clocks clk] -to [concat $apb_first $apb_held]
