@@ -54,8 +54,9 @@ proc new_location {inst x y} {
     $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
 }
 
+# A net named like a cell stops netlist readers, so clock nets get a suffix.
 proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }

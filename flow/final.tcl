@@ -8,6 +8,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 set block [ord::get_db_block]
 
+# NAMES
+# Verilog readers refuse a cell and a net of one name.
+set clashes {}
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend clashes [$net getName]
+    }
+}
+if {[llength $clashes]} {
+    error "final: [llength $clashes] nets are named like a cell, such as [lrange $clashes 0 4]"
+}
+
 # VIEWS
 # The database is written ahead of extraction, which drops the router's patches.
 set fill_and_taps [concat $tap_master $fill_masters]
