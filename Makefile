@@ -130,3 +130,34 @@ ci:
 # CLEAN
 clean::
 	rm -rf $(FRONT) $(PLATFORM_DIR) $(PLATFORM_DIR).new $(PLATFORM_DIR).old
+
+# SIGN-OFF
+# The sign-off command judges the routed layout in both modes, and the project's own checks run beside it. A miss
+# of an own check passes only while its key (skew, slvt, utilization, gds_layers, scan_shift) stands in
+# signoff/pending, and the command's verdict must be PASS or OPEN.
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_LOG := $(BUILD)/signoff/own_checks.log
+FINAL_DIR := $(BUILD)/layout/9_final
+
+.PHONY: signoff
+signoff: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_LOG)
+	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_OUT).log; \
+	echo "sign-off command exit $$status" >> $(SIGNOFF_LOG)
+	@own() { key=$$1; shift; \
+	    if "$$@" > $(BUILD)/signoff/$$key.log 2>&1; then echo "own $$key PASS" | tee -a $(SIGNOFF_LOG); \
+	    elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "own $$key OPEN (listed)" | tee -a $(SIGNOFF_LOG); \
+	    else echo "own $$key FAIL, see $(BUILD)/signoff/$$key.log" | tee -a $(SIGNOFF_LOG); fi; }; \
+	own gds_layers $(MAKE) --no-print-directory check-gds-layers; \
+	$(MAKE) --no-print-directory check-cells > $(BUILD)/signoff/cells.log 2>&1; \
+	own slvt grep -q '^PASS slvt' $(BUILD)/signoff/cells.log; \
+	own utilization grep -q '^PASS utilization' $(BUILD)/signoff/cells.log; \
+	own skew $(MAKE) --no-print-directory -j 2 check-clock-tree; \
+	own scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    SCAN_DIR=$(BUILD)/scan_final
+	@if grep -q 'FAIL' $(SIGNOFF_LOG); then echo "signoff: an own check failed"; exit 1; fi
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -qE '^SIGNOFF (PASS|OPEN)' || \
+	    { tail -n 1 $(SIGNOFF_OUT).log; echo "signoff: the sign-off command did not end in PASS or OPEN"; exit 1; }
+	@tail -n 1 $(SIGNOFF_OUT).log
