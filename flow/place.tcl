@@ -55,6 +55,19 @@ foreach blockage [$block getBlockages] {
     $blockage setSoft
 }
 
+# PORT BUFFERS
+# Every switching port meets one buffer ahead of any logic.
+buffer_ports -inputs -outputs
+
+# The scan enable leaves were kept whole through the timing-driven
+# placement, which moves their registers far apart. Repair may now split
+# them, or their far pins keep slews of up to 0.5 ns.
+foreach object [concat [$block getNets] [$block getInsts]] {
+    if {[string match scan_en_l0_* [$object getName]]} {
+        $object setDoNotTouch 0
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
