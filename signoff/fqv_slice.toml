@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/front/synth/fqv_slice.v"
-def = "build/layout/6_final/fqv_slice.def"
-gds = "build/layout/6_final/fqv_slice.gds"
+def = "build/layout/9_final/fqv_slice.def"
+gds = "build/layout/9_final/fqv_slice.gds"
 
 # MACROS
 [[macro]]
@@ -34,6 +34,58 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL holds scan_out low and leaves scan_in unread"
+
+# POWER
+# The chip's redistribution layer feeds the block on the alternating 40 um
+# lattice. The sites below are printed by 'make feed-points' (flow/feed_points.tcl)
+# from the grid's DEF.
+[power]
+sources.VDD = [
+    ["M7", 20.0, 20.0],
+    ["M7", 20.0, 100.0],
+    ["M7", 60.0, 60.0],
+    ["M7", 100.0, 20.0],
+    ["M7", 100.0, 100.0],
+    ["M7", 140.0, 60.0],
+    ["M7", 180.0, 20.0],
+    ["M7", 180.0, 100.0],
+    ["M7", 220.0, 60.0],
+    ["M7", 260.0, 20.0],
+    ["M7", 260.0, 100.0],
+    ["M7", 300.0, 60.0],
+    ["M7", 340.0, 20.0],
+    ["M7", 340.0, 100.0],
+    ["M7", 380.0, 60.0],
+    ["M7", 420.0, 20.0],
+    ["M7", 420.0, 100.0],
+    ["M7", 460.0, 60.0],
+    ["M7", 500.0, 20.0],
+    ["M7", 500.0, 100.0],
+    ["M7", 540.0, 60.0]
+]
+sources.VSS = [
+    ["M7", 20.0, 60.0],
+    ["M7", 60.0, 20.0],
+    ["M7", 60.0, 100.0],
+    ["M7", 100.0, 60.0],
+    ["M7", 140.0, 20.0],
+    ["M7", 140.0, 100.0],
+    ["M7", 180.0, 60.0],
+    ["M7", 220.0, 20.0],
+    ["M7", 220.0, 100.0],
+    ["M7", 260.0, 60.0],
+    ["M7", 300.0, 20.0],
+    ["M7", 300.0, 100.0],
+    ["M7", 340.0, 60.0],
+    ["M7", 380.0, 20.0],
+    ["M7", 380.0, 100.0],
+    ["M7", 420.0, 60.0],
+    ["M7", 460.0, 20.0],
+    ["M7", 460.0, 100.0],
+    ["M7", 500.0, 60.0],
+    ["M7", 540.0, 20.0],
+    ["M7", 540.0, 100.0]
+]
 
 # SEVEN-LAYER PLATFORM
 # The stack script writes these from the installed kit without M8, M9 and their vias.
