@@ -5,7 +5,7 @@ CHECKS_FINAL    ?= build/layout/9_final
 CHECKS_GDS      ?= $(CHECKS_FINAL)/fqv_slice.gds
 CHECKS_DEF      ?= $(CHECKS_FINAL)/fqv_slice.def
 CHECKS_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-CHECKS_OPENROAD ?= openroad -no_init -exit
+CHECKS_TIMER ?= $(PNR) $(PNR_FLAGS)
 
 CHECKS_TECH_LEF   := $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECKS_CELL_LEFS  := $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -98,7 +98,7 @@ $(CLOCK_TREE_DIR)/%.rpt: checks-force
 	LIB_FILES="$(call clock_tree_libs,$(firstword $(subst _, ,$*)))" RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl \
 	CLOCK_WIRE_LAYER=$(CLOCK_TREE_WIRES) CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF=$$spef \
 	CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
-	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl > $@.log 2>&1; echo $$? > $(CLOCK_TREE_DIR)/$*.status
+	$(CHECKS_TIMER) scripts/check_clock_tree.tcl > $@.log 2>&1; echo $$? > $(CLOCK_TREE_DIR)/$*.status
 	@grep -E '^(PASS|FAIL|INFO|parasitics|clock tree|clk:|pclk:)' $@.log > $@ || true
 	@grep -E '^(FAIL|clock tree)' $@ || { echo "clock tree FAIL $*: no verdict, see $@.log"; echo 1 > $(CLOCK_TREE_DIR)/$*.status; }
 
