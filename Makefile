@@ -136,6 +136,7 @@ clean::
 # of an own check passes only while its key (skew, slvt, utilization, gds_layers, scan_shift) stands in
 # signoff/pending, and the command's verdict must be PASS or OPEN.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 SIGNOFF_LOG := $(BUILD)/signoff/own_checks.log
 FINAL_DIR := $(BUILD)/layout/9_final
 
@@ -143,7 +144,7 @@ FINAL_DIR := $(BUILD)/layout/9_final
 signoff: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LOG)
-	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
+	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_OUT).log; \
 	echo "sign-off command exit $$status" >> $(SIGNOFF_LOG)
 	@own() { key=$$1; shift; \

@@ -11,8 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+# The routed picture shows the wiring under the unit colours.
+set routed [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
+set width [expr {$routed ? 2400 : 4000}]          ;# pixels; the routed picture compresses poorly
+gui::set_display_controls "Layers/*" visible $routed
+gui::set_display_controls "Nets/*" visible $routed
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
@@ -41,7 +44,7 @@ if {[info exists ::env(IMAGE_FILE)]} {
         }
     }
     gui::clear_selections
-    save_image -area $area -width 4000 $::env(IMAGE_FILE)
+    save_image -area $area -width $width $::env(IMAGE_FILE)
 }
 
 # CONGESTION

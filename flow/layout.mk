@@ -151,8 +151,13 @@ $(LAYOUT_DIR)/fqv_slice.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT
 	    || { tail -20 $(LAYOUT_DIR)/image.log; rm -f $@; exit 1; }
 	@test -s $@
 
+$(LAYOUT_DIR)/fqv_slice_routed.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT_DIR)/9_final/fqv_slice.odb)
+	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/9_final/fqv_slice.def IMAGE_FILE=$@ SHOW_ROUTING=1 $(LAYOUT_IMAGE) \
+	    > $(LAYOUT_DIR)/9_final/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/image.log; rm -f $@; exit 1; }
+	@test -s $@
+
 .PHONY: layout-image
-layout-image: $(LAYOUT_DIR)/fqv_slice.png
+layout-image: $(LAYOUT_DIR)/fqv_slice.png $(LAYOUT_DIR)/fqv_slice_routed.png
 
 # GLOBAL ROUTE
 # Outside CI. The congestion picture shows the overflowing gcells over the placement.
