@@ -4,6 +4,7 @@ PLATFORM_DIR   ?= build/platform
 LAYOUT_NETLIST ?= build/front/synth/fqv_slice.v
 LAYOUT_SDC     ?= build/front/synth/fqv_slice.sdc
 OPENROAD       ?= openroad
+PYTHON_EXE     ?= python3                 # with the klayout module
 
 LAYOUT_TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LAYOUT_CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -46,14 +47,14 @@ $(LAYOUT_DIR)/sums/settings.%.sha256: layout-force
 .PHONY: layout-force
 layout-force:
 
-# $(call layout_stage,folder,script,previous database) keeps no database
-# from a failed run, so the next call tries again.
+# $(call layout_stage,folder,script,previous database[,environment]) keeps no
+# database from a failed run, so the next call tries again.
 define layout_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)/$(1)
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) STAGE_DIR=$(LAYOUT_DIR)/$(1) PREVIOUS_DB=$(3) $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/$(2) \
+	$(LAYOUT_ENV) $(4) STAGE_DIR=$(LAYOUT_DIR)/$(1) PREVIOUS_DB=$(3) $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/$(2) \
 	    > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
 	    || { rm -f $(LAYOUT_DIR)/$(1)/fqv_slice.odb; tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; \
 	         echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1)/$(1).log"; exit 1; }; \
@@ -104,11 +105,19 @@ $(LAYOUT_DIR)/8_eco/fqv_slice.odb: \
     $(call layout_settings,GENERAL ROUTING ECO)
 	$(call layout_stage,8_eco,eco.tcl,$(LAYOUT_DIR)/7_route/fqv_slice.odb)
 
+# The flow times the func mode. A second round repairs the hold paths that
+# only the shift mode has, such as the reset pins into their synchronizers.
+$(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl constraints/shift.sdc $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
+        $(LAYOUT_EXTRACTION) $(LAYOUT_DIR)/8_eco/fqv_slice.odb) \
+    $(call layout_settings,GENERAL ROUTING ECO)
+	$(call layout_stage,8_eco_shift,eco.tcl,$(LAYOUT_DIR)/8_eco/fqv_slice.odb,SDC_FILE=constraints/shift.sdc)
+
 $(LAYOUT_DIR)/9_final/fqv_slice.odb: \
     $(call layout_sum,$(LAYOUT_FLOW)/final.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
-        $(LAYOUT_DIR)/8_eco/fqv_slice.odb) \
+        $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS ROUTING)
-	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_eco/fqv_slice.odb)
+	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb)
 
 # GDS
 # The seven-layer map leaves M8, M9 and their vias out. The SRAMs have an
@@ -130,7 +139,7 @@ pdn: $(LAYOUT_DIR)/2_pdn/fqv_slice.odb
 place: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 cts: $(LAYOUT_DIR)/5_cts/fqv_slice.odb
 route: $(LAYOUT_DIR)/7_route/fqv_slice.odb
-eco: $(LAYOUT_DIR)/8_eco/fqv_slice.odb
+eco: $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb
 final: $(LAYOUT_DIR)/9_final/fqv_slice.odb
 gds: $(LAYOUT_DIR)/9_final/fqv_slice.gds
 

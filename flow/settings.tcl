@@ -99,7 +99,7 @@ set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 
 # ECO
 set eco_setup_margin 0.0
-set eco_hold_margin 2.0                ;# ps
+set eco_hold_margin 10.0               ;# ps, the sign-off timer read up to 7 ps less hold than the flow's
 
 # CLOCKS
 set cts_threads 4
