@@ -111,8 +111,8 @@ signoff-early: $(BUILD)/layout/3_place/$(TOP).odb
 	fi
 
 # CI FLOW
-# Every stage runs from nothing. Only the platform stays, and the stack script rebuilds it when its content
-# hash changes.
+# Every stage runs from nothing, through the routed GDS. Only the platform stays, and the stack script
+# rebuilds it when its content hash changes.
 ci-flow:
 	rm -rf $(FRONT) $(BUILD)/layout $(EARLY_DIR) $(EARLY_DIR).log
 	$(MAKE) platform
@@ -121,6 +121,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) signoff-early
+	$(MAKE) gds
 
 # LANDING CHECKS
 # .ci/run calls this target; scripts/run_ci.sh runs every check and prints the count.

@@ -59,10 +59,12 @@ rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 4
 
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT TO GDS
 step flow make ci-flow
 step feed-lattice python3 scripts/check_feed_lattice.py build/layout/3_place/fqv_slice.def
 step scan-shift make scan-shift
+step gds-layers make check-gds-layers
+step cells make check-cells
 
 wait
 collect signoff-function
