@@ -87,6 +87,39 @@ sources.VSS = [
     ["M7", 540.0, 100.0]
 ]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable fields are CONTROL bit 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 1 are never read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_toggle_q", "u_cdc.ack_toggle_q"]
+reason = "request and acknowledge toggles of the APB to core handshake, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.reset_q", "u_reset_apb.reset_q", "u_cdc.u_core_reset_sync.sync_q"]
+reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset clears both ends of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_address_q", "u_apb.core_wdata_q", "u_apb.core_write_q"]
+reason = "the APB side holds address, data and direction from its request toggle until the acknowledge returns; the core takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdata_q"]
+reason = "the core holds read data from its acknowledge toggle until the next request; the APB side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is sampled by its own two-stage synchronizer in both domains. Synthesis maps the test-mode select (scan_mode ? pin : synchronized reset) with a consensus term of the pin, so the pin appears to reach every register of its domain; with scan_mode = 0 the select's output equals the synchronized reset for every value of the pin, so those paths carry nothing. An RTL select built of library cells removes the term (each pin then meets two inverters only), but that synthesis missed the clock by 1124 ps by its own estimate, so the change is not taken yet"
+
 # SEVEN-LAYER PLATFORM
 # The stack script writes these from the installed kit without M8, M9 and their vias.
 [platform]
