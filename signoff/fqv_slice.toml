@@ -1,10 +1,13 @@
 include = "signoff/fqv_slice.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"                 # -D layout=FOLDER judges a layout built elsewhere
+
 [files]
 synth = "build/front/synth/fqv_slice.v"
-def = "build/layout/9_final/fqv_slice.def"
-gds = "build/layout/9_final/fqv_slice.gds"
+def = "$layout/9_final/fqv_slice.def"
+gds = "$layout/9_final/fqv_slice.gds"
 
 # MACROS
 [[macro]]
