@@ -85,7 +85,7 @@ $(LAYOUT_DIR)/5_cts/fqv_slice.odb: \
     $(call layout_settings,GENERAL TAPS CLOCKS)
 	$(call layout_stage,5_cts,cts.tcl,$(LAYOUT_DIR)/3_place/fqv_slice.odb)
 
-LAYOUT_CORNERS := $(LAYOUT_FLOW)/libraries.tcl $(LAYOUT_FAST_LIBS)
+LAYOUT_CORNERS := $(LAYOUT_FLOW)/libraries.tcl $(LAYOUT_FLOW)/open_routed.tcl $(LAYOUT_FAST_LIBS)
 
 $(LAYOUT_DIR)/6_groute/fqv_slice.odb: \
     $(call layout_sum,$(LAYOUT_FLOW)/groute.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/5_cts/fqv_slice.odb) \

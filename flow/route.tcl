@@ -2,11 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set_thread_count $route_threads
 set out $::env(STAGE_DIR)
 
-source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(PREVIOUS_DB)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
-set block [ord::get_db_block]
+source $::env(FLOW_DIR)/open_routed.tcl
 
 # FILL
 # Filler and decap cells go in ahead of the router, because decaps placed
