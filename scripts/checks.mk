@@ -117,7 +117,7 @@ check-clock-tree: $(foreach session,$(clock_tree_sessions),$(CLOCK_TREE_DIR)/$(s
 checks-force:
 
 # CELLS
-CELLS_UTILIZATION ?= 0.60
+CELLS_UTILIZATION ?= 0.56                 # the floorplan's bound after scan, taps and repair
 CELLS_SLVT ?= 0.35
 
 check-cells:
