@@ -13,7 +13,7 @@ set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]
 
 # The routed picture shows the wiring under the unit colours.
 set routed [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
-set width [expr {$routed ? 2400 : 4000}]          ;# pixels; the routed picture compresses poorly
+set width 2400                          ;# pixels, which keeps a routed picture under 3 MB
 gui::set_display_controls "Layers/*" visible $routed
 gui::set_display_controls "Nets/*" visible $routed
 gui::set_display_controls "Instances/*" visible true
@@ -53,7 +53,7 @@ if {[info exists ::env(CONGESTION_FILE)]} {
     set congestion [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_FILE)]
     puts "congestion: [$congestion getMarkerCount] overflowing gcells"
     gui::select_marker_category $congestion
-    save_image -area $area -width 4000 $::env(CONGESTION_IMAGE)
+    save_image -area $area -width $width $::env(CONGESTION_IMAGE)
 }
 
 exit
