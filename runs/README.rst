@@ -57,3 +57,13 @@ SDC's uncertainty; hold before repair unless stated.
      - 
      - 
      - r05_clock_tree_trial.rst
+   * - first full pass, routed and judged by sign-off in both modes
+     - 88cad22
+     - GDS, sign-off
+     - +16.7 (sign-off)
+     - 0
+     - +8.0 at FF after repair
+     - 2 gcells before repair
+     - none beyond stock rules
+     - 68,265 die
+     - r06_first_full_pass.rst
