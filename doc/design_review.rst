@@ -42,19 +42,19 @@ stands.
      - serious
      - The buses also run on M6 over the macros; one merged slot read bus per side; the plan keeps the track count at each side's worst cut.
      - global route of the placed netlist, congestion map and overflow in runs/
-     - 124 gcell edges over by one track at x = 120 to 160 um, open until detailed routing
+     - partial blockages over the band took the global route to 2 gcells over by one track; the router ends with no violation and sign-off's routing check passes (record r06)
    * - R5
      - Feed points on two offset grids are not one 40 um lattice, and IR was budgeted at the typical corner.
      - serious
      - VDD and VSS on alternate sites of one lattice with M7 landing segments; IR judged at SS with a 1.5% / 0.5% / 0.5% split.
      - sign-off ir check at SS with the lattice as sources
-     - open: not run before routing
+     - open: sign-off reads 4.18% on VDD and 3.41% on VSS against 2.5% (record r06)
    * - R6
      - With the request register in the scheduler and the address flop in the channel, slot 0 needs five edges from request to absorb.
      - moderate
      - The slot's channel address flop is the request register, loaded across the strip in one cycle.
      - design assertion on every slot read in the scheduler, live in every bench run; placed timing of the request path to slots 0 and 3
-     - assertion holds in every run; placed slack +29 ps at SS
+     - assertion holds in every run; routed setup slack passes at every corner in sign-off (record r06)
    * - R7
      - At four lanes and eight contexts the model gives 87 cycles per permutation, 67,860 lane-cycles per query against 66,000.
      - moderate
@@ -78,13 +78,13 @@ stands.
      - moderate
      - The clock gate ORs its domain's reset into its enable.
      - four-state reset check (``make xcheck``); gate-level runs from random starts
-     - four-state check passes; gate-level runs not yet made
+     - four-state check passes; gate-level runs from three random starts and all ones in sign-off's gatesim check (record r06)
    * - R11
      - Gated branches under an own trunk are not balanced by the tree builder (84 ps with 72 gates).
      - moderate
      - Each clock gate sits at its tap and heads a listed local tree; port registers on ungated leaves; the skew script reports each gated branch.
      - skew script on the routed layout
-     - open: no clock tree yet
+     - own clock-tree check on the routed layout passes at SS, TT and FF in both modes: skew 56.6 ps at SS, gated branches within 25 ps of the ungated mean (record r06)
    * - S1
      - Slots 0 and 1 share one read bus. A scheduler read of slot 0 and a fold read of slot 1 granted in one cycle by per-slot arbiters both need the bus at edge 3, and one requester gets the wrong word.
      - serious

@@ -357,6 +357,11 @@ RTL freeze. The two-lane synthesis has 11,003 um2 of cells, so 48% gives a
 core of 558.3 x 111.8 um and a die of 566.9 x 120.4 um (placement of commit
 eca5a24). The x positions below are the plan's and scale with the width.
 
+RTL freeze. The RTL of commit 041392e is frozen after the first full pass
+to a routed GDS (runs/r06). The die is 566.892 x 120.420 um, 68,265 um2,
+with the core at 558.25 x 111.78 um. A later RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit.
+
 West to east, every tall macro flush with the south core edge:
 
 .. list-table::

@@ -10,53 +10,60 @@ verdict per query to its south neighbour. Configuration and status sit behind
 APB3. The block is hardened flat on ASAP7 with a seven-layer stack that ends
 at M7, at 943 ps, with 14 SRAM macros.
 
-![placed layout](runs/figures/placed.png)
+![routed layout](runs/figures/routed.png)
 
-The picture is the placed design of commit eca5a24, one colour per unit
-([r03](runs/r03_two_lane_placement.rst)).
+The picture is the routed layout of commit 88cad22, one colour per unit,
+with its wiring ([r06](runs/r06_first_full_pass.rst)). The RTL of commit
+041392e is frozen: the die is 566.892 x 120.420 um (68,265 um2).
 
 ## Targets and results
 
-Figures from the placement and global route of commit eca5a24 (record
-[r03](runs/r03_two_lane_placement.rst)) and the sign-off function checks of
-commit 72da10a ([r04](runs/r04_mutants_coverage.rst)). The layout is not
-routed yet, so nothing here is signed off.
+Figures from the sign-off run recorded in `runs/signoff.csv` (run 3 of
+[r06](runs/r06_first_full_pass.rst), layout of commit 88cad22) and from the
+project's own checks on that layout. That run ended in SIGNOFF FAIL, with
+static IR drop the only failed check; both IR items now stand in
+`signoff/pending` with their figures, so nothing is signed off yet.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +29.3 ps placed with ideal clocks; -44.7 ps on global-route wires | open until routed |
-| placed trial netlist | worst slack no worse than -47 ps | +29.3 ps | met |
-| hold | no violation at SS and FF, 8 ps uncertainty | -7.0 ps at SS before hold repair | open |
+| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +16.7 ps at SS (func); all 36 slack items pass in both modes | met |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | +8.0 ps at FF | met |
 | throughput | query cycles x lanes at most 66,000 | 29,318 x 2 = 58,636 (bench workload, 8 queries) | met |
-| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,322 cells at synthesis, 88,840 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
-| SLVT share | at most 35% of cells | 12.5% | met at placement |
-| utilization | 48% at the start | 47.9% as sized, 52.1% placed | met |
+| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,322 cells at synthesis, 102,305 placed without fill and taps | chosen, see [r01](runs/r01_first_synthesis.rst) |
+| SLVT share | at most 35% of cells | 16.0% | met |
+| utilization | 48% at the start, 56% placed | 53.8% of the core | met |
 | outline | about 5:1, long edges north and south | die 566.9 x 120.4 um (4.7:1) | met |
-| layers | M1 to M7, nothing on M8, M9 or their vias | platform and flow end at M7; no GDS yet | open |
-| global routing | no overflow | 124 gcell edges over by one track | open |
-| skew | at most 80 ps in the core domain | 124 ps in a first clock-tree trial without the planned trunk ([r05](runs/r05_clock_tree_trial.rst)) | open |
-| static IR drop | at most 2.5% per rail at SS | not run | open |
-| DRC, LVS | no class of error beyond a stock block's | not run | open |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 16 of 20 | met |
-| coverage | 90% of lines and branches | 99.69% lines, 99.26% branches | met |
+| layers | M1 to M7, nothing on M8, M9 or their vias | no shape on M8, M9, V7, V8 or V9 in the GDS | met |
+| routing | no overflow, no violation | global route 2 gcells over by one track; detailed route and sign-off's routing check clean | met |
+| skew | at most 80 ps in the core domain, port registers within 30 ps of the mean | 58.9 ps at SS, port registers within 15.7 ps at every corner | met |
+| clock slew | at most 60 ps at TT | 45.1 ps (own check), 39.4 ps at register pins (sign-off) | met |
+| static IR drop | at most 2.5% per rail at SS | VDD 4.18%, VSS 3.41% (121.8 mW on the workload) | open |
+| DRC | no class of error beyond a stock block's | no marker outside the stock rules, on 149 of 741 windows | met on the windows drawn |
+| LVS | every pin on its net | passes (black-box SRAMs, no device extraction on ASAP7) | met |
+| gate simulation | every bench run on both netlists from three random starts and all ones | 20 of 20 | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 16 of 20 (five survivors listed in r04 and r06) | met |
+| coverage | 90% of lines and branches | 99.75% lines, 99.41% branches | met |
 
 ## Status
 
 Closed: the specification and interface (doc/), the reference model and
-its cases, the full RTL at two lanes, the top-level testbench with ten runs,
-the four-state reset check, the seven-layer stack script and its check, the
-constraints of both modes, synthesis, floorplan, grid on the alternating 40
-um lattice, scan insertion and stitching in eight chains, global placement
-and global route, the equivalence check of the placed netlist, the scan
-shift simulation through all eight chains of the placed netlist, and the
-early sign-off run on the placed DEF.
+its cases, the full RTL at two lanes (frozen), the top-level testbench with
+ten runs, the four-state reset check, the seven-layer stack script and its
+check, the constraints of both modes, synthesis, floorplan, grid on the
+alternating 40 um lattice, scan insertion and stitching in eight chains,
+placement, the fishbone clock trunk, global and detailed routing, the ECO
+stages in both modes, the GDS with the seven-layer map, the hand-off views
+(`make views`), and the own checks: clock tree at every corner and mode,
+GDS layers, SLVT share, utilization and the scan shift simulation on the
+final netlist.
 
-Open: the clock trunk and a tree within the skew limit (a first trial met
-setup and hold at SS with 124 ps of skew), detailed routing, the ECO stage, the GDS and
-its layer check, the scan shift simulation on the final netlist, the skew script, IR drop, DRC and
-LVS, and a full sign-off run in both modes. The global-route overflow at the
-west cut and the east transport to fold path (-44.7 ps) are the first layout
-work. The cell count is well above the planned 50,000, because the linear
+Open, each with a row in `signoff/pending`: static IR drop on both rails
+(4.18% and 3.41% against 2.5%), because the logic draws 72.8 mW against
+the plan's 20 mW and the grid below M6 is too weak for it (r06). The reset pins'
+crossing is listed with a written reason rather than proved, because
+synthesis gives the test-mode select a consensus term of the pin; an RTL
+change that removes it cost the synthesis its timing and was not taken
+(r06). The cell count is well above the planned 50,000, because the linear
 layer and the context state do not fit their estimate at this clock (see
 doc/plan.rst, section Size and lane count).
 
@@ -88,11 +95,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, the four-state reset check, the unit
-benches, `signoff run
---only lock,design,bench,coverage,mutants`, the flow from the seven-layer platform
-through synthesis, floorplan, grid, scan and global placement, the floorplan
-and feed-lattice checks, the scan shift simulation through every chain of
-the stitched netlist, the equivalence check of the placed netlist against
-the RTL, and `signoff run --early` on the placed DEF. `make groute` adds global
-routing with its congestion report. `build/` is a link to a folder outside
-the checkout, made by hand.
+benches, the self-tests of the GDS layer and cell checks, `signoff run
+--only lock,design,bench,coverage,mutants`, the flow from the seven-layer
+platform through synthesis, placement, clock tree, routing and ECO to the
+GDS, the floorplan and feed-lattice checks, the scan shift simulation
+through every chain of the stitched netlist, the equivalence check of the
+placed netlist against the RTL, `signoff run --early` on the placed DEF, and
+the GDS layer and cell checks on the final layout.
+
+`make signoff` builds the GDS from a clean checkout and runs the full
+sign-off in both modes, then the own checks; `make views` writes the
+hand-off views (LEF, netlists, SPEF and Liberty per corner, SDC), and
+`make layout-image groute` the pictures and the congestion report. `build/`
+is a link to a folder outside the checkout, made by hand.
