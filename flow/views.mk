@@ -127,6 +127,8 @@ FNR == 1 { corner = FILENAME; sub(/.*_/, "", corner); sub(/\.lib$/, "", corner);
     }
 }
 END {
+    # Setup is reported only: it counts the clock insertion at the input's
+    # register, which shrinks with the corner too, so its order is not fixed.
     split("late clock to output verdict_valid|early clock to output verdict_valid|setup s_axis_tvalid", names, "|")
     failed = 0
     for (n = 1; n <= 3; n++) {
@@ -138,7 +140,7 @@ END {
                 continue
             }
             line = line sprintf(" %s %6.1f ps", corners[c], figure[corners[c], names[n]])
-            if (c > 1 && figure[corners[c], names[n]] >= figure[corners[c - 1], names[n]]) {
+            if (n <= 2 && c > 1 && figure[corners[c], names[n]] >= figure[corners[c - 1], names[n]]) {
                 printf "FAIL %s is no faster in %s than in %s\n", names[n], corners[c], corners[c - 1]
                 failed = 1
             }
