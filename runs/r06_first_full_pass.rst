@@ -7,7 +7,8 @@ The layout of commit 88cad22 is the one recorded: `make gds` builds it in
 about ten minutes on 8 threads, and `make signoff SIGNOFF_FLAGS=--record`
 judged it (run 3 below) in 100 minutes. Run 3 ended in SIGNOFF FAIL with
 ir the only failed check; signoff/pending was written after it, with both
-ir items, and a run of power and ir alone with that list is noted below.
+ir items, and a run of power and ir alone with that list on the same layout reads
+both items as open (SIGNOFF PARTIAL, "open: ir").
 
 .. image:: figures/routed.png
 
@@ -169,6 +170,18 @@ the worst drop little: landing segments of 30 um in place of 12 um by 3%,
 and M6 straps of 0.288 um in the band in place of 0.16 um by 5 to 8%. The
 grid needs a larger change (wider M5 over the macros, more cuts between M4,
 M5 and M6), which was not made in this pass, so IR stays open.
+
+Views
+-----
+
+`make views` writes the LEF abstract, the netlists, one SPEF per corner,
+the SDC and a Liberty model per corner from the final database in about a
+minute. The clock to output of ``verdict_valid`` falls from 622 ps (SS) to
+448 ps (TT) and 349 ps (FF), so each model was written with its own corner.
+The models' setup of ``s_axis_tvalid`` is negative (-66 to -71 ps), because
+it counts the clock insertion at the input register. The models leave out
+the exceptions with -through or -to, and the Liberty figures appear to
+leave out the 5% derate; neither was checked further.
 
 Noticed and left alone
 ----------------------
