@@ -167,9 +167,13 @@ is about 2 ohm. Feeds in the north band carry a third of those on the wide
 M6 straps below it. Two trials on the placed database, with an estimate of
 the grid's own analysis that weights the logic more than the macros, moved
 the worst drop little: landing segments of 30 um in place of 12 um by 3%,
-and M6 straps of 0.288 um in the band in place of 0.16 um by 5 to 8%. The
-grid needs a larger change (wider M5 over the macros, more cuts between M4,
-M5 and M6), which was not made in this pass, so IR stays open.
+and M6 straps of 0.288 um in the band in place of 0.16 um by 5 to 8%. A trial layout built by the same flow with M5 straps of 0.216 um
+(from 0.12), band M6 straps of 0.288 um and 30 um landings, judged by
+sign-off's power and ir checks alone, read VDD 3.17% (19.9 mV at the
+descriptor macro) and VSS 2.91%, with routing still clean and the flow's
+setup slack at +2.9 ps. That is short of 2.5% as well, so the grid is left
+as it is in this pass and IR stays open; the trial's settings are the
+starting point for the next one.
 
 Views
 -----
