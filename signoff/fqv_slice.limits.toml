@@ -1,7 +1,7 @@
 # FRI query verifier slice: targets from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000 placed cells
+cells = 100000                     # planned 50,000 placed cells, doubled; synthesis at two lanes gave 75,308
 
 [limits]
 ir_drop_pct = 2.5                  # static drop per rail
@@ -72,3 +72,10 @@ output_pct = [0.0, 50.0]
 figure = "query_lane_cycles"       # 195 permutations at 112 cycles with 3 lanes, about 22,000 cycles a query
 value = "bench_query_cycles * bench_lanes"
 max = 66000
+
+# OUTLINE
+# Fixed at RTL freeze: 48% starting utilization of the two-lane netlist, about 5:1 (die 566.892 x 120.420 um).
+[[goal]]
+figure = "die_area_um2"
+min = 68200
+max = 68300
