@@ -4,6 +4,7 @@ array set arg {
     threads 4
     effort medium
     slvt_limit 35
+    seed 0
 }
 array set arg $argv
 foreach key {files sdc platform out} {
@@ -54,15 +55,24 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
-# The instantiated clock gates stay, also where an enable is constant.
-set gates [get_cells -hierarchical *u_icg]
+# The instantiated clock gates stay, also where an enable is constant, and
+# so do the test-mode reset selects, which a remap would give a consensus
+# term of the raw reset pin.
+set gates [get_cells -hierarchical {*u_icg *u_reset_mux *u_early_mux *u_pin_inverter *u_mode_inverter}]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
-puts "synth.tcl: [llength $gates] instantiated clock gates kept"
+puts "synth.tcl: [llength $gates] instantiated library cells kept"
+
+# Synthesis applies case analysis at a pin alone and does not carry scan_mode = 0 through the kept reset
+# selects, so it would time each raw reset pin through the closed test-mode side to every register of its
+# domain and to the far domain's reset synchronizer, a path that cannot meet, and then relax the whole clock.
+# In functional mode a reset pin reaches only its own synchronizer's first stage through an inverter, and
+# the layout's timer, which does carry the case analysis, times that path.
+set_false_path -from [get_ports {rst_n presetn}]
 
 # BUILD
-synthesize -effort $arg(effort) -stages $out/stages
+synthesize -effort $arg(effort) -seed $arg(seed) -stages $out/stages
 
 # NETLIST
 write_netlist -flat -paths $out/$arg(top).v

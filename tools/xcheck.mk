@@ -3,7 +3,8 @@ XCHECK_DIR      ?= build/xcheck
 XCHECK_FILELIST ?= rtl/files.f
 XCHECK_BENCH    ?= tb/fqv_slice_xcheck_tb.sv
 XCHECK_MACROS   ?= $(sort $(wildcard tb/macros/*.v))
-XCHECK_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_CELLS    ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+    SEQ_RVT_TT_220101.v INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
 XCHECK_TIMEOUT  ?= 60
 XCHECK_THREADS  ?= 2
 XCHECK_LOG       = $(XCHECK_DIR)/xcheck.log
@@ -25,7 +26,7 @@ xcheck:
 	done
 	@status=0; \
 	timeout --kill-after=10 $(XCHECK_TIMEOUT) $(XCHECK_SIM) $(XCHECK_FLAGS) \
-	    $(XCHECK_BENCH) -f $(XCHECK_FILELIST) $(XCHECK_MACROS) -v $(XCHECK_CELLS) \
+	    $(XCHECK_BENCH) -f $(XCHECK_FILELIST) $(XCHECK_MACROS) $(addprefix -v ,$(XCHECK_CELLS)) \
 	    > $(XCHECK_LOG) 2>&1 || status=$$?; \
 	grep -E '^(XCHECK FAIL|checked|ERROR|FATAL)|: error:' $(XCHECK_LOG) | head -30; \
 	if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
