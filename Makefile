@@ -119,6 +119,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) gds

@@ -14,12 +14,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SIZE THE CORE
-# Utilization counts standard cells and macros over the core, as
-# synthesized. Core area = (cell area + macro area) / 0.48, and a 5:1 strip
-# gives width = sqrt(5 * area). The first full netlist had 12,880 um2 of
-# cells and 18,913 um2 of macros, so 66,235 um2 and a core of 575.5 x 115.3
-# um once rounded up to whole sites and rows.
+# OUTLINE
+# The outline is frozen with the RTL. The synthesized area is only
+# reported against the utilization that sized it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,23 +28,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-foreach lib [$db getLibs] {
-    if {[$lib findSite $site_name] ne "NULL"} {
-        set site [$lib findSite $site_name]
-    }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "sizing: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

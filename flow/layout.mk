@@ -190,7 +190,7 @@ CHECK_FLOORPLAN = $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 	$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/3_place/fqv_slice.def CHECK_DIR=$(LAYOUT_DIR) $(CHECK_FLOORPLAN)
 
-# The check must fail on a placed DEF whose first macro is turned by 90 degrees.
+# The check must fail on a placed DEF whose first macro is turned by 90 degrees, and on one whose die is wider.
 check-floorplan-selftest: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 	@mkdir -p $(LAYOUT_DIR)/selftest
 	awk '/^COMPONENTS/ { inside = 1 } inside && !done && / fakeram/ { sub(/\) (N|FN) ;/, ") E ;"); done = 1 } { print }' \
@@ -203,6 +203,16 @@ check-floorplan-selftest: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 	    grep FAIL $(LAYOUT_DIR)/selftest/check.log; echo "check-floorplan failed on the rotated macro, as it must"; \
 	else \
 	    tail -5 $(LAYOUT_DIR)/selftest/check.log; echo "check-floorplan failed, but not on the rotated macro"; exit 1; \
+	fi
+	awk '/^DIEAREA/ { $$7 = $$7 + 540 } { print }' $(LAYOUT_DIR)/3_place/fqv_slice.def > $(LAYOUT_DIR)/selftest/wider.def
+	@! cmp -s $(LAYOUT_DIR)/3_place/fqv_slice.def $(LAYOUT_DIR)/selftest/wider.def
+	@if $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/selftest/wider.def CHECK_DIR=$(LAYOUT_DIR) $(CHECK_FLOORPLAN) \
+	        > $(LAYOUT_DIR)/selftest/outline.log 2>&1; then \
+	    echo "check-floorplan passed a die 0.54 um wider than the frozen one"; exit 1; \
+	elif grep -q "^FAIL outline" $(LAYOUT_DIR)/selftest/outline.log; then \
+	    grep FAIL $(LAYOUT_DIR)/selftest/outline.log; echo "check-floorplan failed on the wider die, as it must"; \
+	else \
+	    tail -5 $(LAYOUT_DIR)/selftest/outline.log; echo "check-floorplan failed, but not on the outline"; exit 1; \
 	fi
 
 # HAND-OFF VIEWS

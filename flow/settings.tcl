@@ -5,9 +5,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # FLOORPLAN
 set site_name asap7sc7p5t
-set utilization 0.48                    ;# cells and macros over the core
+set utilization 0.48                    ;# cells and macros over the core, at the freeze
 set placed_utilization_max 0.56         ;# after scan twins, taps and repair
-set aspect_ratio 5.0                    ;# core width over height
+set core_width 558.252                  ;# frozen outline, derived in doc/plan.rst
+set core_height 111.780
 set core_margin 4.32                    ;# 16 rows and 80 sites, so macro pins stay on M4 tracks
 set macro_channel 12.0                  ;# pin side to pin side
 set macro_gap 0.56                      ;# back to back

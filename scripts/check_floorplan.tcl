@@ -95,12 +95,24 @@ if {[catch {
     set die [$block getDieArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+    # OUTLINE
+    # The die is frozen with the RTL: any other outline fails.
+    set die_ok [expr {[$die dx] == round(($core_width + 2 * $core_margin) * $dbu) \
+        && [$die dy] == round(($core_height + 2 * $core_margin) * $dbu)}]
+    set core_ok [expr {[$core dx] == round($core_width * $dbu) && [$core dy] == round($core_height * $dbu) \
+        && [$core xMin] == round($core_margin * $dbu) && [$core yMin] == round($core_margin * $dbu)}]
+    verdict outline [expr {$die_ok && $core_ok}] \
+        [format "die %.3f x %.3f um, core %.3f x %.3f um, frozen %.3f x %.3f um" \
+            [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
+            [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
+            [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+
     # UTILIZATION
-    set sized [expr {($sized_cell_area + $sized_macro_area) / ($sized_core_width * $sized_core_height)}]
-    set same_core [expr {abs([$core dx] - round($sized_core_width * $dbu)) <= 1 && abs([$core dy] - round($sized_core_height * $dbu)) <= 1}]
-    verdict utilization [expr {$same_core && abs($sized - $utilization) <= 0.005}] \
-        [format "sized at %.2f%% of a %.3f x %.3f um core, plan %.0f%%" [expr {100 * $sized}] \
-            [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] [expr {100 * $utilization}]]
+    # The synthesized cells and macros over the frozen core stay within a
+    # point of the 48% that sized it.
+    set sized [expr {($sized_cell_area + $sized_macro_area) / $core_area}]
+    verdict utilization [expr {abs($sized - $utilization) <= 0.01}] \
+        [format "synthesis at %.2f%% of the core, plan %.0f%%" [expr {100 * $sized}] [expr {100 * $utilization}]]
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
