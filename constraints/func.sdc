@@ -110,16 +110,9 @@ set_false_path -hold -from [get_clocks clk] -to [concat $apb_first $apb_held]
 
 # RESETS
 # rst_n and presetn are asynchronous. Each takes the 40% input share of its own clock, because the timer leaves
-# a path from a port without an input delay unconstrained.
+# a path from a port without an input delay unconstrained. With scan_mode = 0 the test-mode side of each reset
+# select is closed, so a pin reaches only its own synchronizer's first stage, and that path is timed as any input.
 set_input_delay {*}$core -max [expr {0.4 * 943}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max [expr {0.4 * 5000}] [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
-
-# In this mode the reset inputs reach only the reset synchronizers' first stages, but synthesis builds each scan
-# reset mux with a consensus term of the raw reset, which the timer cannot rule out under scan_mode = 0. So every
-# path from a reset input is bounded by one clk period beyond its input share, and hold does not apply.
-set_max_delay [expr {0.4 * 943 + 943}] -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay [expr {0.4 * 5000 + 943}] -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]

@@ -338,9 +338,15 @@ Memories
      - {slot[0], layer[3:0]}, entries 0 to 31
 
 Every macro is single-port and every access is registered on both sides.
-The kit's fakeram7_64x256 has no simulation model and the shipped models OR a
-write into the old word, so the project has its own models of all three kinds
-in tb/macros/, with a plain write and read data that holds between reads.
+Each wrapper gates the macro's clock with its registered chip enable, so
+the macro sees an edge only in a cycle that accesses it (and in scan shift,
+where the gate is open). The macros are enabled in under 1% of the workload's
+cycles, and each edge costs 1.345 pJ at the clock pin whether the macro is
+enabled or not. Without an edge the read data holds, so the read registers,
+which load every cycle, keep the last word read. The kit's fakeram7_64x256
+has no simulation model and the shipped models OR a write into the old word,
+so the project has its own models of all three kinds in tb/macros/, with a
+plain write and read data that holds between reads.
 The SRAM Liberty is a single typical view with a 218 ps clock to output,
 derated by 10% as a typical-only view, so figures that rest on it are
 estimates.
@@ -359,8 +365,11 @@ eca5a24). The x positions below are the plan's and scale with the width.
 
 RTL freeze. The RTL of commit 041392e is frozen after the first full pass
 to a routed GDS (runs/r06). The die is 566.892 x 120.420 um, 68,265 um2,
-with the core at 558.25 x 111.78 um. A later RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit.
+with the core at 558.252 x 111.780 um inside a 4.32 um margin. From then on
+the floorplan takes that core as a setting rather than sizing it from the
+netlist, and the floorplan check fails on any other outline. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 West to east, every tall macro flush with the south core edge:
 
@@ -424,8 +433,9 @@ Clocks, resets and modes
 ------------------------
 
 ``clk`` enters at the south edge centre. A fishbone trunk runs east-west
-along the strip and the tree builder drives local trees from its taps. SRAM
-clock pins join the register tree. Each clock gate sits at its tap and heads
+along the strip and the tree builder drives local trees from its taps. Each
+SRAM's clock gate stands at the macro's clock pin and joins the register
+tree there. Every other clock gate sits at its tap and heads
 a listed local tree, port registers sit on ungated leaves, and the skew
 script reports each gated branch, because the tree builder does not balance
 gated branches under an own trunk. The core domain's skew is at most 80 ps,
@@ -444,7 +454,12 @@ Resets are synchronous inside the logic, so every functional flop can be a
 scan flop. Each reset passes a three-register synchronizer in its own domain,
 whose second register gives an early copy one cycle ahead of the logic
 reset; ``s_axis_tready`` is cleared from the early copy. In test mode the
-synchronizer is bypassed by the reset pin. Each reset is also synchronized
+synchronizer is bypassed by the reset pin. The bypass select is built of
+library cells (two inverters and an AO22) that synthesis keeps, because a
+synthesized multiplexer gains a consensus term of the raw pin, which lets
+the pin reach every register of its domain with ``scan_mode`` = 0. With the
+kept cells each pin reaches only its own synchronizer's first stage in
+functional mode, and no path from a reset pin needs an exception. Each reset is also synchronized
 into the other domain, and either reset clears both ends of the crossing's
 handshake. The clock gate ORs its domain's reset into its enable, so gated
 registers see their reset.

@@ -21,21 +21,52 @@ set core [$block getCoreArea]
 set clk_net [[$block findBTerm clk] getNet]
 
 # CLOCK SINKS
+# An SRAM's clock comes through a gate of its own, which stands at the
+# macro's clock pin and takes the SRAM's place on the register tree.
+proc macro_behind {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            if {[llength [$net getITerms]] != 2} {
+                error "SRAM clock gate [$gate getName] drives more than its macro"
+            }
+            return $iterm
+        }
+    }
+    return {}
+}
+
 set registers {}
 set gates {}
 set srams {}
+set sram_inputs {}
+set sram_gates {}
 foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend srams $iterm
+        lappend sram_inputs $iterm
     } elseif {[string match ICG* [$master getName]]} {
-        lappend gates $inst
+        set macro_pin [macro_behind $inst]
+        if {$macro_pin eq {}} {
+            lappend gates $inst
+        } else {
+            lappend srams $macro_pin
+            lappend sram_inputs $iterm
+            lappend sram_gates [$inst getName]
+            lassign [$macro_pin getAvgXY] found x y
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        }
     } else {
         lappend registers $iterm
     }
 }
-puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $srams] SRAMs"
+puts "cts: clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $srams] SRAMs,\
+    [llength $sram_gates] of them through a gate"
 
 proc new_buffer {master_name name x y} {
     set block [ord::get_db_block]
@@ -290,6 +321,10 @@ proc head_of {net} {
             return [$inst getName]
         }
         set master [[$inst getMaster] getName]
+        if {[lsearch -exact $::sram_gates [$inst getName]] >= 0} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
         if {![string match BUF* $master] && ![string match INV* $master]} {
             puts "cts: clock path stops at [$inst getName] ($master)"
             return {}
@@ -311,12 +346,14 @@ proc arrival {pin_name} {
 
 # {head {pin arrival}} for every clk register and SRAM clock pin
 proc sink_arrivals {} {
-    global registers gated_registers srams
+    global registers gated_registers srams sram_inputs
     estimate_parasitics -placement
     set found {}
-    foreach iterm [concat $registers $gated_registers $srams] {
+    set sinks [concat $registers $gated_registers $srams]
+    set inputs [concat $registers $gated_registers $sram_inputs]
+    foreach iterm $sinks input $inputs {
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
         set head [head_of $net]
         if {$head eq {}} {
             error "[[$iterm getInst] getName] hangs under no head of the tree"
@@ -465,14 +502,14 @@ set target [latest_middle [sink_arrivals]]
 set sources [clock_sources]
 set late_heads {}
 set index 0
-foreach iterm $srams {
+foreach iterm $srams input $sram_inputs {
     lassign [pick_source $sources $iterm [expr {$target - $sram_delay_guess}]] source time
     lassign [$iterm getAvgXY] found pin_x pin_y
     set buffer [new_buffer $sram_buffer clk_sram_$index $pin_x $pin_y]
     set net [new_clock_net clk_sram_$index]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    $input connect $net
     dict set heads [$buffer getName] [list $buffer A]
     lappend late_heads [list $iterm [$buffer findITerm A] $buffer $time]
     incr index

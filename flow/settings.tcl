@@ -121,7 +121,7 @@ set far_reach 30.0                      ;# um from a leaf buffer beyond which re
 set balance_passes 3
 set balance_tolerance 5.0               ;# ps
 set leaf_tolerance 20.0                 ;# ps
-set sram_delay_guess 90.0                ;# ps from the source net to an SRAM clock pin
+set sram_delay_guess 130.0               ;# ps from the source net to an SRAM clock pin, buffer and gate
 set sram_reach 60.0                     ;# um from an SRAM clock pin to its source net
 set port_offset_max 30.0                ;# ps from the mean arrival
 set hold_margin 5                       ;# stands in for the fast corner, which is not loaded

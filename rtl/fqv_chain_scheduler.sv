@@ -4,6 +4,7 @@ module fqv_chain_scheduler #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 bind_valid,
   input  logic [1:0]           bind_slot,
@@ -518,21 +519,23 @@ module fqv_chain_scheduler #(
   end
 
   fqv_sram_64x256 u_digest_west (
-    .clk   (clk),
-    .ce    (bank_ce_q[0]),
-    .we    (bank_we_q[0]),
-    .addr  (bank_addr_q[0]),
-    .wdata (bank_wdata_q[0]),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce_q[0]),
+    .we      (bank_we_q[0]),
+    .addr    (bank_addr_q[0]),
+    .wdata   (bank_wdata_q[0]),
+    .rdata   (bank_rdata[0])
   );
 
   fqv_sram_64x256 u_digest_east (
-    .clk   (clk),
-    .ce    (bank_ce_q[1]),
-    .we    (bank_we_q[1]),
-    .addr  (bank_addr_q[1]),
-    .wdata (bank_wdata_q[1]),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce_q[1]),
+    .we      (bank_we_q[1]),
+    .addr    (bank_addr_q[1]),
+    .wdata   (bank_wdata_q[1]),
+    .rdata   (bank_rdata[1])
   );
 
   // The read registers load every cycle. The macro output holds between
@@ -653,11 +656,11 @@ module fqv_chain_scheduler #(
         else $error("two reads arrive in one cycle");
       assert (!(load_done_valid && load_done_ok && (chain_state_q[load_done_slot] != '0)))
         else $error("slot loaded while its chains are active");
-      assert (!(squeeze_valid && chain_state_q[squeeze_tag[5:4]][squeeze_tag[3:0]] != CHAIN_BUSY))
+      assert (!(squeeze_valid && (squeeze_tag[3:0] > 4'(LAYERS - 1) || chain_state_q[squeeze_tag[5:4]][squeeze_tag[3:0]] != CHAIN_BUSY)))
         else $error("squeeze for a chain that is not in the engine");
-      assert (!(pick_absorb && chain_state_q[pick_slot][pick_layer] != CHAIN_READY))
+      assert (!(pick_absorb && (pick_layer > 4'(LAYERS - 1) || chain_state_q[pick_slot][pick_layer] != CHAIN_READY)))
         else $error("absorb picked from a stale entry");
-      assert (!(pick_check && chain_state_q[pick_slot][pick_layer] != CHAIN_CHECK))
+      assert (!(pick_check && (pick_layer > 4'(LAYERS - 1) || chain_state_q[pick_slot][pick_layer] != CHAIN_CHECK)))
         else $error("root check picked from a stale entry");
     end
   end

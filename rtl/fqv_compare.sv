@@ -2,6 +2,7 @@
 module fqv_compare (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             root_wr_valid,
   output logic             root_wr_ready,
@@ -117,21 +118,23 @@ module fqv_compare (
   end
 
   fqv_sram_256x128 u_roots_lo (
-    .clk   (clk),
-    .ce    (roots_ce_q),
-    .we    (roots_we_q),
-    .addr  (roots_addr_q),
-    .wdata (roots_wdata[127:0]),
-    .rdata (roots_rdata[127:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (roots_ce_q),
+    .we      (roots_we_q),
+    .addr    (roots_addr_q),
+    .wdata   (roots_wdata[127:0]),
+    .rdata   (roots_rdata[127:0])
   );
 
   fqv_sram_256x128 u_roots_hi (
-    .clk   (clk),
-    .ce    (roots_ce_q),
-    .we    (roots_we_q),
-    .addr  (roots_addr_q),
-    .wdata (roots_wdata[255:128]),
-    .rdata (roots_rdata[255:128])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (roots_ce_q),
+    .we      (roots_we_q),
+    .addr    (roots_addr_q),
+    .wdata   (roots_wdata[255:128]),
+    .rdata   (roots_rdata[255:128])
   );
 
   // ROOT CHECK PIPELINE

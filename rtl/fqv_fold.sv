@@ -201,12 +201,13 @@ module fqv_fold #(
   end
 
   fqv_sram_256x128 u_challenge (
-    .clk   (clk),
-    .ce    (chal_ce_q),
-    .we    (chal_we_q),
-    .addr  (chal_addr_q),
-    .wdata (chal_wdata),
-    .rdata (chal_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chal_ce_q),
+    .we      (chal_we_q),
+    .addr    (chal_addr_q),
+    .wdata   (chal_wdata),
+    .rdata   (chal_rdata)
   );
 
   // The read register loads every cycle. The macro output holds between

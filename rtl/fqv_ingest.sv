@@ -2,6 +2,7 @@
 module fqv_ingest (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         rst_early,
 
   input  logic [255:0] s_axis_tdata,
@@ -124,6 +125,7 @@ module fqv_ingest (
   fqv_ingest_ring u_ring (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .push_valid   (descriptor_push),
     .push_proof   (head_proof),
     .push_index   (head_index),

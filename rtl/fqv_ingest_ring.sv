@@ -2,6 +2,7 @@
 module fqv_ingest_ring (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        push_valid,
   input  logic [3:0]  push_proof,
@@ -82,12 +83,13 @@ module fqv_ingest_ring (
   end
 
   fqv_sram_256x32 u_descriptors (
-    .clk   (clk),
-    .ce    (ring_ce_q),
-    .we    (ring_we_q),
-    .addr  (ring_addr_q),
-    .wdata (ring_wdata_q),
-    .rdata (ring_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ring_ce_q),
+    .we      (ring_we_q),
+    .addr    (ring_addr_q),
+    .wdata   (ring_wdata_q),
+    .rdata   (ring_rdata)
   );
 
   // READ REGISTER

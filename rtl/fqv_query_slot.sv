@@ -2,6 +2,7 @@
 module fqv_query_slot (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         wr_valid,
   output logic         wr_ready,
@@ -81,21 +82,23 @@ module fqv_query_slot (
 
   // MACROS, EDGE 1
   fqv_sram_256x128 u_sram_lo (
-    .clk   (clk),
-    .ce    (sram_ce_q),
-    .we    (sram_we_q),
-    .addr  (sram_addr_q),
-    .wdata (write_data_q[127:0]),
-    .rdata (sram_rdata[127:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce_q),
+    .we      (sram_we_q),
+    .addr    (sram_addr_q),
+    .wdata   (write_data_q[127:0]),
+    .rdata   (sram_rdata[127:0])
   );
 
   fqv_sram_256x128 u_sram_hi (
-    .clk   (clk),
-    .ce    (sram_ce_q),
-    .we    (sram_we_q),
-    .addr  (sram_addr_q),
-    .wdata (write_data_q[255:128]),
-    .rdata (sram_rdata[255:128])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce_q),
+    .we      (sram_we_q),
+    .addr    (sram_addr_q),
+    .wdata   (write_data_q[255:128]),
+    .rdata   (sram_rdata[255:128])
   );
 
   // READ REGISTER, EDGE 2

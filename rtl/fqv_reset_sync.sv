@@ -19,8 +19,37 @@ module fqv_reset_sync (
     reset_q      <= reset_sync_q;
   end
 
+  logic pin_reset;
+  logic func_mode;
+
   // Test mode takes the pin directly, so that scan can control the reset.
-  assign reset_early = scan_mode ? ~reset_n_in : reset_sync_q;
-  assign reset       = scan_mode ? ~reset_n_in : reset_q;
+  // The select is built of library cells that synthesis keeps, because a
+  // mapped multiplexer gains a consensus term of the raw pin, which leaves
+  // the pin timed to every register and seen as an unsynchronized reset.
+  INVx1_ASAP7_75t_R u_pin_inverter (
+    .A (reset_n_in),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (func_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_early_mux (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (func_mode),
+    .B2 (reset_sync_q),
+    .Y  (reset_early)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_mux (
+    .A1 (scan_mode),
+    .A2 (pin_reset),
+    .B1 (func_mode),
+    .B2 (reset_q),
+    .Y  (reset)
+  );
 
 endmodule

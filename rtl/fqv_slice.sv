@@ -154,6 +154,7 @@ module fqv_slice #(
   fqv_ingest u_ingest (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .rst_early       (rst_early),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
@@ -201,6 +202,7 @@ module fqv_slice #(
   fqv_query_slot u_slot0 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .wr_valid        (slot_wr_valid[0]),
     .wr_ready        (slot_wr_ready[0]),
     .wr_addr         (slot_wr_addr),
@@ -216,6 +218,7 @@ module fqv_slice #(
   fqv_query_slot u_slot1 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .wr_valid        (slot_wr_valid[1]),
     .wr_ready        (slot_wr_ready[1]),
     .wr_addr         (slot_wr_addr),
@@ -231,6 +234,7 @@ module fqv_slice #(
   fqv_query_slot u_slot2 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .wr_valid        (slot_wr_valid[2]),
     .wr_ready        (slot_wr_ready[2]),
     .wr_addr         (slot_wr_addr),
@@ -246,6 +250,7 @@ module fqv_slice #(
   fqv_query_slot u_slot3 (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .wr_valid        (slot_wr_valid[3]),
     .wr_ready        (slot_wr_ready[3]),
     .wr_addr         (slot_wr_addr),
@@ -282,6 +287,7 @@ module fqv_slice #(
   ) u_scheduler (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .bind_valid         (bind_valid),
     .bind_slot          (bind_slot),
     .bind_proof         (bind_proof),
@@ -399,6 +405,7 @@ module fqv_slice #(
   fqv_compare u_compare (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .root_wr_valid     (root_wr_valid),
     .root_wr_ready     (root_wr_ready),
     .root_wr_proof     (root_wr_proof),

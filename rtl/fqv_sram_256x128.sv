@@ -1,6 +1,7 @@
-// Wrapper of one fakeram_256x128 macro.
+// Wrapper of one fakeram_256x128 macro, clocked only in the cycles that access it.
 module fqv_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +9,21 @@ module fqv_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro's clock pin takes the same energy on every edge, and most
+  // cycles access no macro, so the registered enable gates the clock too.
+  // Without an edge the macro output holds between accesses. The gate is a
+  // large one, because it drives the macro's clock pin alone.
+  ICGx8DC_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (ce),
+    .SE   (scan_en),
+    .GCLK (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

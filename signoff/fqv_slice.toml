@@ -117,12 +117,6 @@ scheme = "qualified"
 from = ["u_cdc.rdata_q"]
 reason = "the core holds read data from its acknowledge toggle until the next request; the APB side takes it on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset pin is sampled by its own two-stage synchronizer in both domains. Synthesis maps the test-mode select (scan_mode ? pin : synchronized reset) with a consensus term of the pin, so the pin appears to reach every register of its domain; with scan_mode = 0 the select's output equals the synchronized reset for every value of the pin, so those paths carry nothing. An RTL select built of library cells removes the term (each pin then meets two inverters only), but that synthesis missed the clock by 1124 ps by its own estimate, so the change is not taken yet"
-
 # SEVEN-LAYER PLATFORM
 # The stack script writes these from the installed kit without M8, M9 and their vias.
 [platform]

@@ -48,6 +48,7 @@ module fqv_chain_scheduler_tb;
   fqv_chain_scheduler u_dut (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (1'b0),
     .bind_valid         (bind_valid),
     .bind_slot          (bind_slot),
     .bind_proof         (bind_proof),
@@ -91,6 +92,7 @@ module fqv_chain_scheduler_tb;
     fqv_query_slot u_slot (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (1'b0),
       .wr_valid        (slot_wr_valid[slot]),
       .wr_ready        (slot_wr_ready[slot]),
       .wr_addr         (slot_wr_addr),

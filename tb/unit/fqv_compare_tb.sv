@@ -4,6 +4,7 @@ module fqv_compare_tb;
 
   logic clk = 1'b0;
   logic rst;
+  logic scan_en = 1'b0;
 
   always #5 clk = ~clk;
 

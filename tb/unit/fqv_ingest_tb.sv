@@ -72,6 +72,7 @@ module fqv_ingest_tb;
   fqv_ingest u_dut (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .rst_early       (rst_early),
     .s_axis_tdata    (tdata),
     .s_axis_tvalid   (tvalid),

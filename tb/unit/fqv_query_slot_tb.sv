@@ -31,6 +31,7 @@ module fqv_query_slot_tb;
   fqv_query_slot u_outer (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .wr_valid        (wr_valid[0]),
     .wr_ready        (wr_ready[0]),
     .wr_addr         (wr_addr),
@@ -46,6 +47,7 @@ module fqv_query_slot_tb;
   fqv_query_slot u_inner (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .wr_valid        (wr_valid[1]),
     .wr_ready        (wr_ready[1]),
     .wr_addr         (wr_addr),
