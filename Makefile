@@ -39,6 +39,7 @@ endef
 
 # The project's own checks of the layout.
 include scripts/checks.mk
+include scripts/breakdown.mk
 
 ifneq ($(wildcard flow/layout.mk),)
 EQUIV_NETLIST ?= $(PLACED_NETLIST)

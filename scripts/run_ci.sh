@@ -54,7 +54,7 @@ step platform make platform
 step model python3 -m unittest discover -s model
 step xcheck make xcheck
 step unit make unit
-step check-selftests make check-gds-layers-selftest check-cells-selftest
+step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 4
