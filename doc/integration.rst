@@ -1,62 +1,462 @@
 Integration notes
 =================
 
-The slice is a flat hard block of about 525 x 105 um with its long edges
-north and south. The north edge faces the opening-reduction block, which
-drives the ingest stream, and the south edge faces the aggregator, which
-takes the verdicts and owns the APB bus and the test controller. The chip
+The slice is a flat hard block with a die of 566.892 x 120.420 um, built on
+the seven-layer ASAP7 stack (M1 to M7). Its long edges face the two
+neighbours. The north edge takes the ingest stream from the opening-reduction
+block, and the south edge faces the aggregator, which takes the verdicts and
+owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-Pins by edge
-------------
+These notes are written for the chip team. The figures come from the first
+full pass (record r06, layout of commit 88cad22) and from the hand-off views
+and the timing report that were made from that layout. Every figure must be
+renewed from the release run before tape-out.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final database into ``build/views``,
+one corner in each timing session, and checks them. ``make handoff`` builds
+the layout first and then the views, the timing report and the pin order. A
+layout built elsewhere is named with ``LAYOUT_DIR``, for example
+``make views timing-report LAYOUT_DIR=/path/to/release/layout``. The views
+must be written with the constraints that the layout was built with, and
+``VIEWS_SDC_DIR`` names their folder when ``constraints/`` has moved on
+since. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``fqv_slice.gds``
+     - the flow's GDS with the seven-layer map; the SRAM cells are empty
+   * - ``fqv_slice.lef``
+     - abstract: die outline, signal pins on M5, supply landings on M7, blockages on M1 to M7
+   * - ``fqv_slice.v``
+     - netlist without fill, tap and decap cells and without supply connections
+   * - ``fqv_slice_lvs.v``
+     - netlist with every cell and the supply connections of the grid
+   * - ``fqv_slice_SS.spef``, ``_TT``, ``_FF``
+     - parasitics; one extraction, because the kit has one set of rules
+   * - ``fqv_slice_func.sdc``, ``fqv_slice_shift.sdc``
+     - constraints of each mode as the timer holds them at SS on the extracted wires; the port budgets stand against named register clock pins
+   * - ``fqv_slice_SS.lib``, ``_TT``, ``_FF``
+     - timing model of the functional mode, one session for each corner
+   * - ``fqv_slice.chains``
+     - scan chain order, one line per flop
+
+The checks that run with ``make views`` are these:
+
+- ``check-abstract`` holds the abstract to the DEF's die, to the pin order of
+  the layout scripts (edge, layer, order and pitch), to the feed lattice for
+  the supply landings, to blockages on M1 to M7 that leave only the pins
+  open, and to no shape above M7. ``make check-abstract-selftest`` shows it
+  failing on six bad copies (an M8 blockage, a pin moved to the other edge, no
+  M6 blockage, a VDD landing on a VSS site, a blockage over the pins, a file
+  cut short).
+- ``views-ports`` times each model against the flat block (section Timing
+  models below). ``make views-ports-selftest`` shows it failing on the FF
+  model judged against the SS block (453 arcs out).
+- ``views-figures`` requires the clock to output of ``verdict_valid`` to fall
+  from SS to TT to FF, so that no model holds another corner's figures.
+- ``views-gds-layers`` finds no shape on M8, M9, V7, V8 or V9 in the GDS.
+
+The abstract writer lays its layer blockage over the pins. A router at the
+top then finds no access to them, so the views script cuts each pin, grown by
+one pitch of its layer, out of the blockage. This follows the upstream fix
+for the same fault (OpenROAD pull request 9935, "DRT-0073
+bloat_occupied_layers bugfix"). The abstract has not been routed in a top.
+
+Placement in the chip
+---------------------
+
+The chip feeds the block from the redistribution layer on one 40 um lattice.
+The block's landing segments sit at block coordinates (20 + 40i, 20 + 40j),
+VDD where i + j is even and VSS where it is odd, 42 sites in all. The rail
+pattern repeats only under a shift of an even number of lattice steps, so:
+
+- the block's origin must lie at chip coordinates (40m, 40n) with m + n even,
+  and the chip's lattice must have VDD at (20 + 40a, 20 + 40b) for a + b even;
+- the block is placed in orientation R0 only. A mirror about the y axis maps
+  the site at x = 20 + 40i to x = W - 20 - 40i, which is a site of the same
+  rail only when W - 40 is a multiple of 80 um, and a mirror about the x axis
+  needs the same of H - 40. Neither 566.892 nor 120.420 um fits;
+- rows of slices stand 160 um apart, because the die is 120.42 um high and
+  120 um is an odd number of steps. Slices side by side stand 640 um apart,
+  or 600 um with a 40 um offset north or south.
+
+A slice placed at (0, 120) has every landing on the wrong rail, although
+every check of the block passes (design review case S2).
+``scripts/check_feed_lattice.py DEF --origin X,Y`` checks a placement. On the
+r06 layout it passes at (0, 0), (0, 160), (640, 0) and (600, 40), and fails
+on all 42 sites at (0, 120) and at (600, 0).
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, on a
+0.576 um pitch with a few empty slots between the groups. The north row is
+centred on the die and the south row puts ``clk`` at the die centre. The
+tables below are the pin order that both neighbours follow.
+
+.. include:: pin_order.rst
+
+Supplies and power
+------------------
+
+The block has one supply, VDD, and its ground VSS. The SRAM macros share
+them. There are no other supply pins and no power switches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (record r06, to be renewed)
+     - value
+     - limit
+   * - power at SS on the bench workload
+     - 121.8 mW: 49.0 mW in the 14 macros, 72.8 mW of logic
+     - 
+   * - static IR drop inside the block at SS, VDD
+     - 4.18% (26.3 mV)
+     - 2.5% per rail (15.75 mV at 0.63 V)
+   * - static IR drop inside the block at SS, VSS
+     - 3.41% (21.5 mV)
+     - 2.5% per rail
+   * - current of one landing
+     - 8 to 10 mA at the strip's ends, 2 to 3 mA at its centre
+     - 
+
+The block's own drop is counted from its M7 landings. The drop of the
+redistribution layer and the bumps comes on top of it, because the drops of
+the levels add. The chip's budget must therefore leave 2.5% per rail to the
+block, and more until the block meets its limit. The IR drop is open in
+r06: the logic draws 72.8 mW against the plan's 20 mW, and a trial grid that
+read VDD 3.17% and VSS 2.91% is not in this layout.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - ``clk``
+     - ``pclk``
+     - source
+   * - period in ``func``
+     - 943 ps
+     - 5 ns, asynchronous to ``clk``
+     - constraints
+   * - period in ``shift``
+     - 10 ns
+     - 10 ns
+     - constraints
+   * - insertion delay, mean of the registers, SS
+     - 378 ps (360 to 416)
+     - 64 ps
+     - timing report on the r06 layout
+   * - insertion delay, mean of the registers, FF
+     - 225 ps (210 to 250)
+     - 37 ps
+     - timing report on the r06 layout
+   * - skew in the core domain, SS
+     - 58.9 ps (limit 80)
+     - 1.1 ps
+     - own clock-tree check, record r06
+   * - port registers from the mean arrival
+     - within 15.7 ps at every corner (limit 30)
+     - within 0.6 ps (timing report)
+     - own clock-tree check, record r06
+
+The insertion delay is taken midway between the early and late arrival of
+each register, with the constraints' 5% OCV. ``clk`` enters at the south edge
+centre and reaches every register through a fishbone trunk. The top's tree
+must balance the block's clock pin against its insertion delay, which the
+timing models give as their clock tree paths (342 to 411 ps at SS without
+OCV).
+
+Port budgets count from the mean clock arrival at the block's registers, and
+inputs are timed with a BUFx2 driver and outputs with a 5 fF load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ports
+     - budget in ``func``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``verdict_ready``
+     - 377 ps input delay
+   * - ``s_axis_tready``, ``verdict_valid``, ``verdict_data``
+     - 472 ps output delay
+   * - ``apb_*``
+     - 2.25 ns each way
+   * - ``scan_in[6:0]``, ``scan_en``, ``scan_mode`` / ``scan_out[6:0]``
+     - 40% of the ``clk`` period in, 50% out
+   * - ``scan_in[7]`` / ``scan_out[7]``
+     - 40% of the ``pclk`` period in, 50% out
+   * - ``rst_n`` / ``presetn``
+     - asynchronous; 40% of their own clock's period in
+
+In ``shift`` every port takes 40% of the 10 ns period in and 50% out.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low
+and asynchronous, and each is synchronized into both domains inside. Both
+clocks must run while either reset is asserted. The interface specification,
+section Resets, gives the exact edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - ``rst_n``
+     - ``presetn``
+   * - minimum length
+     - 16 ``clk`` cycles and 3 ``pclk`` cycles, whichever is longer
+     - 3 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer
+   * - ``s_axis_tready``
+     - low from the third ``clk`` edge after the fall until the fourth edge after the rise
+     - not affected
+   * - ``verdict_valid``, ``verdict_data``
+     - ``verdict_valid`` held low
+     - not affected
+   * - ``apb_*``
+     - a core-backed register access ends with ``apb_pslverr``; CAPABILITY still reads
+     - the APB side returns to idle; CONTROL returns to its reset value in the core
+   * - state
+     - every root, challenge, final value, descriptor, slot and counter is cleared
+     - the register file returns to its defaults
+
+A reset shorter than its minimum can leave the register crossing blocked
+until the next reset of either domain. In ``shift`` mode ``scan_mode`` = 1
+lets the reset pins bypass the synchronizers.
+
+Rules for the sender
+--------------------
+
+The north neighbour must keep two rules that the slice cannot enforce:
+
+- After every core reset it sends a NULL record (kind 0, one beat with
+  ``tlast``) before any other record, once any record that the reset
+  interrupted has ended. The slice discards beats up to and including the
+  next ``tlast`` after a reset, and the NULL record is what it discards.
+- It keeps at most 252 descriptors ahead of their OPENINGS records. A ring
+  full of descriptors whose openings come later holds ``s_axis_tready`` low
+  for good. The safe order is each descriptor followed at once by its
+  OPENINGS record.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. The eight chains were stitched by
+placement on the r06 layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - north
-     - ``s_axis_tdata[255:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
-   * - south
-     - ``verdict_data[31:0]``, ``verdict_valid``, ``verdict_ready``, ``apb_*``, ``scan_*``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
+   * - chains
+     - clock
+     - length
+     - ports
+   * - 0 to 6
+     - ``clk``
+     - 2,277 or 2,278 flops
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - 7
+     - ``pclk``
+     - 53 flops
+     - ``scan_in[7]``, ``scan_out[7]``
 
-The pin order that the neighbours must follow is written by the layout
-scripts (flow/pins.tcl) and the abstract carries the exact positions.
+Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1 and both clocks at
+10 ns. ``scan_en`` also opens every clock gate. The scan flops have only an
+inverting output and the stitching adds only buffers, so a chain of odd
+length inverts what it shifts. ``fqv_slice.chains`` gives the order from
+``scan_in`` to ``scan_out``. A shift simulation through every chain of the
+final netlist passed in r06. No test patterns have been generated, and the
+capture mode is not constrained or timed.
 
-Clocks and resets
+Timing models
+-------------
+
+The models were written from the functional constraints without any
+``set_driving_cell``, because the timer counts a driver, that of the clock
+port included, into every arc. Each model was then timed in a wrapper with
+every port delay at 0 on the port's clock, and compared arc by arc with the
+block timed flat on its own SPEF at the same corner, with the constraints'
+5% OCV on both sides. The table gives the worst figure of each port group
+(the largest setup, hold and late time, the smallest early time). Across all
+718 arcs of 359 ports the models are at most 0.005 ps optimistic and at
+most 0.8 ps pessimistic, against the check's tolerance of 1 ps. The 33 ports
+without an arc have none in the flat timing either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 15 15 15 15
+
+   * - ports
+     - arc (ps)
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - ``s_axis_tdata[255:0]``
+     - setup / hold
+     - -31.0 / 268.2
+     - -31.0 / 268.2
+     - -69.2 / 180.3
+     - -69.2 / 180.3
+   * - ``s_axis_tvalid``
+     - setup / hold
+     - -66.4 / 242.1
+     - -66.4 / 242.1
+     - -68.4 / 167.8
+     - -68.4 / 167.8
+   * - ``s_axis_tlast``
+     - setup / hold
+     - -106.1 / 227.1
+     - -106.1 / 227.1
+     - -100.6 / 166.7
+     - -100.6 / 166.7
+   * - ``verdict_ready``
+     - setup / hold
+     - 45.8 / 256.3
+     - 45.8 / 256.3
+     - -3.8 / 169.4
+     - -3.8 / 169.4
+   * - ``apb_paddr[11:0]``
+     - setup / hold
+     - 527.6 / -14.4
+     - 527.7 / -14.4
+     - 247.3 / 0.5
+     - 247.4 / 0.5
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0]``
+     - setup / hold
+     - 457.7 / -20.2
+     - 457.7 / -20.2
+     - 220.5 / -1.5
+     - 220.5 / -1.5
+   * - ``scan_in[7:0]``
+     - setup / hold
+     - 88.9 / 249.3
+     - 88.9 / 249.3
+     - 34.7 / 172.9
+     - 34.7 / 172.9
+   * - ``s_axis_tready``
+     - late / early
+     - 567.4 / 477.2
+     - 568.0 / 477.1
+     - 319.9 / 275.7
+     - 320.4 / 275.6
+   * - ``verdict_valid``
+     - late / early
+     - 654.0 / 557.9
+     - 654.3 / 557.9
+     - 367.6 / 319.6
+     - 367.9 / 319.4
+   * - ``verdict_data[31:0]``
+     - late / early
+     - 696.9 / 529.9
+     - 697.6 / 529.8
+     - 389.8 / 307.7
+     - 390.4 / 307.5
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - late / early
+     - 264.0 / 172.6
+     - 264.2 / 172.6
+     - 129.5 / 89.4
+     - 129.6 / 89.4
+   * - ``scan_out[7:0]``
+     - late / early
+     - 683.4 / 169.5
+     - 683.7 / 169.5
+     - 406.6 / 86.8
+     - 407.0 / 86.8
+
+A negative setup means that data may arrive after the clock edge at the
+``clk`` pin. The input registers sit at the north edge, close to their pins,
+and the clock reaches them 340 ps or more after the ``clk`` pin, later than
+the data, so the setup of ``s_axis_tvalid`` (-66.4 ps at SS) is correct and
+the flat timing gives the same figure. The hold figures are large for the
+same reason. A top whose tree drives the block's ``clk`` pin earlier than the
+sender's registers by the block's insertion delay covers them.
+
+What the models include:
+
+- the setup and hold of every synchronous input against its clock, with the
+  5% OCV already inside, since a top does not derate timing checks;
+- the clock to output of every output, early and late, without OCV. The
+  top's own cell-delay derate of 5% on the model gives the flat figure (for
+  ``verdict_valid`` at SS, 623.1 ps in the model becomes 654.3 ps, against
+  654.0 ps flat);
+- the clock tree paths of both clocks, the minimum period and pulse width,
+  and the pin capacitances and transition limits.
+
+What the models leave out:
+
+- the exceptions with ``-through`` or ``-to``, which the model writer drops
+  (it says so in its log). The constraints have none on port paths;
+- the reset inputs. ``rst_n`` and ``presetn`` keep setup arcs to both clocks
+  and no hold arc. They were not compared, because both are asynchronous and
+  synchronized inside, and the top must treat them so;
+- the ``shift`` mode. The models hold ``scan_en`` = ``scan_mode`` = 0, so
+  those two pins have no arc, and the scan ports keep their functional arcs.
+  The top times shift with the netlist, the SPEF and ``fqv_slice_shift.sdc``;
+- ``apb_pwdata[31:1]``, which no register reads, and so have no arc;
+- the drivers, port budgets and uncertainty, which the top sets for itself,
+  and the typical-only SRAM views, whose 10% derate stays inside the block's
+  own paths.
+
+Timing of the block
+-------------------
+
+``make timing-report`` times the final database on its SPEF at SS in both
+modes, and hold at FF, one corner and mode in each session. The record
+"Slow-corner timing of the r06 layout" keeps its summary and a few paths.
+With the constraints that the layout was built with, every class of path
+meets in both modes. The worst setup at SS in ``func`` is +12.8 ps, on a
+register path of the engine's squeeze converter (the sign-off command read
++16.7 ps in r06), and the worst hold at FF is +10.1 ps, at an SRAM
+write-data pin (sign-off +8.0 ps). The ports keep at least +88.7 ps
+(``verdict_ready``) and the crossings at least +368.7 ps.
+
+The constraints for the RTL with library-cell reset selects drop the bounds
+on the reset inputs. On the r06 layout, whose reset selects still carry a
+consensus term of the pin, they leave 35 setup endpoints from the reset
+inputs failing at SS, the worst by -1,350 ps from ``presetn`` into the first
+stage of the core's copy of the APB reset under the crossing's 943 ps
+bound. The open STA reads that path the same (-1,346 ps). The timing report
+must be run again on the rebuilt layout before a top reads
+``fqv_slice_func.sdc``.
+
+Seven-layer stack
 -----------------
 
-- ``clk`` enters at the centre of the south edge, 943 ps. ``pclk`` is 5 ns and
-  asynchronous to ``clk``. Both clocks must run during their resets.
-- ``rst_n`` and ``presetn`` are asynchronous inputs, synchronized inside. Each
-  must stay low for at least 16 ``clk`` cycles and 3 ``pclk`` cycles.
-- After every core reset the north neighbour sends a NULL record before any
-  other record, once any record that the reset interrupted has ended.
-- Port budgets: 377 ps input delay on the ingest stream and ``verdict_ready``,
-  472 ps output delay on ``s_axis_tready`` and the verdict stream, 2.25 ns each
-  way on APB, all counted from the mean clock arrival at the block's
-  registers. Inputs are timed with a BUFx2 driver and outputs with 5 fF.
-- In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` = 1 and
-  ``scan_mode`` = 1. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``.
+The chip team receives the block's own stack script. ``make platform`` runs
+``flow/stack/build_stack.tcl`` on the installed ASAP7 platform and writes
+``build/platform``. It removes V7, M8, V8, M9, V9 and the pad layer from the
+technology LEF (with every via and via rule that names them), from the RC
+set-up, the routing tracks and the extraction rules, in which M7 becomes
+the top metal, and from the KLayout technology and layer map (GDS layers 75,
+80, 85, 90 and 95). The kit's DRC and LVS decks apply unchanged.
+``flow/stack/check_stack.tcl`` then checks that no file of the platform
+names a removed layer, and the script rebuilds the platform only when a
+hash of its inputs changes.
 
-Power and placement in the chip
--------------------------------
+What was not run
+----------------
 
-The block's grid ends on M7. The chip feeds it from the redistribution layer
-on one 40 um lattice of sites at block coordinates (20 + 40i, 20 + 40j), with
-VDD where i + j is even and VSS where i + j is odd. Each site has a short M7
-landing segment of its rail.
-
-The rail pattern repeats only under a shift of an even number of lattice
-steps. So the block's origin must lie at chip coordinates (40m, 40n) with
-m + n even, and the chip's own lattice must have VDD at (20 + 40a, 20 + 40b)
-for a + b even. A slice placed straight above another one goes 160 um higher;
-at 120 um it must also move 40 um east or west. Mirroring the block about a
-vertical axis maps site x = 20 + 40i to W - 20 - 40i, which is a site of the
-same rail only when W - 40 is a multiple of 80 um (likewise for the height
-under a horizontal mirror). The slice's outline does not meet that, so the
-block is placed in orientation R0 only.
-
-Static IR drop inside the block is budgeted at 2.5% of 0.63 V per rail at
-SS. The drop on the redistribution layer and the bumps comes on top of it and
-must be budgeted at chip level, because the drops of the levels add.
+- The abstract and the models have not been used in a top-level flow, and
+  the abstract has not been routed to.
+- The models cover ``func`` only and were compared at SS and FF, not at TT.
+- No crosstalk or noise analysis was run on the block, and the models carry
+  none.
+- The static IR drop is open, so the block's share of the chip's IR budget
+  is not yet met.

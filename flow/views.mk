@@ -1,9 +1,20 @@
 # INPUTS
-VIEWS_DB      ?= $(LAYOUT_DIR)/9_final/fqv_slice.odb
+# The hand-off reads a finished layout and never rebuilds it: make gds makes
+# one, and a release layout built elsewhere is named by LAYOUT_DIR. The
+# constraints must be those that the layout was built with, which
+# VIEWS_SDC_DIR names when they have changed since.
+VIEWS_FINAL   ?= $(LAYOUT_DIR)/9_final
+VIEWS_DB      ?= $(VIEWS_FINAL)/fqv_slice.odb
+VIEWS_DEF     ?= $(VIEWS_FINAL)/fqv_slice.def
+VIEWS_GDS     ?= $(VIEWS_FINAL)/fqv_slice.gds
+VIEWS_CHAINS  ?= $(LAYOUT_DIR)/3_place/fqv_slice.chains
 VIEWS_DIR     ?= build/views
-VIEWS_SDC     ?= constraints/func.sdc
+VIEWS_SDC_DIR ?= constraints
+VIEWS_SDC     ?= $(VIEWS_SDC_DIR)/func.sdc
 VIEWS_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_PYTHON  ?= python3
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
 
 # Extra options of the extraction, empty for the final database. An
 # unrouted trial database needs the option that keeps the result despite
@@ -16,9 +27,33 @@ views_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_nldm_
 VIEWS_ENV = FLOW_DIR=$(LAYOUT_FLOW) RC_TCL="$(LAYOUT_RC)" FINAL_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 
 # CONTENT SUMS
-# The layout's sums serve the views too.
-views_sum = $(call layout_sum,$(1))
-views_settings = $(call layout_settings,$(1))
+# The sums stand in the views' folder, so the layout's folder is only read.
+# The layout's own files get a rule of their own that names no layout stage,
+# so asking for a view never starts the flow.
+views_sum = $(patsubst %,$(VIEWS_DIR)/sums/%.sha256,$(1))
+views_layout_sum = $(patsubst %,$(VIEWS_DIR)/sums/layout.%.sha256,$(1))
+views_settings = $(patsubst %,$(VIEWS_DIR)/sums/settings.%.sha256,$(1))
+
+$(VIEWS_DIR)/sums/%.sha256: % views-force
+	@mkdir -p $(@D)
+	@sha256sum < $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/sums/layout.%.sha256: views-force
+	@test -f "$(VIEWS_$*)" || { echo "views: $(VIEWS_$*) is missing, so build the layout first (make gds)"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum < $(VIEWS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/sums/settings.%.sha256: views-force
+	@mkdir -p $(@D)
+	@awk -v section=$* '/^# [A-Z]+$$/ { current = $$2 } current == section' $(LAYOUT_FLOW)/settings.tcl > $@.text
+	@test -s $@.text || { echo "no section $* in $(LAYOUT_FLOW)/settings.tcl"; exit 1; }
+	@sha256sum < $@.text > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: views-force
+views-force:
 
 # $(call views_session,view,log name,more environment) keeps no output of a
 # failed run, so the next call tries again.
@@ -34,13 +69,27 @@ define views_session
 endef
 
 VIEWS_SCRIPT := $(LAYOUT_FLOW)/views.tcl tools/tools.mk
+VIEWS_TIMED := $(VIEWS_SCRIPT) $(LAYOUT_FLOW)/timing.tcl $(LAYOUT_RC)
+
+# LAYOUT AND SCAN ORDER
+# The GDS is the flow's own. The chain order comes from the placement stage,
+# which stitches the chains, and later stages keep it.
+$(VIEWS_DIR)/fqv_slice.gds: $(call views_layout_sum,GDS)
+	@mkdir -p $(@D)
+	cp $(VIEWS_GDS) $@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/fqv_slice.chains: $(call views_layout_sum,CHAINS)
+	@mkdir -p $(@D)
+	cp $(VIEWS_CHAINS) $@
 
 # ABSTRACT
-$(VIEWS_DIR)/fqv_slice.lef: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DB)) $(call views_settings,GENERAL)
+$(VIEWS_DIR)/fqv_slice.lef: $(call views_sum,$(VIEWS_SCRIPT)) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
 	$(call views_session,lef,lef,)
 
 # NETLISTS
-$(VIEWS_DIR)/fqv_slice.v $(VIEWS_DIR)/fqv_slice_lvs.v &: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DB)) $(call views_settings,GENERAL)
+$(VIEWS_DIR)/fqv_slice.v $(VIEWS_DIR)/fqv_slice_lvs.v &: $(call views_sum,$(VIEWS_SCRIPT)) $(call views_layout_sum,DB) \
+        $(call views_settings,GENERAL)
 	$(call views_session,netlist,netlist,)
 
 # PARASITICS
@@ -48,35 +97,51 @@ $(VIEWS_DIR)/fqv_slice.v $(VIEWS_DIR)/fqv_slice_lvs.v &: $(call views_sum,$(VIEW
 # of rules.
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fqv_slice_$(corner).spef)
 
-$(VIEWS_SPEFS) &: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DB) $(VIEWS_RULES)) $(call views_settings,GENERAL)
+$(VIEWS_SPEFS) &: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_RULES)) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
 	$(call views_session,spef,spef,RCX_RULES=$(VIEWS_RULES) CORNERS="$(VIEWS_CORNERS)" \
 	    EXTRACT_ARGS="$(VIEWS_EXTRACT_ARGS)")
 
 # CONSTRAINTS
-# The SDC that the router holds, written at SS with the extracted wires,
-# and a copy of the source constraints.
-$(VIEWS_DIR)/fqv_slice.sdc: $(call views_sum,$(VIEWS_SCRIPT) $(LAYOUT_FLOW)/timing.tcl $(VIEWS_DB) \
-        $(VIEWS_SDC) $(VIEWS_DIR)/fqv_slice_SS.spef $(call views_libs,SS)) $(call views_settings,GENERAL)
-	$(call views_session,sdc,sdc,CORNER=SS SDC_FILE=$(VIEWS_SDC) SPEF_FILE=$(VIEWS_DIR)/fqv_slice_SS.spef \
-	    LIB_FILES="$(call views_libs,SS)")
+# Each mode's SDC as the router holds it at SS on the extracted wires, so
+# the port budgets stand against named register clock pins and the top
+# needs none of the project's procedures.
+define views_sdc
+$(VIEWS_DIR)/fqv_slice_$(1).sdc: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_SDC_DIR)/$(1).sdc $(VIEWS_DIR)/fqv_slice_SS.spef \
+        $(call views_libs,SS)) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
+	$$(call views_session,sdc,sdc_$(1),CORNER=SS MODE=$(1) SDC_FILE=$(VIEWS_SDC_DIR)/$(1).sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_SS.spef LIB_FILES="$(call views_libs,SS)")
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
 
-$(VIEWS_DIR)/fqv_slice_func.sdc: $(call views_sum,$(VIEWS_SDC))
-	cp $(VIEWS_SDC) $@
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/fqv_slice_$(mode).sdc)
 
 # The timing models are written from a copy without set_driving_cell,
-# because the timer counts the input drivers into every arc of the model,
-# and the top would then read hold better than it is.
+# because the timer counts the drivers, that of the clock port included,
+# into every arc of the model, and the top would then read hold better than
+# it is. The derates and the clocks are copied out to time the model.
 $(VIEWS_DIR)/model/func.sdc: $(call views_sum,$(VIEWS_SDC))
 	@mkdir -p $(@D)
 	grep -v -E '^[[:space:]]*set_driving_cell' $(VIEWS_SDC) > $@.new
 	@! grep -n set_driving_cell $@.new || { echo "set_driving_cell left in $@"; exit 1; }
 	@mv $@.new $@
 
+$(VIEWS_DIR)/model/ports.sdc: $(call views_sum,$(VIEWS_SDC))
+	@mkdir -p $(@D)
+	grep -E '^(create_clock|set_load) ' $(VIEWS_SDC) > $@.new
+	@test $$(grep -c '^create_clock' $@.new) -eq 2 || { echo "$(VIEWS_SDC) does not create two clocks"; exit 1; }
+	@mv $@.new $@
+
+$(VIEWS_DIR)/model/derates.sdc: $(call views_sum,$(VIEWS_SDC))
+	@mkdir -p $(@D)
+	grep -E '^set_timing_derate -(early|late) -(cell|net)_delay [0-9.]+$$' $(VIEWS_SDC) > $@.new
+	@test -s $@.new || { echo "$(VIEWS_SDC) sets no derate on every cell"; exit 1; }
+	@mv $@.new $@
+
 # TIMING MODELS
 # One session for each corner, each with that corner's libraries alone.
 define views_model
-$(VIEWS_DIR)/fqv_slice_$(1).lib: $(call views_sum,$(VIEWS_SCRIPT) $(LAYOUT_FLOW)/timing.tcl $(VIEWS_DB) \
-        $(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) \
+$(VIEWS_DIR)/fqv_slice_$(1).lib: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
+        $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) \
         $(call views_settings,GENERAL)
 	$$(call views_session,liberty,liberty_$(1),CORNER=$(1) SDC_FILE=$(VIEWS_DIR)/model/func.sdc \
 	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))")
@@ -85,13 +150,116 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fqv_slice_$(corner).lib)
 
-.PHONY: views views-lef views-netlist views-spef views-sdc views-liberty
-views: views-lef views-netlist views-spef views-sdc views-liberty views-figures
+# MODELS AGAINST FLAT TIMING
+# Every port's arc of a model against the block timed flat on its SPEF at
+# the same corner, with the same constraints. The reset inputs are
+# asynchronous and synchronized inside, so they are listed and not
+# compared. A model may be optimistic by the tolerance (ps) at most.
+VIEWS_COMPARE_CORNERS := SS FF
+VIEWS_ASYNC_PORTS := rst_n presetn
+VIEWS_MODEL_TOLERANCE ?= 1.0
+
+define views_compare
+$(VIEWS_DIR)/ports/flat_$(1).tsv: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
+        $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) \
+        $(call views_settings,GENERAL)
+	@mkdir -p $$(@D)
+	$$(call views_session,ports_flat,ports_flat_$(1),CORNER=$(1) SDC_FILE=$(VIEWS_DIR)/model/func.sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" \
+	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" PORTS_FILE=$$@)
+
+$(VIEWS_DIR)/ports/compare_$(1).rpt: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DIR)/fqv_slice_$(1).lib \
+        $(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc)
+	$$(call views_session,ports_model,ports_model_$(1),LIB_FILES=$(VIEWS_DIR)/fqv_slice_$(1).lib \
+	    PORTS_FILE=$(VIEWS_DIR)/ports/flat_$(1).tsv MODEL_PORTS_FILE=$(VIEWS_DIR)/ports/model_$(1).tsv \
+	    PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc \
+	    MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) COMPARE_FILE=$$@)
+endef
+$(foreach corner,$(VIEWS_COMPARE_CORNERS),$(eval $(call views_compare,$(corner))))
+
+VIEWS_COMPARISONS := $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_DIR)/ports/compare_$(corner).rpt)
+
+.PHONY: views-ports views-ports-selftest
+views-ports: $(VIEWS_COMPARISONS)
+	@for report in $^; do echo "== $$report"; sed -n '/^ports /,$$p' $$report; done
+
+# The comparison must fail on the fast model judged against the slow block.
+views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/ports/flat_SS.tsv $(VIEWS_DIR)/model/ports.sdc \
+        $(VIEWS_DIR)/model/derates.sdc
+	@mkdir -p $(VIEWS_DIR)/selftest $(VIEWS_DIR)/logs
+	@if $(VIEWS_ENV) VIEW=ports_model LIB_FILES=$(VIEWS_DIR)/fqv_slice_FF.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
+	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_FF.tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
+	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
+	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_FF_on_SS.rpt \
+	        $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/views.tcl > $(VIEWS_DIR)/logs/ports_selftest.log 2>&1; then \
+	    echo "views-ports passed the fast model against the slow block"; exit 1; \
+	elif grep -q "^model against flat: [1-9][0-9]* gaps" $(VIEWS_DIR)/logs/ports_selftest.log; then \
+	    grep "^model against flat" $(VIEWS_DIR)/logs/ports_selftest.log; \
+	    echo "views-ports failed on the fast model, as it must"; \
+	else \
+	    tail -5 $(VIEWS_DIR)/logs/ports_selftest.log; echo "views-ports failed, but not on the fast model"; exit 1; \
+	fi
+
+# ABSTRACT CHECK
+# Outline, pin edges and layers as the pin order places them, supply pins
+# on the feed lattice, blockages on M1 to M7 with the pins open, and nothing
+# above M7.
+VIEWS_CHECK_ABSTRACT = $(VIEWS_PYTHON) scripts/check_abstract.py --def $(VIEWS_DEF) \
+    --pins $(LAYOUT_FLOW)/pins.tcl --settings $(LAYOUT_FLOW)/settings.tcl
+
+.PHONY: check-abstract check-abstract-selftest
+check-abstract: $(VIEWS_DIR)/fqv_slice.lef
+	$(VIEWS_CHECK_ABSTRACT) $<
+
+# Bad copies of the abstract: an M8 blockage, s_axis_tvalid on the south
+# edge, no M6 blockage, one VDD landing moved to a VSS site, the writer's own
+# blockage that covers the pins, and a file cut short.
+check-abstract-selftest: $(VIEWS_DIR)/fqv_slice.lef
+	@rm -rf $(VIEWS_DIR)/selftest/abstract
+	@mkdir -p $(VIEWS_DIR)/selftest/abstract
+	@cd $(VIEWS_DIR)/selftest/abstract && \
+	awk '{ print } /^  OBS/ { print "    LAYER M8 ;"; print "     RECT  0 0 10 10 ;" }' ../../fqv_slice.lef > m8.lef && \
+	awk '/^  PIN s_axis_tvalid$$/ { inside = 1 } inside && /^ *RECT / { $$3 = 0; $$5 = 0.084 } \
+	     /^  END s_axis_tvalid/ { inside = 0 } { print }' ../../fqv_slice.lef > edge.lef && \
+	awk '/^    LAYER M6 ;/ && obs { skip = 1; next } skip && /^ *RECT / { next } { skip = 0 } /^  OBS/ { obs = 1 } { print }' \
+	    ../../fqv_slice.lef > no_m6.lef && \
+	awk '/^  PIN VDD$$/ { inside = 1 } inside && /^ *RECT / { $$2 += 40; $$4 += 40; inside = 0 } { print }' \
+	    ../../fqv_slice.lef > rail.lef && \
+	awk '/^    LAYER M5 ;/ && obs { print; print "     RECT  0 0 566.892 120.42 ;"; next } /^  OBS/ { obs = 1 } { print }' \
+	    ../../fqv_slice.lef > covered.lef && \
+	head -c 20000 ../../fqv_slice.lef > cut.lef
+	@cd $(VIEWS_DIR)/selftest/abstract && for name in m8 edge no_m6 rail covered cut; do \
+	    if cmp -s $$name.lef ../../fqv_slice.lef; then echo "$$name.lef is no change of the abstract"; exit 1; fi; \
+	done
+	$(VIEWS_CHECK_ABSTRACT) $(VIEWS_DIR)/fqv_slice.lef > $(VIEWS_DIR)/selftest/abstract/clean.log
+	@for case in m8:'^FAIL layers' edge:'^FAIL pin s_axis_tvalid' no_m6:'^FAIL blockage M6' \
+	        rail:'^FAIL supply' covered:'^FAIL blockage M5 covers' cut:'^FAIL (read|outline|pins)'; do \
+	    name=$${case%%:*}; pattern=$${case#*:}; log=$(VIEWS_DIR)/selftest/abstract/$$name.log; \
+	    if $(VIEWS_CHECK_ABSTRACT) $(VIEWS_DIR)/selftest/abstract/$$name.lef > $$log 2>&1; then \
+	        cat $$log; echo "check-abstract passed $$name.lef"; exit 1; \
+	    elif grep -qE "$$pattern" $$log; then \
+	        grep -E "$$pattern" $$log | head -2; echo "  $$name.lef failed, as it must"; \
+	    else \
+	        cat $$log; echo "check-abstract failed on $$name.lef, but not on $$pattern"; exit 1; \
+	    fi; \
+	done
+	@echo "check-abstract-selftest PASS"
+
+# GDS LAYERS
+.PHONY: views-gds-layers
+views-gds-layers: $(VIEWS_DIR)/fqv_slice.gds
+	$(MAKE) --no-print-directory check-gds-layers CHECKS_GDS=$<
+
+.PHONY: views views-gds views-lef views-netlist views-spef views-sdc views-liberty views-chains
+views: views-gds views-lef views-netlist views-spef views-sdc views-liberty views-chains \
+    views-gds-layers check-abstract views-figures views-ports
+views-gds: $(VIEWS_DIR)/fqv_slice.gds
 views-lef: $(VIEWS_DIR)/fqv_slice.lef
 views-netlist: $(VIEWS_DIR)/fqv_slice.v $(VIEWS_DIR)/fqv_slice_lvs.v
 views-spef: $(VIEWS_SPEFS)
-views-sdc: $(VIEWS_DIR)/fqv_slice.sdc $(VIEWS_DIR)/fqv_slice_func.sdc
+views-sdc: $(VIEWS_SDCS)
 views-liberty: $(VIEWS_MODELS)
+views-chains: $(VIEWS_DIR)/fqv_slice.chains
 
 # FIGURES OF THE TIMING MODELS
 # Clock to output of verdict_valid at the 5 fF load of the constraints, and
@@ -153,13 +321,14 @@ endef
 
 .PHONY: views-figures views-figures-selftest
 views-figures: $(VIEWS_MODELS)
+	@mkdir -p $(VIEWS_DIR)/model
 	$(file >$(VIEWS_DIR)/model/figures.awk,$(value VIEWS_FIGURES))
 	awk -v load=5 -f $(VIEWS_DIR)/model/figures.awk $(VIEWS_MODELS)
 
 # The check must fail on a fast model that is a copy of the slow one.
 views-figures-selftest: $(VIEWS_MODELS)
+	@mkdir -p $(VIEWS_DIR)/model $(VIEWS_DIR)/selftest
 	$(file >$(VIEWS_DIR)/model/figures.awk,$(value VIEWS_FIGURES))
-	@mkdir -p $(VIEWS_DIR)/selftest
 	cp $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/selftest/fqv_slice_SS.lib
 	cp $(VIEWS_DIR)/fqv_slice_TT.lib $(VIEWS_DIR)/selftest/fqv_slice_TT.lib
 	cp $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/selftest/fqv_slice_FF.lib
@@ -171,3 +340,78 @@ views-figures-selftest: $(VIEWS_MODELS)
 	else \
 	    cat $(VIEWS_DIR)/selftest/figures.log; echo "views-figures failed, but not on the copied model"; exit 1; \
 	fi
+
+# PIN ORDER
+# The tables that both neighbours follow, generated from the final DEF into
+# the integration notes. The script fails on a pin that is missing or on
+# another edge than the plan gives it.
+PIN_ORDER_DOC ?= doc/pin_order.rst
+
+.PHONY: pin-order pin-order-selftest
+pin-order: $(call views_layout_sum,DEF)
+	$(VIEWS_PYTHON) scripts/pin_order.py $(VIEWS_DEF) --out $(PIN_ORDER_DOC).new
+	mv $(PIN_ORDER_DOC).new $(PIN_ORDER_DOC)
+
+# The header and pins of the final DEF, then copies with s_axis_tvalid on the
+# south edge, with apb_pready left out, and with clk unplaced.
+pin-order-selftest: $(call views_layout_sum,DEF)
+	@rm -rf $(VIEWS_DIR)/selftest/pins
+	@mkdir -p $(VIEWS_DIR)/selftest/pins
+	@awk '{ print } /^END PINS/ { print "END DESIGN"; exit }' $(VIEWS_DEF) > $(VIEWS_DIR)/selftest/pins/clean.def
+	@awk '/^ *- s_axis_tvalid / { inside = 1 } inside && /FIXED|PLACED/ { $$5 = 42; inside = 0 } { print }' \
+	    $(VIEWS_DIR)/selftest/pins/clean.def > $(VIEWS_DIR)/selftest/pins/edge.def
+	@awk '/^ *- apb_pready / { skip = 1 } skip && / ;$$/ { skip = 0; next } !skip { print }' \
+	    $(VIEWS_DIR)/selftest/pins/clean.def > $(VIEWS_DIR)/selftest/pins/missing.def
+	@awk '/^ *- clk / { inside = 1 } inside && /FIXED|PLACED/ { sub(/\+ (FIXED|PLACED) \( [0-9]+ [0-9]+ \) N/, ""); inside = 0 } \
+	     { print }' $(VIEWS_DIR)/selftest/pins/clean.def > $(VIEWS_DIR)/selftest/pins/unplaced.def
+	$(VIEWS_PYTHON) scripts/pin_order.py $(VIEWS_DIR)/selftest/pins/clean.def --out $(VIEWS_DIR)/selftest/pins/clean.rst
+	@for case in edge:'^FAIL s_axis_tvalid is on the south edge' missing:'^FAIL apb_pready is missing' \
+	        unplaced:'^FAIL clk is not placed'; do \
+	    name=$${case%%:*}; pattern=$${case#*:}; log=$(VIEWS_DIR)/selftest/pins/$$name.log; \
+	    if cmp -s $(VIEWS_DIR)/selftest/pins/$$name.def $(VIEWS_DIR)/selftest/pins/clean.def; then \
+	        echo "$$name.def is no change of the DEF"; exit 1; \
+	    fi; \
+	    if $(VIEWS_PYTHON) scripts/pin_order.py $(VIEWS_DIR)/selftest/pins/$$name.def \
+	            --out $(VIEWS_DIR)/selftest/pins/$$name.rst > $$log 2>&1; then \
+	        cat $$log; echo "pin-order passed $$name.def"; exit 1; \
+	    elif grep -qE "$$pattern" $$log; then \
+	        grep -E "$$pattern" $$log; echo "  $$name.def failed, as it must"; \
+	    else \
+	        cat $$log; echo "pin-order failed on $$name.def, but not on $$pattern"; exit 1; \
+	    fi; \
+	done
+	@echo "pin-order-selftest PASS"
+
+# TIMING REPORT
+# SS timing of both modes on the extracted wires, and hold at FF, one corner
+# and mode in each session: a summary by path group and the worst paths of
+# each group.
+TIMING_DIR ?= $(VIEWS_DIR)/timing
+TIMING_SESSIONS := SS_func SS_shift FF_func FF_shift
+
+define timing_session
+$(TIMING_DIR)/$(1)_$(2).rpt: $(call views_sum,$(LAYOUT_FLOW)/report_timing.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/$(2).sdc \
+        $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $$(@D)
+	@echo "timing: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	FLOW_DIR=$(LAYOUT_FLOW) RC_TCL="$(LAYOUT_RC)" FINAL_DB=$(VIEWS_DB) CORNER=$(1) MODE=$(2) \
+	    SDC_FILE=$(VIEWS_SDC_DIR)/$(2).sdc SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" \
+	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" REPORT_FILE=$$@ $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/report_timing.tcl > $(TIMING_DIR)/$(1)_$(2).log 2>&1 \
+	    || { rm -f $$@; tail -20 $(TIMING_DIR)/$(1)_$(2).log; echo "timing: $(1) $(2) failed, see $(TIMING_DIR)/$(1)_$(2).log"; exit 1; }; \
+	echo "elapsed $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TIMING_DIR)/$(1)_$(2).log
+endef
+$(foreach session,$(TIMING_SESSIONS),$(eval $(call timing_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+.PHONY: timing-report
+timing-report: $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session).rpt)
+	@for session in $(TIMING_SESSIONS); do sed -n '/^SUMMARY/,/^$$/p' $(TIMING_DIR)/$$session.rpt; done
+
+# HAND-OFF
+# The layout, then every view, its checks, the timing report and the pin
+# order, in one call.
+.PHONY: handoff
+handoff:
+	$(MAKE) gds
+	$(MAKE) views timing-report pin-order

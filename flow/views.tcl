@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/settings.tcl
-set_thread_count 3
+set_thread_count 4
 set out $::env(VIEWS_DIR)
 set view $::env(VIEW)
 
@@ -10,15 +10,174 @@ set view $::env(VIEW)
 if {[info exists ::env(LIB_FILES)]} {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
 }
-read_db $::env(FINAL_DB)
+if {$view ne "ports_model"} {
+    read_db $::env(FINAL_DB)
+}
+
+# {xMin yMin xMax yMax} less a list of holes, as rectangles. Slabs between
+# the holes' x edges with the same free spans are merged.
+proc cover_without {box holes} {
+    lassign $box x0 y0 x1 y1
+    set edges [list $x0 $x1]
+    foreach hole $holes {
+        lappend edges [lindex $hole 0] [lindex $hole 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set slabs {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set taken {}
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hx0 <= $left && $hx1 >= $right} {
+                lappend taken [list $hy0 $hy1]
+            }
+        }
+        set free {}
+        set bottom $y0
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span low high
+            if {$low > $bottom} {
+                lappend free [list $bottom $low]
+            }
+            set bottom [expr {max($bottom, $high)}]
+        }
+        if {$bottom < $y1} {
+            lappend free [list $bottom $y1]
+        }
+        if {[llength $slabs] && [lindex $slabs end 2] eq $free && [lindex $slabs end 1] == $left} {
+            lset slabs end 1 $right
+        } else {
+            lappend slabs [list $left $right $free]
+        }
+    }
+    set rects {}
+    foreach slab $slabs {
+        lassign $slab left right free
+        foreach span $free {
+            lappend rects [list $left [lindex $span 0] $right [lindex $span 1]]
+        }
+    }
+    return $rects
+}
+
+# Port arcs as the timer sees them from the clock port: setup and hold of an
+# input, late and early clock to output. Every port delay is 0 on the port's
+# own clock and the uncertainty is removed, because the model holds neither.
+# A port without a clock must have no path at all.
+proc port_arcs {ports} {
+    set arcs {}
+    foreach {name direction clock} $ports {
+        set port [get_ports $name]
+        set from [expr {$direction eq "input" ? "-from" : "-to"}]
+        if {$clock eq "-"} {
+            set found [find_timing_paths $from $port -path_delay min_max]
+            lappend arcs [list $name $direction - [expr {[llength $found] ? "unexpected" : "none"}] -]
+            continue
+        }
+        set late [find_timing_paths $from $port -path_delay max -sort_by_slack]
+        set early [find_timing_paths $from $port -path_delay min -sort_by_slack]
+        if {$direction eq "input"} {
+            set period [get_property [get_clocks $clock] period]
+            lappend arcs [list $name $direction $clock setup \
+                [expr {[llength $late] ? $period - [get_property [lindex $late 0] slack] : "-"}]]
+            lappend arcs [list $name $direction $clock hold \
+                [expr {[llength $early] ? -[get_property [lindex $early 0] slack] : "-"}]]
+        } else {
+            lappend arcs [list $name $direction $clock late \
+                [expr {[llength $late] ? [get_property [lindex $late 0] arrival] : "-"}]]
+            lappend arcs [list $name $direction $clock early \
+                [expr {[llength $early] ? [get_property [lindex $early 0] arrival] : "-"}]]
+        }
+    }
+    return $arcs
+}
+
+proc retime_ports {ports} {
+    foreach {name direction clock} $ports {
+        set port [get_ports $name]
+        set use [expr {$clock eq "-" ? "clk" : $clock}]
+        if {$direction eq "input"} {
+            set_input_delay 0 -clock $use $port
+        } else {
+            set_output_delay 0 -clock $use $port
+        }
+    }
+    unset_clock_uncertainty -setup -hold [all_clocks]
+}
+
+proc write_arcs {file derated plain {others {}}} {
+    set table [open $file.new w]
+    puts $table "# port\tdirection\tclock\tarc\tderated\tplain"
+    foreach with $derated without $plain {
+        puts $table [join [concat $with [lindex $without 4]] \t]
+    }
+    foreach row $others {
+        puts $table [join $row \t]
+    }
+    close $table
+    file rename -force $file.new $file
+}
 
 switch $view {
     lef {
         # ABSTRACT
-        # Every layer in use, M1 to M7, is blocked over the whole block, so
-        # the top reaches only the M5 signal pins on the edges and the M7
-        # supply landing segments.
-        write_abstract_lef -bloat_occupied_layers $out/$design.lef
+        # Every layer in use, M1 to M7, is blocked over the whole die. The
+        # writer lays that blockage over the pins too, and a router at the
+        # top then finds no access to them, so each pin shape, grown by its
+        # layer's pitch, is cut out of its own layer's blockage.
+        write_abstract_lef -bloat_occupied_layers $out/$design.lef.written
+        set block [ord::get_db_block]
+        set dbu [$block getDefUnits]
+        set die [$block getDieArea]
+        set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+        set holes {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    set layer [$box getTechLayer]
+                    set grow [$layer getPitch]
+                    dict lappend holes [$layer getName] [list \
+                        [expr {max([$box xMin] - $grow, [lindex $die_box 0])}] \
+                        [expr {max([$box yMin] - $grow, [lindex $die_box 1])}] \
+                        [expr {min([$box xMax] + $grow, [lindex $die_box 2])}] \
+                        [expr {min([$box yMax] + $grow, [lindex $die_box 3])}]]
+                }
+            }
+        }
+
+        set source [open $out/$design.lef.written]
+        set lines [split [read $source] \n]
+        close $source
+        set text {}
+        set inside 0
+        set layer {}
+        foreach line $lines {
+            if {[regexp {^  OBS\s*$} $line]} {
+                set inside 1
+            } elseif {$inside && [regexp {^  END\s*$} $line]} {
+                set inside 0
+            } elseif {$inside && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+                lappend text $line
+                if {[dict exists $holes $layer]} {
+                    foreach rect [cover_without $die_box [dict get $holes $layer]] {
+                        lappend text [format "     RECT  %s %s %s %s ;" \
+                            {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+                    }
+                }
+                continue
+            } elseif {$inside && [dict exists $holes $layer] && [regexp {^\s*RECT } $line]} {
+                continue
+            }
+            lappend text $line
+        }
+        set target [open $out/$design.lef w]
+        puts -nonewline $target [join $text \n]
+        close $target
+        file delete $out/$design.lef.written
+        foreach layer [dict keys $holes] {
+            puts "abstract: [llength [dict get $holes $layer]] pin openings in the $layer blockage"
+        }
     }
 
     netlist {
@@ -49,7 +208,8 @@ switch $view {
     }
 
     sdc -
-    liberty {
+    liberty -
+    ports_flat {
         # CONSTRAINTS ON EXTRACTED WIRES
         # The port budgets count from the mean register clock arrival, so the
         # SPEF is read before the constraints. It is read again after them,
@@ -59,16 +219,190 @@ switch $view {
         set ::clock_tree_built 1
         source $::env(FLOW_DIR)/timing.tcl
         read_spef $::env(SPEF_FILE)
-
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
-        report_checks -path_delay max -through [get_ports s_axis_tvalid] -digits 1
-        report_checks -path_delay max -to [get_ports verdict_valid] -digits 1
 
         if {$view eq "sdc"} {
-            write_sdc $out/$design.sdc
-        } else {
+            write_sdc $out/${design}_$::env(MODE).sdc
+        } elseif {$view eq "liberty"} {
             write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+        } else {
+            # FLAT PORT ARCS
+            # Each port's clock is the one that captures its paths, or
+            # launches them for an output. The reset inputs are listed only.
+            set ports {}
+            set async {}
+            foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+                set name [get_full_name $port]
+                set direction [get_property $port direction]
+                if {$name in $::env(ASYNC_PORTS)} {
+                    lappend async [list $name $direction - async - -]
+                    continue
+                }
+                if {$direction eq "input"} {
+                    set ends [find_timing_paths -from $port -path_delay max -group_path_count 10]
+                    set clocks [lsort -unique [lmap end $ends {get_name [get_property $end endpoint_clock]}]]
+                } else {
+                    set ends [find_timing_paths -to $port -path_delay max -group_path_count 10]
+                    set clocks [lsort -unique [lmap end $ends {get_name [get_property $end startpoint_clock]}]]
+                }
+                if {[llength $clocks] > 1} {
+                    error "port $name has paths of several clocks: $clocks"
+                }
+                lappend ports $name $direction [expr {[llength $clocks] ? [lindex $clocks 0] : "-"}]
+            }
+
+            unset_input_delay [all_inputs -no_clocks]
+            unset_output_delay [all_outputs]
+            retime_ports $ports
+            set derated [port_arcs $ports]
+            unset_timing_derate
+            set plain [port_arcs $ports]
+            write_arcs $::env(PORTS_FILE) $derated $plain $async
+        }
+    }
+
+    ports_model {
+        # MODEL PORT ARCS
+        # The model is timed inside a wrapper with the flat session's ports,
+        # clocks and loads, once plain and once with the derates that the
+        # constraints set on every cell, as a top level derates the model.
+        set flat {}
+        set ports {}
+        set source [open $::env(PORTS_FILE)]
+        foreach line [split [read $source] \n] {
+            if {$line eq "" || [string match #* $line]} continue
+            set row [split $line \t]
+            if {[llength $row] != 6} {
+                error "cannot read the line '$line' of $::env(PORTS_FILE)"
+            }
+            lassign $row name direction clock arc
+            dict set flat $name,$arc $row
+            dict set ports $name [list $direction $clock]
+        }
+        close $source
+        if {![dict size $ports]} {
+            error "$::env(PORTS_FILE) lists no port"
+        }
+
+        set buses [dict create clk input pclk input]
+        set widths {}
+        dict for {name info} $ports {
+            set base $name
+            if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+                set width [expr {$bit + 1}]
+                if {[dict exists $widths $base]} {
+                    set width [expr {max($width, [dict get $widths $base])}]
+                }
+                dict set widths $base $width
+            }
+            dict set buses $base [lindex $info 0]
+        }
+        set declarations {}
+        set connections {}
+        dict for {base direction} $buses {
+            if {[dict exists $widths $base]} {
+                lappend declarations "  $direction \[[expr {[dict get $widths $base] - 1}]:0\] $base;"
+            } else {
+                lappend declarations "  $direction $base;"
+            }
+            lappend connections ".$base\($base\)"
+        }
+        set wrapper [open $::env(MODEL_PORTS_FILE).v w]
+        puts $wrapper "module model_top ([join [dict keys $buses] {, }]);"
+        puts $wrapper [join $declarations \n]
+        puts $wrapper "  $design u_block ([join $connections {, }]);"
+        puts $wrapper "endmodule"
+        close $wrapper
+        read_verilog $::env(MODEL_PORTS_FILE).v
+        link_design model_top
+
+        read_sdc $::env(PORTS_SDC)
+        set_propagated_clock [all_clocks]
+        set timed {}
+        dict for {name info} $ports {
+            if {![dict exists $flat $name,async]} {
+                lappend timed $name {*}$info
+            }
+        }
+        retime_ports $timed
+        set plain [port_arcs $timed]
+        source $::env(DERATES_SDC)
+        set derated [port_arcs $timed]
+        write_arcs $::env(MODEL_PORTS_FILE) $derated $plain
+
+        # MODEL AGAINST FLAT
+        # A model is optimistic where it asks less setup or hold than the
+        # block, or gives a later early or an earlier late clock to output.
+        # The figures with derates decide, because the top times so.
+        set tolerance $::env(MODEL_TOLERANCE)
+        set layout "%-22s %-5s %-6s %9s %9s %9s %9s  %s"
+        set report [open $::env(COMPARE_FILE).new w]
+        puts $report [format $layout port clock arc flat model "flat 0%" "model 0%" verdict]
+        set gaps 0
+        set groups {}
+        foreach arc $derated arc_plain $plain {
+            lassign $arc name direction clock kind model_value
+            set model_plain [lindex $arc_plain 4]
+            set flat_value -
+            set flat_plain -
+            set verdict ok
+            if {$kind eq "unexpected"} {
+                set verdict "GAP the model has paths where the block has none"
+            } elseif {![dict exists $flat $name,$kind]} {
+                set verdict "GAP the block has no $kind arc here"
+            } else {
+                lassign [dict get $flat $name,$kind] name direction clock kind flat_value flat_plain
+                if {$flat_value eq "-" || $model_value eq "-"} {
+                    if {$flat_value ne $model_value} {
+                        set verdict "GAP one side has no path"
+                    }
+                } else {
+                    set optimism [expr {$kind eq "early" ? $model_value - $flat_value : $flat_value - $model_value}]
+                    if {$optimism > $tolerance} {
+                        set verdict [format "GAP model optimistic by %.1f ps" $optimism]
+                    }
+                    regsub {\[\d+\]$} $name {[*]} group
+                    dict lappend groups [list $group $kind] [list $flat_value $model_value $optimism]
+                }
+            }
+            if {[string match GAP* $verdict]} {
+                incr gaps
+            }
+            set figures [lmap value [list $flat_value $model_value $flat_plain $model_plain] {
+                expr {$value eq "-" ? "-" : [format %.1f $value]}
+            }]
+            puts $report [format $layout $name $clock $kind {*}$figures $verdict]
+        }
+        dict for {key row} $flat {
+            if {[lindex $row 3] eq "async"} {
+                puts $report [format $layout [lindex $row 0] - async - - - - "not compared"]
+            } elseif {[lindex $row 3] eq "unexpected"} {
+                puts $report [format $layout [lindex $row 0] - none - - - - "GAP the block has paths but no clock"]
+                incr gaps
+            }
+        }
+
+        # Worst figure of each bus: the largest requirement or late time,
+        # the smallest early time, and the largest optimism.
+        puts $report ""
+        puts $report [format "%-22s %-6s %5s %9s %9s %9s" ports arc count flat model optimism]
+        dict for {key rows} $groups {
+            lassign $key group kind
+            set pick [expr {$kind eq "early" ? "min" : "max"}]
+            set worst_flat [tcl::mathfunc::$pick {*}[lmap row $rows {lindex $row 0}]]
+            set worst_model [tcl::mathfunc::$pick {*}[lmap row $rows {lindex $row 1}]]
+            set most [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+            puts $report [format "%-22s %-6s %5d %9.1f %9.1f %9.1f" $group $kind [llength $rows] \
+                $worst_flat $worst_model $most]
+        }
+        puts $report ""
+        puts $report "$gaps gaps over $tolerance ps"
+        close $report
+        file rename -force $::env(COMPARE_FILE).new $::env(COMPARE_FILE)
+        puts "model against flat: $gaps gaps over $tolerance ps"
+        if {$gaps} {
+            error "model against flat: $gaps gaps over $tolerance ps, see $::env(COMPARE_FILE)"
         }
     }
 
