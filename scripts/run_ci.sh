@@ -65,6 +65,7 @@ step feed-lattice python3 scripts/check_feed_lattice.py build/layout/3_place/fqv
 step scan-shift make scan-shift
 step gds-layers make check-gds-layers
 step cells make check-cells
+step views make views check-abstract-selftest pin-order-selftest views-ports-selftest
 
 wait
 collect signoff-function
