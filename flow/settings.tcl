@@ -58,17 +58,17 @@ set pin_pitch 0.576                     ;# 12 M5 tracks
 # POWER
 set feed_layer M7
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 4.32
 set m6_width 0.544
-set m6_band_width 0.16                  ;# thin straps in the north bus band
+set m6_band_width 0.288                 ;# thin straps in the north bus band
 set m6_pitch 2.72
 set m7_width 0.544
 set m7_pitch 2.4
 set feed_pitch 40.0
 set feed_offset 20.0
 set feed_clearance 2.0                  ;# keeps continuous M7 straps off the feed columns
-set feed_length 12.0
+set feed_length 30.0
 set v6_cut_pitch 0.078                  ;# V6 cuts 46 nm apart, the deck wants 45
 
 # PLACEMENT
