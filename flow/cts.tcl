@@ -260,9 +260,16 @@ proc snap_to_row {inst x y} {
     }
     set box [$best getBBox]
     set site [[$best getSite] getWidth]
-    set left [expr {$x - [[$inst getMaster] getWidth] / 2 - [$box xMin]}]
+    set width [[$inst getMaster] getWidth]
+
+    # The row's end caps are fixed, so the buffer keeps clear of them.
+    set cap [[[ord::get_db] findMaster $::tap_master] getWidth]
+    set column [expr {round(($x - $width / 2 - [$box xMin]) / double($site))}]
+    set first [expr {int(ceil($cap / double($site)))}]
+    set last [expr {int(floor(([$box dx] - $cap - $width) / double($site)))}]
+    set column [expr {min(max($column, $first), $last)}]
     $inst setOrient [$best getOrient]
-    $inst setLocation [expr {[$box xMin] + round($left / $site) * $site}] [$box yMin]
+    $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
     $inst setPlacementStatus FIRM
 }
 

@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/layout"                 # -D layout=FOLDER judges a layout built elsewhere
+front = "build/front"                   # and -D front=FOLDER its synthesis
 
 [files]
-synth = "build/front/synth/fqv_slice.v"
+synth = "$front/synth/fqv_slice.v"
 def = "$layout/9_final/fqv_slice.def"
 gds = "$layout/9_final/fqv_slice.gds"
 
