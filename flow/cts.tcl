@@ -247,29 +247,32 @@ puts "cts: $moved leaf buffers moved to their registers"
 # beside the leaf. It is fixed in its row, and the legalizer moves the
 # cells under it.
 proc snap_to_row {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set cap [[[ord::get_db] findMaster $::tap_master] getWidth]
+
+    # The nearest site of any row, inside the row's fixed end caps. In a
+    # channel between SRAMs the rows are short, and a row above the macros
+    # may lie nearer in y but far from the registers.
     set best {}
     set best_distance inf
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        if {$x < [$box xMin] || $x >= [$box xMax]} continue
-        set distance [expr {abs([$box yMin] - $y)}]
+        set site [[$row getSite] getWidth]
+        set first [expr {int(ceil($cap / double($site)))}]
+        set last [expr {int(floor(([$box dx] - $cap - $width) / double($site)))}]
+        if {$last < $first} continue
+        set column [expr {round(($x - $width / 2 - [$box xMin]) / double($site))}]
+        set column [expr {min(max($column, $first), $last)}]
+        set left [expr {[$box xMin] + $column * $site}]
+        set distance [expr {abs($left + $width / 2 - $x) + abs([$box yMin] - $y)}]
         if {$distance < $best_distance} {
-            set best $row
+            set best [list $row $left]
             set best_distance $distance
         }
     }
-    set box [$best getBBox]
-    set site [[$best getSite] getWidth]
-    set width [[$inst getMaster] getWidth]
-
-    # The row's end caps are fixed, so the buffer keeps clear of them.
-    set cap [[[ord::get_db] findMaster $::tap_master] getWidth]
-    set column [expr {round(($x - $width / 2 - [$box xMin]) / double($site))}]
-    set first [expr {int(ceil($cap / double($site)))}]
-    set last [expr {int(floor(([$box dx] - $cap - $width) / double($site)))}]
-    set column [expr {min(max($column, $first), $last)}]
-    $inst setOrient [$best getOrient]
-    $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+    lassign $best row left
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
 }
 
