@@ -13,6 +13,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) files $1 sdc $2 platform $3 out $4 \
 # laypnr takes OpenROAD's command line and Tcl.
 PNR := laypnr
 PNR_FLAGS := -exit -no_init
+# Its hold repair also pads ends that already meet the margin, which made
+# 3,950 of the 4,101 ECO buffers of the first full pass. The ECO asks for
+# misses only.
+PNR_HOLD_ARGS := -hold_missed_only
 
 # SIMULATION
 SIM := poppy
