@@ -30,7 +30,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} {
             set master_before [lindex [dict get $before [$inst getName]] 0]

@@ -21,7 +21,7 @@ LAYOUT_TRACKS     := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 LAYOUT_FLOW := flow
 LAYOUT_ENV  = FLOW_DIR=$(LAYOUT_FLOW) TECH_LEF="$(LAYOUT_TECH_LEF)" CELL_LEFS="$(LAYOUT_CELL_LEFS)" \
     MACRO_LEFS="$(LAYOUT_MACRO_LEFS)" LIB_FILES="$(LAYOUT_LIBS)" FAST_LIB_FILES="$(LAYOUT_FAST_LIBS)" \
-    RC_TCL="$(LAYOUT_RC)" RCX_RULES="$(LAYOUT_RCX)" \
+    RC_TCL="$(LAYOUT_RC)" RCX_RULES="$(LAYOUT_RCX)" OPENROAD="$(OPENROAD)" HOLD_REPAIR_ARGS="$(PNR_HOLD_ARGS)" \
     TRACKS_TCL="$(LAYOUT_TRACKS)" NETLIST="$(LAYOUT_NETLIST)" SDC_FILE="$(LAYOUT_SDC)"
 
 # CONTENT SUMS
@@ -85,6 +85,7 @@ $(LAYOUT_DIR)/5_cts/fqv_slice.odb: \
     $(call layout_settings,GENERAL TAPS CLOCKS)
 	$(call layout_stage,5_cts,cts.tcl,$(LAYOUT_DIR)/3_place/fqv_slice.odb)
 
+LAYOUT_EXTRACTION := $(LAYOUT_FLOW)/parasitics.tcl $(LAYOUT_FLOW)/extract.tcl $(LAYOUT_RCX)
 LAYOUT_CORNERS := $(LAYOUT_FLOW)/libraries.tcl $(LAYOUT_FLOW)/open_routed.tcl $(LAYOUT_FAST_LIBS)
 
 $(LAYOUT_DIR)/6_groute/fqv_slice.odb: \
@@ -93,11 +94,10 @@ $(LAYOUT_DIR)/6_groute/fqv_slice.odb: \
 	$(call layout_stage,6_groute,groute.tcl,$(LAYOUT_DIR)/5_cts/fqv_slice.odb)
 
 $(LAYOUT_DIR)/7_route/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/route.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/6_groute/fqv_slice.odb) \
+    $(call layout_sum,$(LAYOUT_FLOW)/route.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
+        $(LAYOUT_DIR)/6_groute/fqv_slice.odb) \
     $(call layout_settings,GENERAL ROUTING)
 	$(call layout_stage,7_route,route.tcl,$(LAYOUT_DIR)/6_groute/fqv_slice.odb)
-
-LAYOUT_EXTRACTION := $(LAYOUT_FLOW)/parasitics.tcl $(LAYOUT_RCX)
 
 $(LAYOUT_DIR)/8_eco/fqv_slice.odb: \
     $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \

@@ -1,8 +1,12 @@
-# The kit has one set of extraction rules, so both corners read the same
-# parasitics and differ in their Liberty only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$design.spef
+# The router's own extraction gives short nets about 10% more capacitance
+# and the trunk less than the sign-off extraction does from the same rules,
+# so hold read up to 12 ps better than at sign-off. The stage's DEF, written
+# just before, is extracted by OpenROAD instead.
+set ::env(EXTRACT_DEF) $out/$design.def
+set ::env(EXTRACT_SPEF) $out/$design.spef
+set ::env(VIA_RESISTANCE) $via_resistance
+exec $::env(OPENROAD) -no_splash -no_init -threads $thread_count -exit $::env(FLOW_DIR)/extract.tcl \
+    > $out/extract.log 2>@1
 foreach corner {ss ff} {
     read_spef -corner $corner $out/$design.spef
 }

@@ -95,12 +95,13 @@ set layer_adjustments {M2-M4 0.2 M5-M7 0.1}
 set route_setup_margin 0.0
 set route_hold_margin 5.0               ;# ps, at FF
 set route_threads 8
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}   ;# ohms a cut, the kit's
 set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every Vt, so each implant has a filler
 
 # ECO
 set eco_setup_margin 0.0
-set eco_hold_margin 10.0               ;# ps, the sign-off timer read up to 7 ps less hold than the flow's
+set eco_hold_margin 2.0                ;# ps, port budgets read up to 2 ps apart with two corners loaded
 
 # CLOCKS
 set cts_threads 4
