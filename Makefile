@@ -2,6 +2,8 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include tools/unit.mk
 -include tools/scan.mk
+-include tools/bench.mk
+-include tb/formal/formal.mk
 
 TOP := fqv_slice
 BUILD := build

@@ -54,6 +54,7 @@ step platform make platform
 step model python3 -m unittest discover -s model
 step xcheck make xcheck
 step unit make unit
+step bench-lanes make bench-lanes
 step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
@@ -63,6 +64,7 @@ background signoff-function signoff run signoff/fqv_slice.toml --only lock,desig
 step flow make ci-flow
 step feed-lattice python3 scripts/check_feed_lattice.py build/layout/3_place/fqv_slice.def
 step scan-shift make scan-shift
+step xcheck-netlist make xcheck-netlist xcheck-netlist-selftest
 step gds-layers make check-gds-layers
 step cells make check-cells
 step views make views check-abstract-selftest pin-order-selftest views-ports-selftest

@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module fqv_slice_tb;
+module fqv_slice_tb #(
+  parameter int LANES = 2                  // for runs of the slice built at three or four lanes
+);
 
   // STREAM AND REGISTER CONSTANTS
   localparam logic [31:0] PRIME = 32'h7f00_0001;
@@ -33,6 +35,7 @@ module fqv_slice_tb;
   // LIMITS OF THE SPECIFICATION
   localparam int LATENCY_LANE_LIMIT = 264_000;  // four query times at the goal, divided by LANES
   localparam int QUERY_LANE_LIMIT = 66_000;
+  localparam int WORKLOAD_CYCLES_TWO_LANES = 29_318;   // the plan's figure for the workload at two lanes
   localparam int RESET_CLK_CYCLES = 16;
   localparam int RESET_PCLK_CYCLES = 3;
   localparam int TREADY_RISE_CYCLES = 8;
@@ -54,6 +57,10 @@ module fqv_slice_tb;
   localparam int APB_TIMEOUT = 200;        // pclk cycles
   localparam int STALL_LIMIT = 250_000;    // clk cycles with work pending and no beat or verdict
   localparam int COUNTER_LAG = 64;         // clk cycles from a record's last beat to its count
+  localparam int LONG_QUERIES = 260;       // a batch of more than DESCRIPTORS_AHEAD queries
+  localparam int LONG_AHEAD = 320;         // descriptors sent ahead in the batch that breaks the rule
+  localparam int LONG_QUERY_CYCLES = 40_000;   // watchdog share of one query in the long runs
+  localparam int HELD_CYCLES = 100_000;    // cycles that s_axis_tready must stay low behind a full ring
 
   localparam int READY_HIGH = 0;
   localparam int READY_TOGGLE = 1;
@@ -138,7 +145,15 @@ module fqv_slice_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
+  // Sign-off judges the slice as built, so only the lane-count builds of
+  // tools/bench.mk override its parameter.
+`ifdef FQV_BENCH_LANES
+  fqv_slice #(
+    .LANES(LANES)
+  ) dut (
+`else
   fqv_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -664,6 +679,7 @@ module fqv_slice_tb;
   logic [31:0] held_verdict_data;
   bit held_verdict = 0;
   longint last_progress_cycle = 0;
+  bit stall_expected = 0;
   bit prev_rst_n = 0;
 
   task automatic sample_core();
@@ -738,7 +754,8 @@ module fqv_slice_tb;
       last_progress_cycle = core_cycle;
     end
 
-    if ((expected_verdicts.size() != 0 || stream_presented) && core_cycle - last_progress_cycle > STALL_LIMIT) begin
+    if (!stall_expected && (expected_verdicts.size() != 0 || stream_presented)
+        && core_cycle - last_progress_cycle > STALL_LIMIT) begin
       fail($sformatf("no beat and no verdict for %0d cycles", STALL_LIMIT));
       finish_run();
     end
@@ -1012,6 +1029,8 @@ module fqv_slice_tb;
       fail($sformatf("CAPABILITY lane latency %0d, expected 8", data[7:4]));
     if (data[3:0] < 2 || data[3:0] > 4)
       fail($sformatf("CAPABILITY LANES %0d outside 2 to 4", data[3:0]));
+    if (data[3:0] != 4'(LANES))
+      fail($sformatf("CAPABILITY LANES %0d, the slice was built with %0d", data[3:0], LANES));
     if (data[12:8] != ((data[3:0] == 4) ? 5'd12 : 5'd8))
       fail($sformatf("CAPABILITY CONTEXTS %0d does not follow LANES %0d", data[12:8], data[3:0]));
     if (capability_known && data !== capability_value)
@@ -1200,8 +1219,9 @@ module fqv_slice_tb;
     end
   endtask
 
-  task automatic print_figures();
+  task automatic print_figures(bit workload);
     longint query_cycles;
+    int expected;
     if (first_descriptor_cycle < 0 || verdicts_seen == 0) begin
       fail("no descriptor or no verdict for the figures");
       return;
@@ -1212,6 +1232,18 @@ module fqv_slice_tb;
     if (query_cycles * lanes > QUERY_LANE_LIMIT)
       fail($sformatf("%0d cycles per query at %0d lanes is over %0d / LANES", query_cycles, lanes,
                      QUERY_LANE_LIMIT));
+    if (!workload)
+      return;
+
+    // The plan gives the workload's figure at two lanes. A change of the
+    // engine's schedule that keeps every verdict right still moves it, so it
+    // is compared exactly; +query_cycles=N sets another figure, 0 none.
+    expected = (lanes == 2) ? WORKLOAD_CYCLES_TWO_LANES : 0;
+    void'($value$plusargs("query_cycles=%d", expected));
+    if (expected == 0)
+      $display("no workload figure given for %0d lanes, query_cycles not compared", lanes);
+    else if (query_cycles != expected)
+      fail($sformatf("%0d cycles per query, the figure for %0d lanes is %0d", query_cycles, lanes, expected));
   endtask
 
   // TESTS
@@ -1257,7 +1289,7 @@ module fqv_slice_tb;
   // The workload back to back with verdict_ready high.
   task automatic test_workload();
     test_case("workload", 0, 0);
-    print_figures();
+    print_figures(1);
   endtask
 
   // Small or mixed case under verdict backpressure. The ready line is held
@@ -1912,6 +1944,110 @@ module fqv_slice_tb;
     status_expect(32'h0, "at the end");
   endtask
 
+  // LONG BATCHES
+  // These run outside CI. The first keeps DESCRIPTORS_AHEAD descriptors ahead
+  // of their OPENINGS records for the whole batch, so the ring is full with
+  // the four queries in the slots, and every verdict must still come.
+  task automatic test_long_limit();
+    int count;
+    int sent;
+    int accepts;
+    longint start;
+    count = LONG_QUERIES;
+    void'($value$plusargs("queries=%d", count));
+    load_case("workload");
+    require_queries(1);
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = longint'(count) * LONG_QUERY_CYCLES;
+    initial_reset();
+    read_capability();
+    push_setup(0);
+    wait_stream_idle();
+    start = core_cycle;
+
+    sent = 0;
+    while (sent < count && sent < DESCRIPTORS_AHEAD) begin
+      push_descriptor(sent % queries, 0);
+      sent++;
+    end
+    for (int q = 0; q < count; q++) begin
+      push_record(query_openings[q % queries], 0);
+      if (sent < count) begin
+        push_descriptor(sent % queries, 0);
+        sent++;
+      end
+    end
+
+    wait_stream_idle();
+    wait_verdicts();
+    drain();
+    accepts = 0;
+    for (int q = 0; q < count; q++)
+      accepts += int'(case_verdicts[q % queries][31]);
+    check_counters(count, accepts, 0);
+    status_expect(32'h0, "at the end of the batch");
+    $display("long batch: %0d queries with up to %0d descriptors ahead took %0d clk cycles, %0d verdicts as expected",
+             count, DESCRIPTORS_AHEAD, last_verdict_cycle - start, verdicts_seen);
+    print_figures(0);
+  endtask
+
+  // The second sends LONG_AHEAD descriptors before any OPENINGS record, which
+  // breaks the sender's rule. The ring fills, s_axis_tready must stay low
+  // with no verdict, and a core reset must clear it.
+  task automatic test_long_over();
+    int count;
+    int setup_beats;
+    int taken;
+    longint start;
+    longint stalled;
+    logic [31:0] status;
+    count = LONG_AHEAD;
+    void'($value$plusargs("ahead=%d", count));
+    load_case("workload");
+    require_queries(1);
+    initial_reset();
+    read_capability();
+    push_setup(0);
+    wait_stream_idle();
+    setup_beats = beats_accepted;
+    start = core_cycle;
+
+    for (int d = 0; d < count; d++)
+      push_descriptor(d % queries, 0);
+    for (int q = 0; q < count; q++)
+      push_record(query_openings[q % queries], 0);
+    stall_expected = 1;
+    while (core_cycle - last_progress_cycle < HELD_CYCLES)
+      @(core_sampled);
+    stalled = last_progress_cycle;
+
+    taken = beats_accepted - setup_beats;
+    apb_read(ADDR_STATUS, status);
+    $display("long ahead: %0d descriptors sent ahead, %0d beats taken, the last at cycle %0d (%0d after the first), STATUS %08h, %0d verdicts, s_axis_tready %b for %0d cycles since",
+             count, taken, stalled, stalled - start, status, verdicts_seen, s_axis_tready, core_cycle - stalled);
+    if (count > RING_ENTRIES) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready high behind a full descriptor ring");
+      if (taken < RING_ENTRIES || taken > RING_ENTRIES + WAITING_BEATS)
+        fail($sformatf("%0d descriptor beats taken, expected %0d to %0d", taken, RING_ENTRIES,
+                       RING_ENTRIES + WAITING_BEATS));
+      if (status[12:4] != 9'(RING_ENTRIES))
+        fail($sformatf("STATUS %08h does not show a full ring", status));
+      if (verdicts_seen != 0)
+        fail($sformatf("%0d verdicts sent with every OPENINGS record behind the full ring", verdicts_seen));
+    end else begin
+      fail($sformatf("+ahead=%0d does not pass the ring's %0d entries", count, RING_ENTRIES));
+    end
+
+    pulse_rst_n(1);
+    stall_expected = 0;
+    wait_cut();
+    push_null();
+    wait_stream_idle();
+    wait_cycles(32);
+    status_expect(32'h0, "after the reset that empties the full ring");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1961,6 +2097,8 @@ module fqv_slice_tb;
       "rewrite": test_rewrite();
       "reset_core": test_reset_core();
       "reset_sweep": test_reset_sweep();
+      "long_limit": test_long_limit();
+      "long_over": test_long_over();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

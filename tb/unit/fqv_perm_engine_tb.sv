@@ -15,6 +15,7 @@ module fqv_perm_engine_tb;
   localparam int PRODUCTS       = 2144;
   localparam int STREAM         = 192;     // permutations of the throughput run
   localparam int WARM_UP        = 32;      // squeezes before the throughput window
+  localparam int CONVERSION     = 8;       // cycles of one digest conversion
 
   logic clk = 1'b0;
   logic rst;
@@ -88,6 +89,8 @@ module fqv_perm_engine_tb;
   int folds_checked;
   int fold_issued;
   int squeeze_cycle [$];
+  int last_squeeze;
+  int held;              // cycles in which the squeeze hold kept a last pass back
   logic [30:0] fold_product;     // expected product of the request on the port
 
   typedef struct {
@@ -137,6 +140,28 @@ module fqv_perm_engine_tb;
       end
       squeezed++;
       squeeze_cycle.push_back(cycle);
+      if (cycle - last_squeeze < CONVERSION) begin
+        errors++;
+        $display("cycle %0d: digest %0d cycles after the last one", cycle, cycle - last_squeeze);
+      end
+      last_squeeze = cycle;
+    end
+  end
+
+  // SQUEEZE HOLD
+  // A context that is ready for its last pass waits while the previous
+  // digest is still being converted. The count shows that a run reached it.
+  localparam logic [5:0] STEP_LAST = 6'd33;
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.final_hold != 0) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (u_dut.step[c] == STEP_LAST && (u_dut.phase[c] == u_dut.PHASE_WAIT
+            || (u_dut.phase[c] == u_dut.PHASE_FLIGHT && u_dut.countdown[c] == 0))) begin
+          held++;
+          break;
+        end
+      end
     end
   end
 
@@ -183,6 +208,17 @@ module fqv_perm_engine_tb;
     end
   end
 
+  // FIGURES OF THE SPECIFICATION
+  // The steady-state cycles per permutation that the plan gives for this
+  // bench, in tenths, or 0 where it gives none.
+  function automatic int expected_tenths(input int lanes);
+    case (lanes)
+      2: return 1485;
+      3: return 1088;
+      default: return 0;
+    endcase
+  endfunction
+
   // RUNS
   task automatic run(input int count, input int rate);
     to_absorb = absorbed + count;
@@ -211,6 +247,8 @@ module fqv_perm_engine_tb;
     fold_issued   = 0;
     folds_checked = 0;
     fold_valid = 1'b0;
+    last_squeeze = -CONVERSION;
+    held = 0;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     repeat (3) @(posedge clk);
@@ -232,6 +270,24 @@ module fqv_perm_engine_tb;
 
     $display("permutation latency %0d cycles alone", latency);
     $display("FIGURE cycles_per_permutation %0.1f", per_permutation);
+    $display("cycles with a last pass held back: %0d", held);
+
+    // The plan's figure is a measurement of this bench, so any change of the
+    // engine's schedule shows here, also one that no port check sees.
+    if (expected_tenths(LANES) == 0) begin
+      $display("no figure in the specification for %0d lanes, cycles per permutation not compared", LANES);
+    end else if ($rtoi(per_permutation * 10.0 + 0.5) != expected_tenths(LANES)) begin
+      errors++;
+      $display("%0.1f cycles per permutation at %0d lanes, the specification gives %0.1f", per_permutation, LANES,
+               expected_tenths(LANES) / 10.0);
+    end
+
+    // At two and three lanes last passes never come within one conversion,
+    // so only a four-lane run reaches the hold.
+    if (LANES == 4 && held == 0) begin
+      errors++;
+      $display("no last pass was held back, so the run did not reach the squeeze hold");
+    end
     $display("digests checked %0d, fold products checked %0d of %0d", squeezed, folds_checked, fold_issued);
     if (fold_expected.size() != 0) begin
       errors++;
