@@ -146,7 +146,9 @@ SIGNOFF_LOG := $(BUILD)/signoff/own_checks.log
 FINAL_DIR := $(BUILD)/layout/9_final
 
 .PHONY: signoff
-signoff: $(FINAL_DIR)/$(TOP).gds
+signoff:
+	$(MAKE) platform
+	$(MAKE) gds
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(SIGNOFF_LOG)
 	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
