@@ -137,6 +137,3 @@ bench-sram-x-selftest:
 	fi
 	@grep -E 'PASS$$|FAIL, see' $(BENCH_DIR)/sram_x_selftest/run.log | sed 's/, see .*//'
 	@echo "bench-sram-x-selftest PASS"
-
-# The mutant proofs run the open formal tools, so they stand with their miters under tb/formal.
--include tb/formal/formal.mk
