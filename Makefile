@@ -74,6 +74,9 @@ $(STAMPS)/synth.inputs: FORCE | $(STAMPS)/platform.checked
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	$(call stamp,$@,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(PLATFORM_DIR)/stack.sha256)
 
+# Synthesis writes its constraints beside the netlist.
+$(SYNTH_DIR)/$(TOP).sdc: $(SYNTH_NETLIST) ;
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
