@@ -5,11 +5,11 @@ set out $::env(STAGE_DIR)
 source $::env(FLOW_DIR)/open_routed.tcl
 
 # TIMING ON EXTRACTED WIRES
-# The route stage wrote its parasitics beside its database. Extracting here
-# would drop the router's patches from the database.
-set previous_spef [file rootname $::env(PREVIOUS_DB)].spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $previous_spef
+# The route stage wrote its parasitics beside its database, and the opener
+# read them. Extracting here would drop the router's patches from the
+# database.
+if {![file exists $previous_spef]} {
+    error "no parasitics at $previous_spef"
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
