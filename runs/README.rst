@@ -67,3 +67,43 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r06_first_full_pass.rst
+   * - SRAM clock gates and wider grid, judged by sign-off's power, IR, slack, electrical and clock checks
+     - 82b2637
+     - GDS, sign-off checks named
+     - +34.4 (sign-off)
+     - 0
+     - +6.8 at FF after repair
+     - 
+     - 
+     - 68,265 die
+     - r07_ir_closure.rst
+   * - SRAM clock gates alone, r06 grid, power and IR only
+     - 7d1df7e with the r06 grid
+     - GDS, sign-off power and IR
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 68,265 die
+     - r07_ir_closure.rst
+   * - synthesis of three texts and three seeds with the reset pins cut
+     - 8c9bd64 and the working tree of 7d1df7e
+     - synthesis
+     - +1 to +20 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 11,007 to 11,076 cells
+     - r08_synthesis_swing.rst
+   * - hold ECO with sign-off's extraction, on copies of r06's routed database
+     - 88cad22 with the patch of 4e02641
+     - ECO, sign-off timing
+     - +16.5 (sign-off)
+     - 0
+     - +2.53 at FF
+     - 
+     - 
+     - 
+     - r09_hold_buffers.rst

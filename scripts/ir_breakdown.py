@@ -9,6 +9,8 @@ import sys
 import tomllib
 from array import array
 
+from rst_table import table
+
 RAILS = ("VDD", "VSS")
 AGREEMENT = 0.10                  # path drop against the voltage table
 VIA_REACH_UM = 0.5                # merged grid nodes sit up to this far off their cuts
@@ -643,20 +645,6 @@ CLASS_ORDER = ["landing M7", "M7", "V6", "M6", "V5", "M5", "V4", "M4", "V3", "M3
 
 
 # REPORT
-def table(headers, rows):
-    cells = [headers] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        parts = []
-        for column, (value, width) in enumerate(zip(row, widths)):
-            parts.append(value.ljust(width) if column == 0 else value.rjust(width))
-        lines.append("  ".join(parts).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
-
-
 def analyse(rail, folder, def_path, config, per_square, per_cut, supply):
     current_path = "%s/ir/%s.current.csv" % (folder, rail)
     voltage_path = "%s/ir/%s.voltage.csv" % (folder, rail)

@@ -6,6 +6,8 @@ import re
 import sys
 import tomllib
 
+from rst_table import table
+
 TOLERANCE = 0.005                 # against the report's power_mw
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -126,18 +128,6 @@ def read_macro_power(path):
         if not isinstance(value, (int, float)) or value < 0:
             raise BreakdownError("%s: macro_mw.%s is %s" % (path, cell, value))
     return macro_mw
-
-
-def table(headers, rows):
-    cells = [headers] + [[str(value) for value in row] for row in rows]
-    widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
-    for row in cells[1:]:
-        lines.append("  ".join(value.ljust(width) if column == 0 else value.rjust(width)
-                               for column, (value, width) in enumerate(zip(row, widths))).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def mw(watts):
