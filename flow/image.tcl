@@ -14,6 +14,9 @@ set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]
 # The routed picture shows the wiring under the unit colours.
 set routed [expr {[info exists ::env(SHOW_ROUTING)] && $::env(SHOW_ROUTING)}]
 set width 2400                          ;# pixels, which keeps a routed picture under 3 MB
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 gui::set_display_controls "Layers/*" visible $routed
 gui::set_display_controls "Nets/*" visible $routed
 gui::set_display_controls "Instances/*" visible true

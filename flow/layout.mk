@@ -165,8 +165,13 @@ $(LAYOUT_DIR)/fqv_slice_routed.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $
 	    > $(LAYOUT_DIR)/9_final/image.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/image.log; rm -f $@; exit 1; }
 	@test -s $@
 
+# The small picture of the final layout, with its units and without wires, opens the README.
+$(LAYOUT_DIR)/fqv_slice_small.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT_DIR)/9_final/fqv_slice.odb)
+	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/9_final/fqv_slice.def IMAGE_FILE=$@ IMAGE_WIDTH=900 $(LAYOUT_IMAGE) \
+	    > $(LAYOUT_DIR)/9_final/image_small.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/image_small.log; rm -f $@; exit 1; }
+
 .PHONY: layout-image
-layout-image: $(LAYOUT_DIR)/fqv_slice.png $(LAYOUT_DIR)/fqv_slice_routed.png
+layout-image: $(LAYOUT_DIR)/fqv_slice.png $(LAYOUT_DIR)/fqv_slice_routed.png $(LAYOUT_DIR)/fqv_slice_small.png
 
 # GLOBAL ROUTE
 # Outside CI. The congestion picture shows the overflowing gcells over the placement.
