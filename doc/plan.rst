@@ -248,8 +248,12 @@ four lanes need 12 contexts.
      - 14,469
 
 The engine's own unit bench, with the half-rate linear layer and the
-scaling passes, measures 148.5 cycles per permutation at two lanes and 108.8
-at three, in steady state with eight contexts busy.
+scaling passes, measures 148.5 cycles per permutation at two lanes, 108.8 at
+three and 79.1 at four, in steady state with every context busy. The
+workload takes 29,318 cycles per query at two lanes, 21,435 at three and
+15,996 at four. These figures depend on the order in which the linear layer
+takes waiting contexts, so the benches hold them exactly, and a change of
+the engine's schedule changes them here and in the benches together.
 
 Issuing from one context per cycle would give 136 cycles at three lanes,
 because an internal round has only one S-box. The goal is query cycles times
