@@ -9,6 +9,13 @@ or the interface specification, and the test or run that covers it. The
 status column says whether that test or run has been done on the design as it
 stands.
 
+Rows C1 onwards come from the closure after the first full pass. The SRAM
+clock gate and the reset select of C1 and C4 change the engine's clocking,
+so they were reviewed in the same way, from the specification and the
+change alone: reset, scan, an SRAM written and read in back-to-back cycles,
+the gate's enable timing and the reset pins' reach were worked through
+cycle by cycle. C2 and C3 are what that review found.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 20 8
@@ -109,3 +116,75 @@ stands.
      - The sender keeps at most 252 descriptors ahead of their openings; the recommended order is each descriptor followed by its openings.
      - interface specification; ``test=apb`` sends descriptors ahead of their openings
      - passes at d2af32f; a batch of over 252 queries is not run, because it takes about 7.5 million cycles at two lanes
+   * - C1
+     - Static IR drop at SS reads 4.18% (VDD) and 3.41% (VSS) against 2.5%. The macros' clock pins draw 1.345 pJ on every edge whether the macro is enabled or not (41.7 mW for the 14, with the macros enabled in under 1% of the workload's cycles), the 0.12 um M5 straps carry 32% of the VDD path, and current enters each 12 um landing far from the M6 straps.
+     - serious
+     - Each SRAM wrapper gates the macro's clock with its registered chip enable; M5 straps 0.216 um, band M6 straps 0.288 um, landings 30 um.
+     - sign-off power and ir checks on the routed layout
+     - 82.9 mW, 2.09% and 1.99% at 82b2637 (record r07)
+   * - C2
+     - Review of C1: the project's ICGx1 drives the macro's 25 fF clock pin alone, 357 ps of slew at SS against the library's 320 ps, and no flow step may repair an instantiated gate.
+     - serious
+     - The SRAM wrappers use ICGx8DC (49 ps without wire); the clock-tree stage places it at the macro's clock pin and measures the arrival through it.
+     - sign-off electrical and clocks checks; own clock-tree check
+     - electrical passes at 82b2637 (record r07)
+   * - C3
+     - Review of C1: the read registers load every cycle and rely on the macro's read data holding until it is used. The kit's model presents the old word of the written address on a write edge, so a digest bank written one or two cycles after a read, or a challenge or root macro written during a check, would hand the read register another word.
+     - moderate
+     - None in the RTL. The project's macro model holds read data through writes, and the plan states that as a requirement on the macro. The kit's behaviour on a write is not modelled by the bench.
+     - ``make bench-sram-x BENCH_SRAM_DEFINES="FQV_SRAM_IDLE_X FQV_SRAM_WRITE_READS"``, the sign-off bench's runs with the kit's write behaviour
+     - open: 2 of 10 runs fail (``test=corrupt``, for example verdict 7fff7f7f where 7fffff7f is expected); kept as a listed miss
+   * - C4
+     - The synthesized test-mode reset select gains a consensus term of the raw reset pin, so the timer and the crossing search see ``rst_n`` and ``presetn`` reach every register of their domain with ``scan_mode`` = 0; the constraints bounded every path from the pins (5,410 endpoints) and the crossing was listed as other.
+     - moderate
+     - The select is two inverters and an AO22 that synthesis keeps; the functional constraints drop the bounds (no endpoint excepted) and the crossing entry is removed. Synthesis cuts the paths from the two pins, which it cannot close by case analysis (C5).
+     - sign-off crossings and slack checks; timer trace of the pins with ``scan_mode`` = 0
+     - slack passes at 82b2637 (record r07); no path through the AO22's A2 input in functional mode
+   * - C5
+     - Synthesis moved by 427 to 1,124 ps with a small change of the text or another seed, because it timed the reset pins through the closed test-mode side to a far-domain synchronizer on a path that cannot meet, took the clock as out of reach and relaxed every path.
+     - moderate
+     - Synthesis cuts every path from the two reset pins (record r08).
+     - nine builds of three texts and three seeds
+     - +1 to +20 ps by the estimate, none out of reach (record r08)
+   * - C6
+     - Three reads in the scheduler and fold could index past the end of a vector, which gives X in the reference and weakens the equivalence proof.
+     - minor
+     - The vectors were padded before the RTL freeze (commit 7c35a76); the scheduler's three assertions that still could now bound their index.
+     - the equivalence reference, read for selects that can pass their vector
+     - none left in the reference at 2, 3 and 4 lanes
+   * - C7
+     - ``verdict_ready`` reaches the verdict data registers through seven gates, against the plan's one gate ahead of the load enable.
+     - minor
+     - None; the path meets timing with +88.7 ps at SS (timing report of r06's layout).
+     - timing report
+     - listed
+   * - C8
+     - Five mutants survived the sign-off mutant check (r04, r06): 31 (a context's urgency read from its neighbour), 101 (a bit of the squeeze hold), 104 (a compare flag not cleared at bind), 105 (a fold counter bit), 106 (a second-half flag of the engine).
+     - moderate
+     - The workload's cycles and the engine's cycles a permutation are checked exactly against the plan's figures, which catches 31. 101 binds only at four lanes, where the lane bench catches it. 105 and 106 are proved equal by k-induction; 104 differs only in ``verdict_data`` while ``verdict_valid`` is low, which the interface leaves free.
+     - ``make bench-lanes``, ``make bench-lanes-selftest``, ``make mutant-proofs``
+     - 31 caught at every context and 101 at four lanes; 105 and 106 proved; 101, 104, 105 and 106 still survive the two-lane mutant check
+   * - C9
+     - The four-state reset check runs on RTL, which is X-optimistic, so a missing reset on the skid buffer's ready register or on ``apb_pready`` passes it.
+     - moderate
+     - The check also runs on the synthesized netlist through the kit's cell models.
+     - ``make xcheck-netlist``, ``make xcheck-netlist-selftest`` (in CI)
+     - passes; with the ready register's reset removed the RTL run passes and the netlist run fails on ``s_axis_tready``
+   * - C10
+     - The read registers load every cycle and depend on the SRAM model holding its output between reads; the kit's model drives X at an edge without ``ce_in``.
+     - moderate
+     - The SRAM clock gate of C1: the macro sees no edge without ``ce``.
+     - ``make bench-sram-x``, ``make bench-sram-x-selftest``
+     - 10 of 10 runs pass with the gated clocks; all 10 fail on the frozen RTL
+   * - C11
+     - Review case S4 was run only with descriptors ahead of their openings in a short batch.
+     - minor
+     - None needed.
+     - ``make bench-long`` (outside CI, 2 min 45 s)
+     - 260 queries with 252 descriptors ahead: 7,606,646 cycles (29,256 a query), every verdict as expected; 320 ahead: 258 beats taken, ``s_axis_tready`` low for 100,043 cycles until a core reset
+   * - C12
+     - The flow's timer read hold up to 13 ps better than sign-off's, so the ECO repaired to a 10 ps margin and added 4,101 hold buffers.
+     - moderate
+     - The routed stages extract with OpenROAD as sign-off does, and read those parasitics ahead of the constraints; the ECO repairs misses only, to 2 ps (record r09).
+     - sign-off slack check at FF
+     - see the recorded run

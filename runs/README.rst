@@ -107,3 +107,13 @@ SDC's uncertainty; hold before repair unless stated.
      - 
      - 
      - r09_hold_buffers.rst
+   * - mutant tests, proofs, netlist reset check, SRAM models, S4 batches
+     - 3930bd6, tests of 82831f7
+     - simulation and proofs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r10_test_weaknesses.rst
