@@ -8,10 +8,10 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. The figures come from the first
-full pass (record r06, layout of commit 88cad22) and from the hand-off views
-and the timing report that were made from that layout. Every figure must be
-renewed from the release run before tape-out.
+These notes are written for the chip team. The figures come from the
+recorded sign-off run of release 1.0 (record r11, layout of commit fe07b28,
+SIGNOFF PASS) and from the hand-off views and the timing report made from
+that layout in a clean checkout.
 
 Hand-off views
 --------------
@@ -91,7 +91,7 @@ pattern repeats only under a shift of an even number of lattice steps, so:
 A slice placed at (0, 120) has every landing on the wrong rail, although
 every check of the block passes (design review case S2).
 ``scripts/check_feed_lattice.py DEF --origin X,Y`` checks a placement. On the
-r06 layout it passes at (0, 0), (0, 160), (640, 0) and (600, 40), and fails
+release layout it passes at (0, 0), (0, 160), (640, 0) and (600, 40), and fails
 on all 42 sites at (0, 120) and at (600, 0).
 
 Pins
@@ -114,28 +114,28 @@ them. There are no other supply pins and no power switches.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (record r06, to be renewed)
+   * - figure (record r11)
      - value
      - limit
    * - power at SS on the bench workload
-     - 121.8 mW: 49.0 mW in the 14 macros, 72.8 mW of logic
+     - 83.0 mW: 50.95 mW in the 14 macros (3.5 mW each added by the limits and 1.95 mW of their own clock and access energy), 32.0 mW of logic
      - 
    * - static IR drop inside the block at SS, VDD
-     - 4.18% (26.3 mV)
+     - 2.07% (13.04 mV)
      - 2.5% per rail (15.75 mV at 0.63 V)
    * - static IR drop inside the block at SS, VSS
-     - 3.41% (21.5 mV)
+     - 2.00% (12.63 mV)
      - 2.5% per rail
    * - current of one landing
-     - 8 to 10 mA at the strip's ends, 2 to 3 mA at its centre
+     - 3.2 mA (centre, north row) to 11.1 mA (east, south row); 131.7 mA per rail
      - 
 
 The block's own drop is counted from its M7 landings. The drop of the
 redistribution layer and the bumps comes on top of it, because the drops of
 the levels add. The chip's budget must therefore leave 2.5% per rail to the
-block, and more until the block meets its limit. The IR drop is open in
-r06: the logic draws 72.8 mW against the plan's 20 mW, and a trial grid that
-read VDD 3.17% and VSS 2.91% is not in this layout.
+block. The block keeps 0.43% of its share spare on VDD. Each SRAM's clock
+is gated by its chip enable, so the macros draw their access energy only
+when the workload accesses them (record r07).
 
 Clocks and port budgets
 -----------------------
@@ -157,27 +157,31 @@ Clocks and port budgets
      - 10 ns
      - constraints
    * - insertion delay, mean of the registers, SS
-     - 378 ps (360 to 416)
-     - 64 ps
-     - timing report on the r06 layout
+     - 405 ps
+     - 71 ps
+     - sign-off, record r11
+   * - insertion delay, mean of the registers, TT
+     - 301 ps
+     - 51 ps
+     - sign-off, record r11
    * - insertion delay, mean of the registers, FF
-     - 225 ps (210 to 250)
-     - 37 ps
-     - timing report on the r06 layout
+     - 243 ps
+     - 40 ps
+     - sign-off, record r11
    * - skew in the core domain, SS
-     - 58.9 ps (limit 80)
-     - 1.1 ps
-     - own clock-tree check, record r06
+     - 52.6 ps (limit 80)
+     - 1.0 ps
+     - own clock-tree check, record r11
    * - port registers from the mean arrival
-     - within 15.7 ps at every corner (limit 30)
-     - within 0.6 ps (timing report)
-     - own clock-tree check, record r06
+     - within 18.5 ps at every corner (limit 30)
+     - within 0.5 ps
+     - own clock-tree check and sign-off, record r11
 
 The insertion delay is taken midway between the early and late arrival of
 each register, with the constraints' 5% OCV. ``clk`` enters at the south edge
 centre and reaches every register through a fishbone trunk. The top's tree
 must balance the block's clock pin against its insertion delay, which the
-timing models give as their clock tree paths (342 to 411 ps at SS without
+timing models give as their clock tree paths (363 to 479 ps at SS without
 OCV).
 
 Port budgets count from the mean clock arrival at the block's registers, and
@@ -257,7 +261,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop. The eight chains were stitched by
-placement on the r06 layout:
+placement (release layout):
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +284,7 @@ Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1 and both clocks at
 inverting output and the stitching adds only buffers, so a chain of odd
 length inverts what it shifts. ``fqv_slice.chains`` gives the order from
 ``scan_in`` to ``scan_out``. A shift simulation through every chain of the
-final netlist passed in r06. No test patterns have been generated, and the
+final netlist passed in the recorded run of r11. No test patterns have been generated, and the
 capture mode is not constrained or timed.
 
 Timing models
@@ -293,8 +297,8 @@ every port delay at 0 on the port's clock, and compared arc by arc with the
 block timed flat on its own SPEF at the same corner, with the constraints'
 5% OCV on both sides. The table gives the worst figure of each port group
 (the largest setup, hold and late time, the smallest early time). Across all
-718 arcs of 359 ports the models are at most 0.005 ps optimistic and at
-most 0.8 ps pessimistic, against the check's tolerance of 1 ps. The 33 ports
+1,436 arcs of 359 ports at SS and FF the models are at most 0.1 ps
+optimistic and at most 0.8 ps pessimistic, against the check's tolerance of 1 ps. The 33 ports
 without an arc have none in the flat timing either.
 
 .. list-table::
@@ -309,81 +313,81 @@ without an arc have none in the flat timing either.
      - FF model
    * - ``s_axis_tdata[255:0]``
      - setup / hold
-     - -31.0 / 268.2
-     - -31.0 / 268.2
-     - -69.2 / 180.3
-     - -69.2 / 180.3
+     - -8.6 / 319.0
+     - -8.6 / 319.0
+     - -35.2 / 205.0
+     - -35.2 / 205.0
    * - ``s_axis_tvalid``
      - setup / hold
-     - -66.4 / 242.1
-     - -66.4 / 242.1
-     - -68.4 / 167.8
-     - -68.4 / 167.8
+     - -84.4 / 263.7
+     - -84.4 / 263.7
+     - -84.4 / 186.9
+     - -84.4 / 186.9
    * - ``s_axis_tlast``
      - setup / hold
-     - -106.1 / 227.1
-     - -106.1 / 227.1
-     - -100.6 / 166.7
-     - -100.6 / 166.7
+     - -169.6 / 287.6
+     - -169.6 / 287.6
+     - -133.0 / 197.5
+     - -133.0 / 197.5
    * - ``verdict_ready``
      - setup / hold
-     - 45.8 / 256.3
-     - 45.8 / 256.3
-     - -3.8 / 169.4
-     - -3.8 / 169.4
+     - -12.8 / 308.9
+     - -12.8 / 308.9
+     - -40.0 / 198.8
+     - -40.0 / 198.8
    * - ``apb_paddr[11:0]``
      - setup / hold
-     - 527.6 / -14.4
-     - 527.7 / -14.4
-     - 247.3 / 0.5
-     - 247.4 / 0.5
+     - 717.5 / -36.2
+     - 717.5 / -36.2
+     - 331.0 / -9.8
+     - 331.0 / -9.8
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0]``
      - setup / hold
-     - 457.7 / -20.2
-     - 457.7 / -20.2
-     - 220.5 / -1.5
-     - 220.5 / -1.5
+     - 638.3 / -39.4
+     - 638.3 / -39.4
+     - 297.4 / -11.4
+     - 297.4 / -11.4
    * - ``scan_in[7:0]``
      - setup / hold
-     - 88.9 / 249.3
-     - 88.9 / 249.3
-     - 34.7 / 172.9
-     - 34.7 / 172.9
+     - 46.0 / 328.0
+     - 46.0 / 328.0
+     - 15.4 / 204.3
+     - 15.4 / 204.3
    * - ``s_axis_tready``
      - late / early
-     - 567.4 / 477.2
-     - 568.0 / 477.1
-     - 319.9 / 275.7
-     - 320.4 / 275.6
+     - 557.4 / 475.7
+     - 558.0 / 475.3
+     - 325.4 / 282.6
+     - 325.9 / 282.6
    * - ``verdict_valid``
      - late / early
-     - 654.0 / 557.9
-     - 654.3 / 557.9
-     - 367.6 / 319.6
-     - 367.9 / 319.4
+     - 703.6 / 601.1
+     - 703.9 / 600.8
+     - 389.3 / 339.4
+     - 389.7 / 339.2
    * - ``verdict_data[31:0]``
      - late / early
-     - 696.9 / 529.9
-     - 697.6 / 529.8
-     - 389.8 / 307.7
-     - 390.4 / 307.5
+     - 715.0 / 546.1
+     - 715.3 / 546.1
+     - 410.2 / 316.9
+     - 410.8 / 316.7
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - late / early
-     - 264.0 / 172.6
-     - 264.2 / 172.6
-     - 129.5 / 89.4
-     - 129.6 / 89.4
+     - 292.1 / 189.0
+     - 292.7 / 189.0
+     - 139.9 / 97.6
+     - 140.0 / 97.6
    * - ``scan_out[7:0]``
      - late / early
-     - 683.4 / 169.5
-     - 683.7 / 169.5
-     - 406.6 / 86.8
-     - 407.0 / 86.8
+     - 710.1 / 178.2
+     - 710.9 / 178.2
+     - 428.6 / 92.4
+     - 429.2 / 92.4
 
 A negative setup means that data may arrive after the clock edge at the
 ``clk`` pin. The input registers sit at the north edge, close to their pins,
 and the clock reaches them 340 ps or more after the ``clk`` pin, later than
-the data, so the setup of ``s_axis_tvalid`` (-66.4 ps at SS) is correct and
+the data, so the setup of ``s_axis_tvalid`` (-84.4 ps at SS) is correct and
 the flat timing gives the same figure. The hold figures are large for the
 same reason. A top whose tree drives the block's ``clk`` pin earlier than the
 sender's registers by the block's insertion delay covers them.
@@ -394,8 +398,8 @@ What the models include:
   5% OCV already inside, since a top does not derate timing checks;
 - the clock to output of every output, early and late, without OCV. The
   top's own cell-delay derate of 5% on the model gives the flat figure (for
-  ``verdict_valid`` at SS, 623.1 ps in the model becomes 654.3 ps, against
-  654.0 ps flat);
+  ``verdict_valid`` at SS, 670.4 ps in the model becomes 703.9 ps, against
+  703.6 ps flat);
 - the clock tree paths of both clocks, the minimum period and pulse width,
   and the pin capacitances and transition limits.
 
@@ -419,22 +423,13 @@ Timing of the block
 
 ``make timing-report`` times the final database on its SPEF at SS in both
 modes, and hold at FF, one corner and mode in each session. The record
-"Slow-corner timing of the r06 layout" keeps its summary and a few paths.
-With the constraints that the layout was built with, every class of path
-meets in both modes. The worst setup at SS in ``func`` is +12.8 ps, on a
-register path of the engine's squeeze converter (the sign-off command read
-+16.7 ps in r06), and the worst hold at FF is +10.1 ps, at an SRAM
-write-data pin (sign-off +8.0 ps). The ports keep at least +88.7 ps
-(``verdict_ready``) and the crossings at least +368.7 ps.
-
-The constraints for the RTL with library-cell reset selects drop the bounds
-on the reset inputs. On the r06 layout, whose reset selects still carry a
-consensus term of the pin, they leave 35 setup endpoints from the reset
-inputs failing at SS, the worst by -1,350 ps from ``presetn`` into the first
-stage of the core's copy of the APB reset under the crossing's 943 ps
-bound. The open STA reads that path the same (-1,346 ps). The timing report
-must be run again on the rebuilt layout before a top reads
-``fqv_slice_func.sdc``.
+"Slow-corner timing of the release layout" (runs/timing_ss.rst) keeps its
+summary and a few paths. Every class of path meets in both modes. The
+worst setup at SS in ``func`` is +29.7 ps, inside lane 0's multiplier, and
+the worst hold at FF is +3.4 ps, at an SRAM write-data pin, where the ECO
+repairs hold to 2 ps on the same extraction as sign-off. The inputs keep at
+least +116.4 ps at SS and the crossings at least +367.5 ps. In ``func`` each
+reset input reaches only its own synchronizer's first stage, with +259.8 ps.
 
 Seven-layer stack
 -----------------
@@ -458,5 +453,5 @@ What was not run
 - The models cover ``func`` only and were compared at SS and FF, not at TT.
 - No crosstalk or noise analysis was run on the block, and the models carry
   none.
-- The static IR drop is open, so the block's share of the chip's IR budget
-  is not yet met.
+- The SRAM views are typical only, so the figures that rest on them (the
+  macros' paths and their power) are estimates.
