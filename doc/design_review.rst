@@ -121,13 +121,13 @@ cycle by cycle. C2 and C3 are what that review found.
      - serious
      - Each SRAM wrapper gates the macro's clock with its registered chip enable; M5 straps 0.216 um, band M6 straps 0.288 um, landings 30 um.
      - sign-off power and ir checks on the routed layout
-     - 82.9 mW, 2.09% and 1.99% at 82b2637 (record r07)
+     - 83.0 mW, 2.07% (VDD) and 2.00% (VSS) in the recorded run of fe07b28 (record r11)
    * - C2
      - Review of C1: the project's ICGx1 drives the macro's 25 fF clock pin alone, 357 ps of slew at SS against the library's 320 ps, and no flow step may repair an instantiated gate.
      - serious
      - The SRAM wrappers use ICGx8DC (49 ps without wire); the clock-tree stage places it at the macro's clock pin and measures the arrival through it.
      - sign-off electrical and clocks checks; own clock-tree check
-     - electrical passes at 82b2637 (record r07)
+     - electrical and clocks pass in the recorded run of fe07b28; clock slew 37.6 ps at TT (record r11)
    * - C3
      - Review of C1: the read registers load every cycle and rely on the macro's read data holding until it is used. The kit's model presents the old word of the written address on a write edge, so a digest bank written one or two cycles after a read, or a challenge or root macro written during a check, would hand the read register another word.
      - moderate
@@ -139,7 +139,7 @@ cycle by cycle. C2 and C3 are what that review found.
      - moderate
      - The select is two inverters and an AO22 that synthesis keeps; the functional constraints drop the bounds (no endpoint excepted) and the crossing entry is removed. Synthesis cuts the paths from the two pins, which it cannot close by case analysis (C5).
      - sign-off crossings and slack checks; timer trace of the pins with ``scan_mode`` = 0
-     - slack passes at 82b2637 (record r07); no path through the AO22's A2 input in functional mode
+     - crossings and slack pass in the recorded run of fe07b28 (record r11); in ``func`` each pin reaches only its synchronizer's first stage
    * - C5
      - Synthesis moved by 427 to 1,124 ps with a small change of the text or another seed, because it timed the reset pins through the closed test-mode side to a far-domain synchronizer on a path that cannot meet, took the clock as out of reach and relaxed every path.
      - moderate
@@ -163,7 +163,7 @@ cycle by cycle. C2 and C3 are what that review found.
      - moderate
      - The workload's cycles and the engine's cycles a permutation are checked exactly against the plan's figures, which catches 31. 101 binds only at four lanes, where the lane bench catches it. 105 and 106 are proved equal by k-induction; 104 differs only in ``verdict_data`` while ``verdict_valid`` is low, which the interface leaves free.
      - ``make bench-lanes``, ``make bench-lanes-selftest``, ``make mutant-proofs``
-     - 31 caught at every context and 101 at four lanes; 105 and 106 proved; 101, 104, 105 and 106 still survive the two-lane mutant check
+     - 31 caught at every context and 101 at four lanes; 105 and 106 proved (record r10); sign-off's check caught 30 of 30, and 17 of 20 in control logic (record r11)
    * - C9
      - The four-state reset check runs on RTL, which is X-optimistic, so a missing reset on the skid buffer's ready register or on ``apb_pready`` passes it.
      - moderate
@@ -187,4 +187,4 @@ cycle by cycle. C2 and C3 are what that review found.
      - moderate
      - The routed stages extract with OpenROAD as sign-off does, and read those parasitics ahead of the constraints; the ECO repairs misses only, to 2 ps (record r09).
      - sign-off slack check at FF
-     - see the recorded run
+     - +2.2 ps at FF in the recorded run of fe07b28 (record r11)
