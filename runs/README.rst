@@ -117,3 +117,13 @@ SDC's uncertainty; hold before repair unless stated.
      - 
      - 
      - r10_test_weaknesses.rst
+   * - release 1.0: make signoff on a clean checkout, recorded, SIGNOFF PASS
+     - fe07b28
+     - GDS, sign-off, own checks
+     - +34.3 (sign-off)
+     - 0
+     - +2.2 at FF after repair
+     - none after repair
+     - none beyond stock rules
+     - 68,265 die
+     - r11_release.rst

@@ -111,7 +111,8 @@ With the select of kept cells (commit 7d1df7e) each pin meets two
 inverters: one into its synchronizer's first stage, and one into the AO22
 input that ``scan_mode`` = 0 closes. The functional constraints therefore
 drop the bound and the hold false path from each reset pin, so the
-excepted endpoints from the two pins go from 5,410 to none, and the
+excepted endpoints from the two pins go from 5,410 to none (sign-off's
+count of all excepted endpoints fell from 5,410 in r06 to 284 in r11), and the
 crossing listed as "other" in the sign-off configuration is removed. The
 review of the change (doc/design_review.rst, C4) traced the functional
 mode with the timer: no path through the AO22's A2 input, and ``rst_n``

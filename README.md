@@ -10,76 +10,77 @@ verdict per query to its south neighbour. Configuration and status sit behind
 APB3. The block is hardened flat on ASAP7 with a seven-layer stack that ends
 at M7, at 943 ps, with 14 SRAM macros.
 
-![routed layout](runs/figures/routed.png)
+![the slice, one colour per unit](runs/figures/slice.png)
 
-The picture is the routed layout of commit 88cad22, one colour per unit,
-with its wiring ([r06](runs/r06_first_full_pass.rst)). The RTL of commit
-041392e is frozen: the die is 566.892 x 120.420 um (68,265 um2).
+The picture is the final layout of commit fe07b28, release 1.0, one colour
+per unit; the routed, placed and congestion pictures are in `runs/figures`.
+The die is 566.892 x 120.420 um (68,265 um2), frozen with the RTL.
 
 ## Targets and results
 
-Figures from the sign-off run recorded in `runs/signoff.csv` (run 3 of
-[r06](runs/r06_first_full_pass.rst), layout of commit 88cad22) and from the
-project's own checks on that layout. That run ended in SIGNOFF FAIL, with
-static IR drop the only failed check; both IR items now stand in
-`signoff/pending` with their figures, so nothing is signed off yet.
+**Signed off.** Figures come from the recorded sign-off run of commit fe07b28
+(`make signoff SIGNOFF_FLAGS=--record` on a clean checkout, SIGNOFF PASS with
+every applicable check passing, [r11](runs/r11_release.rst), `runs/signoff.csv`)
+and from the project's own checks in that run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +16.7 ps at SS (func); all 36 slack items pass in both modes | met |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty | +8.0 ps at FF | met |
-| throughput | query cycles x lanes at most 66,000 | 29,318 x 2 = 58,636 (bench workload, 8 queries) | met |
-| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,322 cells at synthesis, 102,305 placed without fill and taps | chosen, see [r01](runs/r01_first_synthesis.rst) |
-| SLVT share | at most 35% of cells | 16.0% | met |
-| utilization | 48% at the start, 56% placed | 53.8% of the core | met |
-| outline | about 5:1, long edges north and south | die 566.9 x 120.4 um (4.7:1) | met |
+| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +34.3 ps at SS (func); all 36 slack items pass in both modes | met |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | +2.2 ps at FF | met |
+| throughput | query cycles x lanes at most 66,000 | 29,318 x 2 = 58,636 (bench workload) | met |
+| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,867 cells at synthesis, 99,358 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
+| SLVT share | at most 35% of cells | 17.8% | met |
+| utilization | 48% at the start, 56% placed | 47.98% at synthesis, 53.8% placed | met |
+| outline | about 5:1, long edges north and south, fixed at RTL freeze | die 566.9 x 120.4 um (4.7:1), 68,265 um2 against the goal of 68,200 to 68,300 | met |
 | layers | M1 to M7, nothing on M8, M9 or their vias | no shape on M8, M9, V7, V8 or V9 in the GDS | met |
-| routing | no overflow, no violation | global route 2 gcells over by one track; detailed route and sign-off's routing check clean | met |
-| skew | at most 80 ps in the core domain, port registers within 30 ps of the mean | 58.9 ps at SS, port registers within 15.7 ps at every corner | met |
-| clock slew | at most 60 ps at TT | 45.1 ps (own check), 39.4 ps at register pins (sign-off) | met |
-| static IR drop | at most 2.5% per rail at SS | VDD 4.18%, VSS 3.41% (121.8 mW on the workload) | open |
-| DRC | no class of error beyond a stock block's | no marker outside the stock rules, on 149 of 741 windows | met on the windows drawn |
+| routing | no overflow, no violation | no router violation, no open or short | met |
+| skew | at most 80 ps in the core domain, port registers within 30 ps of the mean | 52.6 ps at SS, port registers within 18.5 ps at every corner | met |
+| clock slew | at most 60 ps at TT | 37.6 ps | met |
+| static IR drop | at most 2.5% per rail at SS | VDD 2.07%, VSS 2.00% (83.0 mW on the workload) | met |
+| DRC | no class of error beyond a stock block's | no marker outside the stock rules, on the 149 of 741 windows that sign-off draws | met on the windows drawn |
 | LVS | every pin on its net | passes (black-box SRAMs, no device extraction on ASAP7) | met |
 | gate simulation | every bench run on both netlists from three random starts and all ones | 20 of 20 | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 16 of 20 (five survivors listed in r04 and r06) | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 17 of 20 (survivors 104, 105, 106, see r10) | met |
 | coverage | 90% of lines and branches | 99.75% lines, 99.41% branches | met |
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model and
-its cases, the full RTL at two lanes (frozen), the top-level testbench with
-ten runs, the four-state reset check, the seven-layer stack script and its
-check, the constraints of both modes, synthesis, floorplan, grid on the
-alternating 40 um lattice, scan insertion and stitching in eight chains,
-placement, the fishbone clock trunk, global and detailed routing, the ECO
-stages in both modes, the GDS with the seven-layer map, the hand-off views
-(`make views`), and the own checks: clock tree at every corner and mode,
-GDS layers, SLVT share, utilization and the scan shift simulation on the
-final netlist.
+Closed: everything that the specification asks of the block. The first full
+pass (r06) failed only the static IR drop. The closure (r07 to r10) gated
+each SRAM's clock with its chip enable, which took 41.7 mW of idle clock-pin
+energy out of the macros, widened the grid where the drop's breakdown showed
+it, rebuilt the reset bypass of library cells so that no reset pin needs a
+timing exception, found why synthesis moved by hundreds of ps (the reset
+pins timed through the closed test-mode side), made the flow extract as
+sign-off does so that the ECO repairs hold to 2 ps, and gave every surviving
+mutant a test or a proof. Release 1.0 is this layout with its hand-off
+views (`make views`), pin order (`doc/pin_order.rst`), slow-corner timing
+(`runs/timing_ss.rst`) and integration notes (`doc/integration.rst`).
 
-Open, each with a row in `signoff/pending`: static IR drop on both rails
-(4.18% and 3.41% against 2.5%), because the logic draws 72.8 mW against
-the plan's 20 mW and the grid below M6 is too weak for it (r06). The reset pins'
-crossing is listed with a written reason rather than proved, because
-synthesis gives the test-mode select a consensus term of the pin; an RTL
-change that removes it cost the synthesis its timing and was not taken
-(r06). The cell count is well above the planned 50,000, because the linear
-layer and the context state do not fit their estimate at this clock (see
-doc/plan.rst, section Size and lane count).
+Open, and not required by the sign-off: the design relies on SRAM read data
+holding through writes, which the kit's model does not give (review row C3,
+a listed miss of `make bench-sram-x` with the write model); mutants 104, 105
+and 106 survive sign-off's mutant check (104 differs only in data while no
+verdict is valid, 105 and 106 are proved equal, record r10), and 101 is
+caught only at four lanes; the SRAM views
+are typical only, so their paths and power are estimates; no scan test
+patterns have been generated. The cell count is well above the planned
+50,000, because the linear layer and the context state do not fit their
+estimate at this clock (see doc/plan.rst, section Size and lane count).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/files.f` gives the order |
-| `tb/` | top-level testbench, four-state reset bench, unit benches, SRAM models |
+| `tb/` | top-level testbench, four-state reset bench, unit benches, SRAM models, mutant proofs (`tb/formal`) |
 | `model/` | Python reference model, case generator, cycle model, constant ROM generator |
 | `tests/cases/` | generated test cases (see their README) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | stack script, floorplan, grid, scan, placement and routing scripts |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the power and IR breakdowns, the pin order |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table and records |
 
@@ -94,17 +95,30 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests, the four-state reset check, the unit
-benches, the self-tests of the GDS layer and cell checks, `signoff run
---only lock,design,bench,coverage,mutants`, the flow from the seven-layer
-platform through synthesis, placement, clock tree, routing and ECO to the
-GDS, the floorplan and feed-lattice checks, the scan shift simulation
-through every chain of the stitched netlist, the equivalence check of the
-placed netlist against the RTL, `signoff run --early` on the placed DEF, and
-the GDS layer and cell checks on the final layout.
+It runs the model's unit tests, the four-state reset check on the RTL and
+on the synthesized netlist, the unit benches, the engine bench and workload
+at two, three and four lanes, the self-tests of the GDS layer, cell and
+breakdown checks, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow from the seven-layer platform through synthesis, placement, clock
+tree, routing and ECO to the GDS, the floorplan check and its self-test, the
+feed-lattice check, the scan shift simulation through every chain of the
+stitched netlist, the equivalence check of the placed netlist against the
+RTL, `signoff run --early` on the placed DEF, the GDS layer and cell checks
+on the final layout, and the hand-off views with their checks. It took 20
+minutes on a clean checkout of commit 969d60a.
 
-`make signoff` builds the GDS from a clean checkout and runs the full
-sign-off in both modes, then the own checks; `make views` writes the
-hand-off views (LEF, netlists, SPEF and Liberty per corner, SDC), and
-`make layout-image groute` the pictures and the congestion report. `build/`
-is a link to a folder outside the checkout, made by hand.
+`make signoff` builds the platform and the GDS from a clean checkout, runs
+the full sign-off in both modes, then the own checks (GDS layers, SLVT
+share, utilization, clock tree at every corner and mode, scan shift on the
+final netlist). `make views` writes the hand-off views (GDS, LEF, netlists
+with and without supplies, SPEF and Liberty per corner, each in a session of
+its own, SDC per mode) and checks them; `make timing-report` writes the
+slow-corner timing with parasitics, `make pin-order` the pin order of both
+edges, and `make handoff` all of these. For the release they were built
+from the layout of commit fe07b28 in a clean checkout (record r11); the
+views are not committed. `make power-breakdown ir-breakdown` take sign-off's
+power and IR tables apart, and `make bench-long`, `make bench-sram-x` and
+`make mutant-proofs` run the long S4 batches, the SRAM model variants and
+the mutant proofs outside CI. `make layout-image groute` draws the pictures
+and the congestion report. `build/` is a link to a folder outside the
+checkout, made by hand.
