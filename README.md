@@ -52,21 +52,25 @@ energy out of the macros, widened the grid where the drop's breakdown showed
 it, rebuilt the reset bypass of library cells so that no reset pin needs a
 timing exception, found why synthesis moved by hundreds of ps (the reset
 pins timed through the closed test-mode side), made the flow extract as
-sign-off does so that the ECO repairs hold to 2 ps, and gave every surviving
-mutant a test or a proof. Release 1.0 is this layout with its hand-off
-views (`make views`), pin order (`doc/pin_order.rst`), slow-corner timing
-(`runs/timing_ss.rst`) and integration notes (`doc/integration.rst`).
+sign-off does so that the ECO repairs hold to 2 ps, and took up every
+surviving mutant with a test or a proof where the interface allows one.
+Release 1.0 is this layout with its hand-off views (`make views`), pin
+order (`doc/pin_order.rst`), slow-corner timing (`runs/timing_ss.rst`) and
+integration notes (`doc/integration.rst`).
 
-Open, and not required by the sign-off: the design relies on SRAM read data
-holding through writes, which the kit's model does not give (review row C3,
-a listed miss of `make bench-sram-x` with the write model); mutants 104, 105
-and 106 survive sign-off's mutant check (104 differs only in data while no
-verdict is valid, 105 and 106 are proved equal, record r10), and 101 is
-caught only at four lanes; the SRAM views
-are typical only, so their paths and power are estimates; no scan test
-patterns have been generated. The cell count is well above the planned
-50,000, because the linear layer and the context state do not fit their
-estimate at this clock (see doc/plan.rst, section Size and lane count).
+Open, and not required by the sign-off:
+
+- The design relies on SRAM read data holding through writes, which the
+  kit's model does not give. With that model, 2 of the bench's 10 runs fail
+  (review row C3, a listed miss of `make bench-sram-x`).
+- Mutants 104, 105 and 106 survive sign-off's mutant check. 104 differs only
+  in data while no verdict is valid, and 105 and 106 are proved equal
+  (record r10). Mutant 101 is caught only at four lanes.
+- The SRAM views are typical only, so their paths and power are estimates.
+- No scan test patterns have been generated.
+- The cell count is well above the planned 50,000, because the linear layer
+  and the context state do not fit their estimate at this clock (see
+  doc/plan.rst, section Size and lane count).
 
 ## Layout of the repository
 
