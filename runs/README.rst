@@ -127,3 +127,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r11_release.rst
+   * - release 1.0: signoff run --release on the same layout, SIGNOFF PASS
+     - d10424e (layout of fe07b28)
+     - sign-off with the release bars
+     - +34.3 (sign-off)
+     - 0
+     - +2.2 at FF
+     - none after repair
+     - none beyond stock rules
+     - 68,265 die
+     - r11_release.rst

@@ -21,7 +21,8 @@ The die is 566.892 x 120.420 um (68,265 um2), frozen with the RTL.
 **Signed off.** Figures come from the recorded sign-off run of commit fe07b28
 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout, SIGNOFF PASS with
 every applicable check passing, [r11](runs/r11_release.rst), `runs/signoff.csv`)
-and from the project's own checks in that run.
+and from the project's own checks in that run. The release run (`signoff run
+--release`) on the same layout also ended in SIGNOFF PASS, with nothing open.
 
 | target | specification | measured | status |
 |---|---|---|---|
