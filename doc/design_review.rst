@@ -16,6 +16,14 @@ change alone: reset, scan, an SRAM written and read in back-to-back cycles,
 the gate's enable timing and the reset pins' reach were worked through
 cycle by cycle. C2 and C3 are what that review found.
 
+Rows D1 onwards review the change of release 1.1, which makes every
+register that takes a macro's read data load only in the cycle in which
+that data is valid. The change's description and the RTL that it touches
+were read before it was implemented, with the macros' read and write
+schedules worked through for ordinary traffic, resets, scan, back-to-back
+queries and the four-cycle read budget, and the failing cases were run on
+copies of the RTL against the kit's read behaviour.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 20 8
@@ -188,3 +196,51 @@ cycle by cycle. C2 and C3 are what that review found.
      - The routed stages extract with OpenROAD as sign-off does, and read those parasitics ahead of the constraints; the ECO repairs misses only, to 2 ps (record r09).
      - sign-off slack check at FF
      - +2.2 ps at FF in the recorded run of fe07b28 (record r11)
+   * - D1
+     - The digest banks fail on the kit's read behaviour: at four lanes (``test=workload``, cycle 125,330) slot 3's layer-11 root check reads the east bank at edge R and a write-back lands on that bank at R + 3, so the digest read register takes the old word of the written entry; verdict 8 is 7ffff7ff where ffffffff is expected. The scheduler's unit bench shows 103 absorb and 30 root-check mismatches.
+     - serious
+     - Each bank's read register sits behind a clock gate opened by a registered strobe (the request register's read, one edge later), so it loads only after its bank's read and holds through write-backs.
+     - scheduler unit bench with a same-bank write-back one, two and three cycles after a digest read, for an absorb and for a root check; ``make bench-lanes`` at four lanes
+     - to run on the changed RTL
+   * - D2
+     - Sign-off's two-lane bench cannot see D1: in its ten runs a write-back to a bank comes six or seven edges after a read of that bank, so a mutant of the new digest gate would survive a mutant run of the top bench.
+     - moderate
+     - Directed unit tests time the write-backs exactly; the unit benches and the lane runs use the kit's read behaviour.
+     - as D1
+     - to run on the changed RTL
+   * - D3
+     - The challenge read register fails on the kit's read behaviour, which is C3 itself: in ``test=corrupt`` the fold takes 32 wrong challenge words in its beta steps and 2 wrong loaded marks, because the ingest writes other proofs' challenges while a layer's fold uses the word read at its start.
+     - serious
+     - The challenge read register sits behind a clock gate opened by the read's second stage, the cycle in which the macro's read data is valid.
+     - the sign-off bench's ten runs (record r12 for release 1.0); fold unit bench with challenge writes after a read
+     - to run on the changed RTL
+   * - D4
+     - The roots, the slots and the descriptor ring never needed the change: each read register is used only in the cycle after it loads, and a write lands at the earliest at that same edge. C3 and record r12 named a root written during a check as a failing case, and none exists.
+     - minor
+     - The plan says that the digest and challenge gates are needed for function, and that the other three follow the same rule for one uniform schedule and for clock power (about 1,300 read flops no longer take every edge).
+     - directed unit tests of the slot, roots and ring reads, which pass on release 1.0 as expected
+     - to run
+   * - D5
+     - The far slots' read registers now launch from a gated branch, and the edge-3 path from slot 0's or slot 3's read register to the scheduler's transport register (up to about 330 um) is the plan's named risk. The own skew check fails a gated branch only if it widens the ungated spread (384.6 to 431.1 ps at SS in release 1.0), so that path could lose up to about 46 ps unnoticed.
+     - moderate
+     - The release record gives that path's setup slack at SS and hold at FF before and after the change, and the slot branches' mean arrival against the ungated mean.
+     - timing report of the release 1.1 layout
+     - to run
+   * - D6
+     - The change's proposed text said that scan shift leaves a read register unchanged. It does not: the gate's test enable opens it in shift, so shift loads chain data into every read register.
+     - minor
+     - The interface notes say that a read register holds its last read word in functional mode, that scan shift replaces it, and that a core reset comes before use.
+     - interface notes
+     - fixed in the text
+   * - D7
+     - The SRAM self-test of release 1.0 takes wrappers clocked straight from ``clk`` as its bad input. After the change that input passes all ten runs on the kit's read behaviour, because the read registers no longer take the idle edges' X, so the self-test would no longer show that a run depends on the macro holding its output.
+     - moderate
+     - The self-test's bad input is the changed RTL with the challenge read register loading every cycle again; the kit-behaviour runs must fail on it.
+     - the bench's self-test in CI
+     - to run
+   * - D8
+     - The proposal tied the new gates' reset input low, against the plan's rule that every clock gate opens while its domain is in reset.
+     - minor
+     - The new gates take the domain's reset like every other gate, and the digest strobe register has a reset.
+     - RTL
+     - fixed before implementation
