@@ -494,6 +494,8 @@ module fqv_chain_scheduler #(
   logic [SIDES-1:0][255:0]     bank_rdata;
   logic [SIDES-1:0][7:0][30:0] digest_q;
   logic [SIDES-1:0]            bank_read;
+  logic [SIDES-1:0]            bank_read_sampled_q;
+  logic [SIDES-1:0]            digest_gated_clk;
 
   for (genvar side = 0; side < SIDES; side++) begin : g_bank_read
     assign bank_read[side] = issue_now & op_needs_digest & (op_side == 1'(side));
@@ -501,11 +503,13 @@ module fqv_chain_scheduler #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_ce_q <= '0;
-      bank_we_q <= '0;
+      bank_ce_q           <= '0;
+      bank_we_q           <= '0;
+      bank_read_sampled_q <= '0;
     end else begin
-      bank_ce_q <= bank_write | bank_read;
-      bank_we_q <= bank_write;
+      bank_ce_q           <= bank_write | bank_read;
+      bank_we_q           <= bank_write;
+      bank_read_sampled_q <= bank_ce_q & ~bank_we_q;
     end
   end
 
@@ -538,10 +542,19 @@ module fqv_chain_scheduler #(
     .rdata   (bank_rdata[1])
   );
 
-  // The read registers load every cycle. The macro output holds between
-  // reads, so a digest stays in place until its bank's next read.
-  always_ff @(posedge clk) begin
-    for (int side = 0; side < SIDES; side++) begin
+  // Each read register loads only at the edge after its bank's read, so a
+  // digest stays in place until that bank's next read, through the
+  // write-backs that the bank takes meanwhile.
+  for (genvar side = 0; side < SIDES; side++) begin : g_digest
+    fqv_clock_gate u_digest_gate (
+      .clk       (clk),
+      .enable    (bank_read_sampled_q[side]),
+      .reset     (rst),
+      .scan_en   (scan_en),
+      .gated_clk (digest_gated_clk[side])
+    );
+
+    always_ff @(posedge digest_gated_clk[side]) begin
       for (int word = 0; word < 8; word++) begin
         digest_q[side][word] <= bank_rdata[side][32*word +: 31];
       end

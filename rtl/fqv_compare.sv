@@ -147,6 +147,7 @@ module fqv_compare (
   logic [7:0][30:0]      stored_root_q;
   logic                  stored_mark_q;
   logic                  root_match;
+  logic                  root_gated_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,6 +160,18 @@ module fqv_compare (
   always_ff @(posedge clk) begin
     root_slot_q  <= {root_slot_q[1:0], root_check_slot};
     root_layer_q <= {root_layer_q[1:0], root_check_layer};
+  end
+
+  // The read registers load only at edge 3, from the read of edge 2.
+  fqv_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (root_stage_q[1]),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (root_gated_clk)
+  );
+
+  always_ff @(posedge root_gated_clk) begin
     for (int word = 0; word < 8; word++) begin
       stored_root_q[word] <= roots_rdata[32*word +: 31];
     end

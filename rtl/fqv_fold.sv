@@ -150,6 +150,7 @@ module fqv_fold #(
   logic [3:0][30:0] chal_word_q;
   logic             chal_mark_q;
   logic [1:0]       chal_stage_q;
+  logic             chal_gated_clk;
   logic [3:0]       cur_proof_q;
 
   assign chal_wr_ready = ~rst & ~clearing_q & ~chal_read_q;
@@ -210,9 +211,18 @@ module fqv_fold #(
     .rdata   (chal_rdata)
   );
 
-  // The read register loads every cycle. The macro output holds between
-  // reads, so a challenge stays in place until the next challenge read.
-  always_ff @(posedge clk) begin
+  // The read register loads only at the edge after the macro's read, so a
+  // challenge stays in place until the next challenge read, through the
+  // challenge writes that the port takes meanwhile.
+  fqv_clock_gate u_chal_gate (
+    .clk       (clk),
+    .enable    (chal_stage_q[1]),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (chal_gated_clk)
+  );
+
+  always_ff @(posedge chal_gated_clk) begin
     for (int word = 0; word < 4; word++) begin
       chal_word_q[word] <= chal_rdata[32*word +: 31];
     end

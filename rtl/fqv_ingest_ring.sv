@@ -40,6 +40,7 @@ module fqv_ingest_ring (
   logic        read_issued_q;
   logic        read_sampled_q;
   logic        bind_valid_q;
+  logic        read_gated_clk;
 
   assign ring_count   = write_pointer_q - free_pointer_q;
   assign bound_count  = bind_pointer_q - free_pointer_q;
@@ -103,7 +104,16 @@ module fqv_ingest_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read register loads only at the edge after the macro's read.
+  fqv_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_sampled_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
     read_data_q <= ring_rdata[23:0];
   end
 

@@ -36,6 +36,7 @@ module fqv_query_slot (
   logic         read_fresh_q;
   logic [255:0] sram_rdata;
   logic [255:0] read_data_q;
+  logic         read_gated_clk;
 
   // The write handshake answers from a register, because rd_request arrives
   // late from the far end of the strip. A buffered write waits for a cycle
@@ -112,7 +113,17 @@ module fqv_query_slot (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read register loads only at the edge after the macros' read, and
+  // holds the word until the next read, whatever the macros drive between.
+  fqv_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_sampled_q),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
     read_data_q <= sram_rdata;
   end
 
