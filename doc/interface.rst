@@ -252,6 +252,8 @@ Where requests meet
      - One read arbiter serves each side (slots 0 and 1, slots 2 and 3) and grants one read per cycle, the scheduler first, because both slots share one read bus.
    * - ROOT and CHALLENGE writes against the checks' reads of those memories
      - The check's read goes first and the write a cycle later; a record's values are marked loaded when the write is done.
+   * - A memory written while a word read from it is still in use
+     - Each read register loads only in the cycle after its memory's read and holds the word until that memory's next read, so writes and idle cycles do not change it. This holds in functional mode; scan shift replaces the read registers' contents, and a core reset comes before use.
    * - Two queries of one proof
      - They are independent. The order in which their checks are done is free, and their verdicts still leave in descriptor order.
    * - APB access to a core-backed register during a core reset

@@ -346,11 +346,33 @@ Each wrapper gates the macro's clock with its registered chip enable, so
 the macro sees an edge only in a cycle that accesses it (and in scan shift,
 where the gate is open). The macros are enabled in under 1% of the workload's
 cycles, and each edge costs 1.345 pJ at the clock pin whether the macro is
-enabled or not. Without an edge the read data holds, so the read registers,
-which load every cycle, keep the last word read. The kit's fakeram7_64x256
-has no simulation model and the shipped models OR a write into the old word,
-so the project has its own models of all three kinds in tb/macros/, with a
-plain write and read data that holds between reads.
+enabled or not.
+
+The design does not rely on a macro's output between its reads. At a write
+edge the kit's models drive the old word of the written address, and at an
+edge without the chip enable X. Each read register bank (a slot's pair,
+each digest bank, the roots, the challenges and final values, the
+descriptor ring) therefore sits behind a clock gate of its own, opened by a
+registered read strobe that is high only in the cycle after its macro's
+read edge, when the read data is valid. The register loads the word read
+and holds it until its macro's next read, through writes and idle cycles.
+The digest banks and the challenge macro need this for correct function: a
+squeeze writes its digest back to a bank while a digest read of one to
+three cycles earlier still waits for its absorb or its root check, and the
+ingest writes other proofs' challenges while a layer's fold still uses the
+word read at its start (record r12). The slots, the roots and the ring use
+their word only in the cycle after it loads, and follow the same rule for
+one schedule and for clock power, since about 1,300 read flops no longer
+take every edge. No multiplexer stands in the read data path and no read
+takes a cycle more, so an opening read still reaches the absorb register
+four edges after its request register loads. In scan shift the gates are
+open and shift replaces the read registers' contents.
+
+The kit's fakeram7_64x256 has no simulation model and the shipped models OR
+a write into the old word, so the project has its own models of all three
+kinds in tb/macros/. They write the word plainly and read as the kit's
+models do; a variant that holds the output through writes and idle edges
+(``FQV_SRAM_HOLD``) is kept so that the bench is seen to pass both ways.
 The SRAM Liberty is a single typical view with a 218 ps clock to output,
 derated by 10% as a typical-only view, so figures that rest on it are
 estimates.
@@ -373,7 +395,10 @@ with the core at 558.252 x 111.780 um inside a 4.32 um margin. From then on
 the floorplan takes that core as a setting rather than sizing it from the
 netlist, and the floorplan check fails on any other outline. A later RTL
 change needs a reason from a report, a review finding or a failing test,
-named in its commit.
+named in its commit. Release 1.1 is one such change: the read registers of
+the Memories section load only on their read strobe, because release 1.0
+depended on the macros holding their output and failed the bench on the
+kit's read behaviour (record r12).
 
 West to east, every tall macro flush with the south core edge:
 
@@ -465,8 +490,8 @@ the pin reach every register of its domain with ``scan_mode`` = 0. With the
 kept cells each pin reaches only its own synchronizer's first stage in
 functional mode, and no path from a reset pin needs an exception. Each reset is also synchronized
 into the other domain, and either reset clears both ends of the crossing's
-handshake. The clock gate ORs its domain's reset into its enable, so gated
-registers see their reset.
+handshake. Every clock gate, the read registers' gates among them, ORs its domain's
+reset into its enable, so gated registers see their reset.
 
 The minimum reset lengths (16 ``clk`` cycles and 3 ``pclk`` cycles for
 either reset) cover the three synchronizer stages of the own domain, the two
