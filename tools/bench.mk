@@ -9,9 +9,9 @@ BENCH_THREADS  ?= 2
 BENCH_TIMEOUT  ?= 600
 BENCH_SIM      ?= poppy
 
-# $(call BENCH_SIM_RUN,log,top,bench,words): one run against the RTL in BENCH_RTL. The file list is
-# rewritten to that folder, so a copy of the RTL with one change runs the same way.
-BENCH_SIM_RUN = sed 's|^rtl/|$(BENCH_RTL)/|' rtl/files.f > $1.files && \
+# $(call BENCH_SIM_RUN,log,top,bench,words): one run against the RTL in BENCH_RTL. That folder's file
+# list is rewritten to it, so a copy of the RTL with one change runs the same way.
+BENCH_SIM_RUN = sed 's|^rtl/|$(BENCH_RTL)/|' $(BENCH_RTL)/files.f > $1.files && \
     timeout --kill-after=10 $(BENCH_TIMEOUT) $(BENCH_SIM) sim --threads $(BENCH_THREADS) \
     --build-threads $(BENCH_THREADS) -f $1.files $(BENCH_MACROS) $(addprefix -v ,$(BENCH_CELLS)) \
     $3 --top $2 $4 > $1 2>&1
@@ -20,7 +20,7 @@ BENCH_SIM_RUN = sed 's|^rtl/|$(BENCH_RTL)/|' rtl/files.f > $1.files && \
 BENCH_JUDGE = if [ "$$(cat $3 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS' $2 && ! grep -q 'BENCH FAIL' $2; then \
         echo "$1 PASS"; else echo "$1 FAIL, see $2"; grep -m 5 -E 'BENCH FAIL|ERROR|error' $2; false; fi
 
-.PHONY: bench-lanes bench-lanes-selftest bench-long bench-sram-x bench-sram-x-selftest FORCE
+.PHONY: bench-lanes bench-lanes-selftest bench-long FORCE
 
 # LANE COUNTS
 # The slice is built with LANES = 2. The engine's unit bench and the workload also run at three and
@@ -99,41 +99,84 @@ bench-long: $(addprefix $(BENCH_DIR)/long/,$(addsuffix .status,$(LONG_RUNS)))
 	test $$failed -eq 0 || { echo "bench-long FAIL: $$failed runs"; exit 1; }; \
 	echo "bench-long PASS"
 
-# SRAM READ DATA AS IN THE KIT'S MODELS
-# The sign-off bench's runs with the SRAM model driving X at every clock edge that has ce_in low, and
-# with BENCH_SRAM_DEFINES += FQV_SRAM_WRITE_READS also the old word at a write. The runs are read
-# from design.json.
-BENCH_SRAM_DEFINES ?= FQV_SRAM_IDLE_X
+# SIGN-OFF RUNS AND THE HOLDING SRAM MODEL
+# The sign-off bench's runs, read from design.json. bench-runs uses the SRAM models as they stand,
+# which read as the kit's models do, and bench-sram-hold sets FQV_SRAM_HOLD, so that rd_out holds
+# through writes and idle edges. The bench must pass both ways.
+BENCH_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_RUN_INDICES := $(if $(BENCH_RUN_COUNT),$(shell seq 1 $(BENCH_RUN_COUNT)))
 
-bench-sram-x:
-	@mkdir -p $(BENCH_DIR)/sram_x
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(BENCH_DIR)/sram_x/runs.txt || { echo "bench-sram-x FAIL: no runs in design.json"; exit 1; }
-	@test -s $(BENCH_DIR)/sram_x/runs.txt || { echo "bench-sram-x FAIL: no runs in design.json"; exit 1; }
-	@failed=0; index=0; \
-	while read -r words; do \
-	    index=$$((index + 1)); log=$(BENCH_DIR)/sram_x/run$$index.log; \
-	    $(call BENCH_SIM_RUN,$$log,fqv_slice_tb,tb/fqv_slice_tb.sv,$(addprefix -D ,$(BENCH_SRAM_DEFINES)) $$words); \
-	    echo $$? > $$log.status; \
-	    ( $(call BENCH_JUDGE,"$$words",$$log,$$log.status) ) || failed=$$((failed + 1)); \
-	done < $(BENCH_DIR)/sram_x/runs.txt; \
-	test $$failed -eq 0 || { echo "bench-sram-x FAIL: $$failed runs"; exit 1; }; \
-	echo "bench-sram-x PASS"
+# $(call BENCH_RUN_ONE,status file,run index,defines)
+BENCH_RUN_ONE = mkdir -p $(dir $1) && \
+    words=$$(python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' \
+        $2) || { echo "no run $2 in design.json"; echo 1 > $1; exit 0; }; \
+    echo "$$words" > $(1:.status=.words); \
+    $(call BENCH_SIM_RUN,$(1:.status=.log),fqv_slice_tb,tb/fqv_slice_tb.sv,$(addprefix -D ,$3) $$words); \
+    echo $$? > $1
 
-# The bad input is a copy of the RTL whose SRAM wrappers clock the macros straight from clk, as
-# before the clock gates, so the macros see idle edges and the read registers take X.
-bench-sram-x-selftest:
-	@rm -rf $(BENCH_DIR)/sram_x_selftest
-	@mkdir -p $(BENCH_DIR)/sram_x_selftest
-	@cp -r rtl $(BENCH_DIR)/sram_x_selftest/rtl
-	@sed -i 's/\.clk     (macro_clk)/.clk     (clk)/' $(BENCH_DIR)/sram_x_selftest/rtl/fqv_sram_*.sv
-	@for file in rtl/fqv_sram_*.sv; do \
-	    ! cmp -s $$file $(BENCH_DIR)/sram_x_selftest/$$file || \
-	        { echo "bench-sram-x-selftest FAIL: no gated macro clock in $$file"; exit 1; }; \
-	done
-	@if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-sram-x BENCH_RTL=$(BENCH_DIR)/sram_x_selftest/rtl \
-	    BENCH_DIR=$(BENCH_DIR)/sram_x_selftest > $(BENCH_DIR)/sram_x_selftest/run.log 2>&1; then \
-	    echo "bench-sram-x-selftest FAIL: the macros without clock gates passed"; exit 1; \
+$(BENCH_DIR)/runs/run%.status: FORCE
+	@$(call BENCH_RUN_ONE,$@,$*,)
+
+$(BENCH_DIR)/sram_hold/run%.status: FORCE
+	@$(call BENCH_RUN_ONE,$@,$*,FQV_SRAM_HOLD)
+
+# $(call BENCH_RUNS_JUDGE,name,folder)
+BENCH_RUNS_JUDGE = test -n "$(BENCH_RUN_INDICES)" || { echo "$1 FAIL: no runs in design.json"; exit 1; }; \
+    failed=0; \
+    for index in $(BENCH_RUN_INDICES); do \
+        log=$2/run$$index.log; words="$$(cat $2/run$$index.words 2>/dev/null)"; \
+        ( $(call BENCH_JUDGE,run$$index $$words,$$log,$2/run$$index.status) ) || failed=$$((failed + 1)); \
+    done; \
+    test $$failed -eq 0 || { echo "$1 FAIL: $$failed runs"; exit 1; }; \
+    echo "$1 PASS"
+
+.PHONY: bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest
+
+bench-runs: $(foreach index,$(BENCH_RUN_INDICES),$(BENCH_DIR)/runs/run$(index).status)
+	@$(call BENCH_RUNS_JUDGE,bench-runs,$(BENCH_DIR)/runs)
+
+bench-sram-hold: $(foreach index,$(BENCH_RUN_INDICES),$(BENCH_DIR)/sram_hold/run$(index).status)
+	@$(call BENCH_RUNS_JUDGE,bench-sram-hold,$(BENCH_DIR)/sram_hold)
+
+# The bad input is a copy of the RTL in BENCH_RTL whose verdicts always carry the accept bit, so that
+# every rejected query is reported as accepted. bench-sram-hold must fail on it, on a verdict.
+BENCH_SRAM_SELFTEST := $(BENCH_DIR)/sram_hold_selftest
+
+bench-sram-hold-selftest:
+	@rm -rf $(BENCH_SRAM_SELFTEST)
+	@mkdir -p $(BENCH_SRAM_SELFTEST)
+	@cp -r $(BENCH_RTL) $(BENCH_SRAM_SELFTEST)/rtl
+	@sed -i 's/verdict_data_q  <= {&head_checks, head_checks};/verdict_data_q  <= {1'"'"'b1, head_checks};/' \
+	    $(BENCH_SRAM_SELFTEST)/rtl/fqv_compare.sv
+	@! cmp -s $(BENCH_RTL)/fqv_compare.sv $(BENCH_SRAM_SELFTEST)/rtl/fqv_compare.sv || \
+	    { echo "bench-sram-hold-selftest FAIL: the verdict register was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-sram-hold BENCH_RTL=$(BENCH_SRAM_SELFTEST)/rtl \
+	    BENCH_DIR=$(BENCH_SRAM_SELFTEST) > $(BENCH_SRAM_SELFTEST)/run.log 2>&1; then \
+	    echo "bench-sram-hold-selftest FAIL: the verdicts with a fixed accept bit passed"; exit 1; \
 	fi
-	@grep -E 'PASS$$|FAIL, see' $(BENCH_DIR)/sram_x_selftest/run.log | sed 's/, see .*//'
-	@echo "bench-sram-x-selftest PASS"
+	@grep -E 'PASS$$|FAIL, see' $(BENCH_SRAM_SELFTEST)/run.log | sed 's/, see .*//'
+	@grep -q '^BENCH FAIL .*: verdict [0-9]* is ' $(BENCH_SRAM_SELFTEST)/sram_hold/run*.log || \
+	    { echo "bench-sram-hold-selftest FAIL: no run failed on a verdict"; exit 1; }
+	@echo "bench-sram-hold-selftest PASS"
+
+# The bad input is a copy of the RTL in BENCH_RTL whose challenge read register loads at every edge again,
+# as in release 1.0, so that the fold relies on the macro output holding after a read. bench-runs, with the
+# SRAM models as they stand, must fail on it, on a verdict.
+BENCH_RUNS_SELFTEST := $(BENCH_DIR)/runs_selftest
+
+bench-runs-selftest:
+	@rm -rf $(BENCH_RUNS_SELFTEST)
+	@mkdir -p $(BENCH_RUNS_SELFTEST)
+	@cp -r $(BENCH_RTL) $(BENCH_RUNS_SELFTEST)/rtl
+	@sed -i 's/always_ff @(posedge chal_gated_clk) begin/always_ff @(posedge clk) begin/' \
+	    $(BENCH_RUNS_SELFTEST)/rtl/fqv_fold.sv
+	@! cmp -s $(BENCH_RTL)/fqv_fold.sv $(BENCH_RUNS_SELFTEST)/rtl/fqv_fold.sv || \
+	    { echo "bench-runs-selftest FAIL: the challenge read register was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-runs BENCH_RTL=$(BENCH_RUNS_SELFTEST)/rtl \
+	    BENCH_DIR=$(BENCH_RUNS_SELFTEST) > $(BENCH_RUNS_SELFTEST)/run.log 2>&1; then \
+	    echo "bench-runs-selftest FAIL: the challenge register that loads every cycle passed"; exit 1; \
+	fi
+	@grep -E 'PASS$$|FAIL, see' $(BENCH_RUNS_SELFTEST)/run.log | sed 's/, see .*//'
+	@grep -q '^BENCH FAIL .*: verdict [0-9]* is ' $(BENCH_RUNS_SELFTEST)/runs/run*.log || \
+	    { echo "bench-runs-selftest FAIL: no run failed on a verdict"; exit 1; }
+	@echo "bench-runs-selftest PASS"
