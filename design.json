@@ -77,6 +77,7 @@
       "+test=mixed +ready=random +gaps=1 +seed=1",
       "+test=apb",
       "+test=rewrite",
+      "+test=write_traffic",
       "+test=reset_core",
       "+test=reset_sweep"
     ]

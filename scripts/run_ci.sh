@@ -53,7 +53,8 @@ step platform make platform
 # FUNCTION
 step model python3 -m unittest discover -s model
 step xcheck make xcheck
-step unit make unit
+step unit make unit unit-selftest
+step bench-sram make -j4 bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest
 step bench-lanes make bench-lanes
 step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
@@ -67,6 +68,7 @@ step scan-shift make scan-shift
 step xcheck-netlist make xcheck-netlist xcheck-netlist-selftest
 step gds-layers make check-gds-layers
 step cells make check-cells
+step clock-tree-selftest make check-clock-tree-selftest
 step views make views check-abstract-selftest pin-order-selftest views-ports-selftest
 
 wait

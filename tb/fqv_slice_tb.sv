@@ -1681,6 +1681,83 @@ module fqv_slice_tb #(
     status_expect(32'h0, "at the end of the rewrite case");
   endtask
 
+  // The workload with ROOT and CHALLENGE records of a proof that no query
+  // uses, sent one at a time at random gaps while the queries run, so that
+  // root and challenge writes land at many distances after the checks' reads
+  // of those memories. A query's records are sent only when a slot is free,
+  // which keeps the stream open for the writes.
+  bit write_traffic_stop = 0;
+  int write_traffic_records = 0;
+
+  task automatic other_proof_writes(logic [3:0] proof, int root_record, int challenge_record);
+    logic [255:0] data;
+    int record;
+    while (!write_traffic_stop) begin
+      wait_cycles(1 + random_below(40));
+      if (write_traffic_stop || stream_queue.size() != 0)
+        continue;
+      record = random_below(2) ? root_record : challenge_record;
+      data = case_data(record, 0);
+      data[7:4] = proof;
+      data[11:8] = 4'(random_below((record == root_record) ? 15 : 16));
+      push_beat(data, 0);
+      data = case_data(record, 1);
+      data[31:0] = 32'(random_below(int'(PRIME)));
+      push_beat(data, 1);
+      write_traffic_records++;
+    end
+  endtask
+
+  task automatic test_write_traffic();
+    bit used [16];
+    logic [3:0] proof;
+    int root_record;
+    int challenge_record;
+
+    load_case("workload");
+    initial_reset();
+    read_capability();
+    foreach (used[p])
+      used[p] = 0;
+    for (int q = 0; q < queries; q++)
+      used[record_proof(query_descriptor[q])] = 1;
+    proof = 0;
+    while (used[proof] && proof != 4'd15)
+      proof++;
+    root_record = -1;
+    challenge_record = -1;
+    for (int r = 0; r < records; r++) begin
+      if (root_record < 0 && record_kind(r) == KIND_ROOT && record_length[r] == 2)
+        root_record = r;
+      if (challenge_record < 0 && record_kind(r) == KIND_CHALLENGE && record_length[r] == 2)
+        challenge_record = r;
+    end
+    if (used[proof] || root_record < 0 || challenge_record < 0) begin
+      fail("case workload must leave a proof unused and hold a ROOT and a CHALLENGE record");
+      finish_run();
+    end
+
+    push_setup(0);
+    fork
+      other_proof_writes(proof, root_record, challenge_record);
+    join_none
+    for (int q = 0; q < queries; q++) begin
+      while (q >= SLOTS + verdicts_seen)
+        wait_cycles(1);
+      push_query(q, 0);
+    end
+    wait_stream_idle();
+    wait_verdicts();
+    write_traffic_stop = 1;
+    wait_stream_idle();
+    drain();
+    check_counters(case_verdict_count, case_accept_count, case_malformed_count);
+    status_expect(32'h0, "at the end");
+    $display("write traffic: %0d ROOT and CHALLENGE records of proof %0d", write_traffic_records, proof);
+    if (write_traffic_records < 1000)
+      fail($sformatf("only %0d records of proof %0d were sent", write_traffic_records, proof));
+  endtask
+
   // rst_n in mid-record and in mid-header, presetn in mid-access with the
   // stream running, and an access in the first cycle after each reset.
   task automatic test_reset_core();
@@ -2095,6 +2172,7 @@ module fqv_slice_tb #(
       "mixed": test_backpressure("mixed");
       "apb": test_apb();
       "rewrite": test_rewrite();
+      "write_traffic": test_write_traffic();
       "reset_core": test_reset_core();
       "reset_sweep": test_reset_sweep();
       "long_limit": test_long_limit();

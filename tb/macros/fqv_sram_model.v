@@ -15,13 +15,13 @@ module fqv_sram_model #(
   reg [DATA_BITS-1:0] mem [0:WORDS-1];
   integer             word;
 
-  // An unknown enable or address spoils the whole array, so that a four-state
-  // run shows it. A write replaces the word, unlike the kit's models, which OR
-  // it into the old one, and rd_out holds between reads. Two defines make
-  // rd_out act as in the kit's models, so that a run shows any read register
-  // that depends on the hold: FQV_SRAM_IDLE_X drives X at a clock edge with
-  // ce_in low, and FQV_SRAM_WRITE_READS gives the old word of the written
-  // address at a write.
+  // rd_out follows the kit's models. Every enabled edge reads, so a write
+  // puts the old word of the written address on rd_out, and an edge with
+  // ce_in low drives X. A write replaces the word. The kit's models OR it
+  // into the old word instead, which the design does not rely on, because
+  // digests, roots and challenges are rewritten in place. An unknown enable
+  // or address spoils the whole array, so that a four-state run shows it.
+  // With FQV_SRAM_HOLD, rd_out holds through writes and idle edges.
   always @(posedge clk) begin
     if ((ce_in === 1'bx) || (ce_in && ((we_in === 1'bx) || (^addr_in === 1'bx)))) begin
       for (word = 0; word < WORDS; word = word + 1) begin
@@ -30,12 +30,12 @@ module fqv_sram_model #(
       rd_out <= {DATA_BITS{1'bx}};
     end else if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
-`ifdef FQV_SRAM_WRITE_READS
+`ifndef FQV_SRAM_HOLD
       rd_out <= mem[addr_in];
 `endif
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
-`ifdef FQV_SRAM_IDLE_X
+`ifndef FQV_SRAM_HOLD
     end else begin
       rd_out <= {DATA_BITS{1'bx}};
 `endif

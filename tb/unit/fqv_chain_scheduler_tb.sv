@@ -190,6 +190,7 @@ module fqv_chain_scheduler_tb;
   permutation_t running [$];
   int           free_contexts;
   int           hold_until;
+  int           context_count = CONTEXTS;
   int           latency_low;
   int           latency_high;
   int           idle_with_work;
@@ -211,7 +212,7 @@ module fqv_chain_scheduler_tb;
     free_next = free_contexts;
     if (rst) begin
       running.delete();
-      free_next = CONTEXTS;
+      free_next = context_count;
       squeeze_valid <= 1'b0;
     end else begin
       squeeze_valid <= 1'b0;
@@ -222,7 +223,7 @@ module fqv_chain_scheduler_tb;
         int layer;
         slot  = absorb_tag[5:4];
         layer = absorb_tag[3:0];
-        if (absorb_state != expected_state(slot, layer, chain_steps[slot][layer])) begin
+        if (absorb_state !== expected_state(slot, layer, chain_steps[slot][layer])) begin
           fail($sformatf("absorb of slot %0d layer %0d step %0d carries the wrong state", slot, layer, chain_steps[slot][layer]));
         end
         item.due    = cycle + $urandom_range(latency_high, latency_low);
@@ -282,7 +283,7 @@ module fqv_chain_scheduler_tb;
         fail($sformatf("root check of unloaded slot %0d", slot));
       end else if (chain_steps[slot][layer] != 20 - layer) begin
         fail($sformatf("root check of slot %0d layer %0d after %0d steps", slot, layer, chain_steps[slot][layer]));
-      end else if (root_check_digest != node[slot][layer]) begin
+      end else if (root_check_digest !== node[slot][layer]) begin
         fail($sformatf("root of slot %0d layer %0d differs", slot, layer));
       end
       checks_done[slot]++;
@@ -293,7 +294,7 @@ module fqv_chain_scheduler_tb;
           held = root_check_digest;
           repeat (3) begin
             @(posedge clk);
-            if (root_check_digest != held) fail("root digest not held for three cycles");
+            if (root_check_digest !== held) fail("root digest not held for three cycles");
           end
         end
       join_none
@@ -528,10 +529,167 @@ module fqv_chain_scheduler_tb;
     repeat (10) @(posedge clk);
   endtask
 
+  // DIGEST WRITE AFTER READ
+  // The engine holds every permutation until the bench releases it. A
+  // victim chain is released, and once its bank shows the victim's digest
+  // read on the macro port (ce without we, in the cycle that ends with the
+  // read edge), a writer chain of the same bank is released so that its
+  // write-back reaches the macro exactly offset edges after the read edge.
+  // The digest is used by the absorb four edges after the read edge, and by
+  // the compare unit until three cycles after root_check_valid, five edges
+  // after the read edge; the absorb and root check monitors above check it.
+  function automatic bit in_engine(int slot, int layer);
+    foreach (running[item]) begin
+      if (running[item].tag == 6'({2'(slot), 4'(layer)})) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Called at a falling edge: squeeze_valid is high for the next rising
+  // edge only, because the engine model clears it there.
+  task automatic release_chain(int slot, int layer);
+    int found;
+    found = -1;
+    foreach (running[item]) begin
+      if (running[item].tag == 6'({2'(slot), 4'(layer)})) found = item;
+    end
+    if (found < 0) begin
+      fail($sformatf("slot %0d layer %0d is not in the engine", slot, layer));
+      return;
+    end
+    squeeze_valid  = 1'b1;
+    squeeze_tag    = running[found].tag;
+    squeeze_digest = running[found].digest;
+    node[slot][layer] = running[found].digest;
+    chain_steps[slot][layer]++;
+    running.delete(found);
+  endtask
+
+  task automatic wait_settled();
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 4 && waited < 500) begin
+      logic active;
+      @(negedge clk);
+      waited++;
+      active = u_dut.flight_q | absorb_valid | root_check_valid;
+      for (int slot = 0; slot < 4; slot++) begin
+        for (int layer = 0; layer < 15; layer++) begin
+          if (u_dut.chain_state_q[slot][layer] == 2'd1 || u_dut.chain_state_q[slot][layer] == 2'd3) active = 1'b1;
+        end
+      end
+      quiet = active ? 0 : quiet + 1;
+    end
+    if (quiet < 4) fail("scheduler did not settle");
+  endtask
+
+  // Release a chain without timing and let it absorb again.
+  task automatic advance(int slot, int layer);
+    @(negedge clk);
+    release_chain(slot, layer);
+    wait_settled();
+  endtask
+
+  int trials_failing [$];
+
+  task automatic digest_trial(int side, bit check, int offset, int victim_slot, int victim_layer, int writer_slot, int writer_layer);
+    int read_cycle;
+    int waited;
+    int errors_before;
+    logic [5:0] victim_address;
+    logic [5:0] writer_address;
+    victim_address = {1'b0, 1'(victim_slot), 4'(victim_layer)};
+    writer_address = {1'b0, 1'(writer_slot), 4'(writer_layer)};
+    errors_before  = errors;
+    if (chain_steps[victim_slot][victim_layer] + 1 + (check ? 0 : 1) > 20 - victim_layer || !in_engine(writer_slot, writer_layer)) begin
+      fail($sformatf("trial set-up: slot %0d layer %0d after %0d steps", victim_slot, victim_layer, chain_steps[victim_slot][victim_layer]));
+      return;
+    end
+
+    @(negedge clk);
+    release_chain(victim_slot, victim_layer);
+    read_cycle = -1;
+    waited     = 0;
+    while (read_cycle < 0 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+      if (side == 0 && u_dut.u_digest_west.ce && !u_dut.u_digest_west.we && u_dut.u_digest_west.addr == victim_address) read_cycle = cycle;
+      if (side == 1 && u_dut.u_digest_east.ce && !u_dut.u_digest_east.we && u_dut.u_digest_east.addr == victim_address) read_cycle = cycle;
+    end
+    if (read_cycle < 0) begin
+      fail($sformatf("no digest read of slot %0d layer %0d", victim_slot, victim_layer));
+      return;
+    end
+    while (cycle < read_cycle + offset - 1) @(negedge clk);
+    release_chain(writer_slot, writer_layer);
+    while (cycle < read_cycle + offset) @(negedge clk);
+    if (side == 0 && !(u_dut.u_digest_west.ce && u_dut.u_digest_west.we && u_dut.u_digest_west.addr == writer_address)) begin
+      fail("west write-back not at its planned edge");
+    end
+    if (side == 1 && !(u_dut.u_digest_east.ce && u_dut.u_digest_east.we && u_dut.u_digest_east.addr == writer_address)) begin
+      fail("east write-back not at its planned edge");
+    end
+    wait_settled();
+    if (errors != errors_before) begin
+      trials_failing.push_back(offset);
+      $display("TRIAL FAIL %s bank, %s of slot %0d layer %0d, write-back of slot %0d layer %0d at read edge + %0d",
+               side ? "east" : "west", check ? "root check" : "absorb", victim_slot, victim_layer, writer_slot, writer_layer, offset);
+    end else begin
+      $display("trial pass %s bank, %s of slot %0d layer %0d, write-back of slot %0d layer %0d at read edge + %0d",
+               side ? "east" : "west", check ? "root check" : "absorb", victim_slot, victim_layer, writer_slot, writer_layer, offset);
+    end
+  endtask
+
+  task automatic run_digest_write();
+    int trials;
+    $display("TEST digest_write");
+    hold_until = 32'h7fffffff;
+    for (int slot = 0; slot < 4; slot++) load_query(slot, 1'b1);
+    wait_settled();
+    if (running.size() != 60) fail($sformatf("%0d permutations in the engine after the loads, expected 60", running.size()));
+
+    // Writers that have written back once, so that their old words are digests.
+    for (int slot = 0; slot < 4; slot++) advance(slot, 7);
+
+    for (int side = 0; side < 2; side++) begin
+      int near_slot;
+      int far_slot;
+      near_slot = side ? 2 : 1;
+      far_slot  = side ? 3 : 0;
+
+      // Absorbs of layer 0, the writer in the other slot of the bank, then in
+      // the same slot.
+      for (int offset = 1; offset <= 4; offset++) begin
+        digest_trial(side, 1'b0, offset, far_slot, 0, (offset % 2) ? near_slot : far_slot, 7);
+        trials++;
+      end
+
+      // Root checks of layers 14 down to 10, each advanced to its last step.
+      for (int offset = 1; offset <= 5; offset++) begin
+        int layer;
+        layer = 15 - offset;
+        while (chain_steps[near_slot][layer] + 1 < 20 - layer) advance(near_slot, layer);
+        digest_trial(side, 1'b1, offset, near_slot, layer, (offset % 2) ? far_slot : near_slot, 7);
+        trials++;
+      end
+    end
+
+    $display("write after read: %0d trials, %0d failing", trials, trials_failing.size());
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     int start_cycle;
     int start_absorbs;
+    string test;
 
     rst             = 1'b1;
     bind_valid      = 1'b0;
@@ -542,9 +700,16 @@ module fqv_chain_scheduler_tb;
     fold_enable     = 1'b0;
     latency_low     = 60;
     latency_high    = 400;
+    if ($value$plusargs("test=%s", test) && test == "digest_write") context_count = 1000;
     repeat (5) @(posedge clk);
     rst <= 1'b0;
     repeat (5) @(posedge clk);
+
+    if (test == "digest_write") run_digest_write();
+    if (test != "") begin
+      $display("BENCH FAIL (unknown test %s)", test);
+      $finish;
+    end
 
     // Steady state: eight queries through four slots, fold reads on.
     fold_enable = 1'b1;

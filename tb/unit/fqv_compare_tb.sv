@@ -253,6 +253,7 @@ module fqv_compare_tb;
           end
         end
         verdicts_seen++;
+        last_verdict = verdict_data;
         if (verdict_data[31]) accepts_seen++;
       end else begin
         held_valid <= verdict_valid;
@@ -314,6 +315,115 @@ module fqv_compare_tb;
     end
   end
 
+  // ROOT WRITE AFTER READ
+  // A root check in cycle C0 has its macro edge at the end of C1, and the
+  // word read is compared at the end of C3. Each check is followed by one
+  // write of proof 5's entry of the same layer, timed so that the macros
+  // write it exactly offset edges after the read edge. The verdict then
+  // shows every root check that took another word.
+  int root_read_cycle;
+  int root_write_cycle;
+  logic [31:0] last_verdict;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (u_dut.u_roots_lo.ce && !u_dut.u_roots_lo.we) root_read_cycle = cycle;
+      if (u_dut.u_roots_lo.ce && u_dut.u_roots_lo.we) root_write_cycle = cycle;
+    end
+  end
+
+  task automatic root_write_trial(root_check_t item, int offset);
+    logic [7:0][30:0] value;
+    int check_cycle;
+    @(posedge clk);
+    check_cycle = cycle + 1;
+    root_check_valid  <= 1'b1;
+    root_check_slot   <= item.slot;
+    root_check_layer  <= item.layer;
+    root_check_digest <= item.digest;
+    @(posedge clk);
+    root_check_valid <= 1'b0;
+    repeat (offset - 1) @(posedge clk);
+    value = random_digest();
+    root_wr_valid <= 1'b1;
+    root_wr_proof <= 4'd5;
+    root_wr_layer <= item.layer;
+    root_wr_data  <= digest_word(value);
+    @(posedge clk);
+    if (!root_wr_ready) fail($sformatf("root write at read edge + %0d not taken", offset));
+    root_wr_valid <= 1'b0;
+    stored_root[5][item.layer] = value;
+    repeat (4) @(posedge clk);
+    root_check_digest <= random_digest();
+    repeat (2) @(posedge clk);
+    if (root_read_cycle != check_cycle + 1 || root_write_cycle != check_cycle + 1 + offset) begin
+      fail($sformatf("root read edge after cycle %0d and write edge after cycle %0d, planned %0d and %0d",
+                     root_read_cycle, root_write_cycle, check_cycle + 1, check_cycle + 1 + offset));
+    end
+  endtask
+
+  task automatic run_root_write();
+    int verdicts;
+    int offset_of_layer [15];
+    $display("TEST root_write");
+    root_wr_valid <= 1'b1;
+    root_wr_proof <= 4'd0;
+    root_wr_layer <= 4'd0;
+    root_wr_data  <= '0;
+    while (!root_wr_ready) @(posedge clk);
+    root_wr_valid <= 1'b0;
+    for (int layer = 0; layer < 15; layer++) begin
+      write_root(0, layer, random_digest());
+      write_root(5, layer, random_digest());
+    end
+    fork
+      fold_sender();
+    join_none
+
+    // Proof 0 with the writes at offsets 1 to 3 in turn, then proof 5,
+    // whose roots are the ones written.
+    for (int round = 0; round < 4; round++) begin
+      verdicts = verdicts_seen;
+      run_query((round == 3) ? 5 : 0, 1'b1, 0);
+      foreach (root_queue[item]) begin
+        offset_of_layer[root_queue[item].layer] = (round == 3) ? 0 : ((item + round) % 3) + 1;
+      end
+      while (root_queue.size() != 0) begin
+        root_check_t item;
+        item = root_queue.pop_front();
+        if (round == 3) begin
+          root_check_valid  <= 1'b1;
+          root_check_slot   <= item.slot;
+          root_check_layer  <= item.layer;
+          root_check_digest <= item.digest;
+          @(posedge clk);
+          root_check_valid <= 1'b0;
+          repeat (6) @(posedge clk);
+        end else begin
+          root_write_trial(item, offset_of_layer[item.layer]);
+        end
+      end
+      drain();
+      if (verdicts_seen != verdicts + 1) begin
+        fail("no verdict for the query");
+      end else if (last_verdict !== 32'hffffffff) begin
+        for (int layer = 0; layer < 15; layer++) begin
+          if (last_verdict[layer] !== 1'b1) begin
+            $display("TRIAL FAIL root check of layer %0d, write of proof 5 at read edge + %0d", layer, offset_of_layer[layer]);
+          end
+        end
+      end
+    end
+
+    $display("write after read: %0d verdicts checked", verdicts_seen);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   task automatic drain();
     int timeout;
@@ -340,6 +450,7 @@ module fqv_compare_tb;
     int clear_wait;
     int base_verdicts;
     int base_accepts;
+    string test;
 
     rst               = 1'b1;
     root_wr_valid     = 1'b0;
@@ -352,6 +463,12 @@ module fqv_compare_tb;
     ready_mode        = 0;
     writer_stop       = 1'b0;
     reset_dut();
+
+    if ($value$plusargs("test=%s", test)) begin
+      if (test == "root_write") run_root_write();
+      $display("BENCH FAIL (unknown test %s)", test);
+      $finish;
+    end
 
     // The loaded marks are cleared before the first root write is taken.
     clear_wait = 0;

@@ -334,6 +334,132 @@ module fqv_fold_tb;
     if (checks_seen != 0) fail("fold check after reset");
   endtask
 
+  // CHALLENGE WRITE AFTER READ
+  // Every challenge read has its macro edge at the end of the cycle in which
+  // the macro's port shows ce without we. Each query of the sweep writes
+  // another proof's entry once after each of its 16 reads, so that the macro
+  // writes it exactly sweep_offset edges after the read edge, as long as
+  // that is before the next read, or before the last check of the query
+  // after the final value's read. The entries written were cleared by the
+  // reset before the query, so their old words carry a zero mark.
+  localparam int SWEEP_PROOF = 9;
+
+  int sweep_offset;
+  bit sweep_window;
+  int sweep_read_cycle;
+  int sweep_reads;
+  int sweep_write_cycle;
+  int sweep_writes;
+  int sweep_layer;
+  int beta_products;
+
+  always @(negedge clk) begin
+    if (sweep_offset != 0 && !rst) begin
+      chal_wr_valid = 1'b0;
+      if (u_dut.u_challenge.ce && u_dut.u_challenge.we && sweep_write_cycle >= 0) begin
+        if (cycle != sweep_read_cycle + sweep_offset) begin
+          fail($sformatf("challenge write edge %0d cycles after the read edge, planned %0d", cycle - sweep_read_cycle, sweep_offset));
+        end
+        sweep_write_cycle = -1;
+      end
+      if (u_dut.u_challenge.ce && !u_dut.u_challenge.we) begin
+        sweep_window     = 1'b1;
+        sweep_read_cycle = cycle;
+        sweep_layer      = sweep_reads % 16;
+        sweep_reads++;
+      end
+      if (fold_check_valid && fold_check_layer == 4'd14) begin
+        sweep_window = 1'b0;
+      end
+      if (sweep_window && cycle == sweep_read_cycle + sweep_offset - 1) begin
+        sweep_window = 1'b0;
+        if (chal_wr_ready) begin
+          ext_t value;
+          value         = random_ext();
+          chal_wr_valid = 1'b1;
+          chal_wr_proof = 4'(SWEEP_PROOF);
+          chal_wr_layer = 4'(sweep_layer);
+          for (int k = 0; k < 4; k++) chal_wr_data[32*k +: 32] = {1'b0, value[k]};
+          challenge[SWEEP_PROOF][sweep_layer]        = value;
+          challenge_loaded[SWEEP_PROOF][sweep_layer] = 1'b1;
+          sweep_write_cycle = cycle + 1;
+          sweep_writes++;
+        end
+      end
+    end
+  end
+
+  // The challenge word that each BETA product takes, in issue order: 16 per
+  // layer, word k of the challenge for product k mod 4.
+  always @(posedge clk) begin
+    if (!rst && sweep_offset != 0 && fold_valid && fold_ready && fold_tag[7:5] == 3'd4) begin
+      int layer;
+      int word;
+      layer = beta_products / 16;
+      word  = beta_products % 4;
+      if (fold_b !== challenge[0][layer][word]) begin
+        fail($sformatf("layer %0d BETA product %0d takes %08h, challenge word %0d is %08h (write at read edge + %0d)",
+                       layer, beta_products % 16, fold_b, word, challenge[0][layer][word], sweep_offset));
+      end
+      beta_products++;
+    end
+  end
+
+  task automatic run_challenge_write();
+    int writes;
+    int failing;
+    int offset_failing [$];
+    ext_t bus_value;
+    $display("TEST challenge_write");
+    bus_value = random_ext();
+    for (int proof = 0; proof < 16; proof++) begin
+      for (int layer = 0; layer < 16; layer++) challenge[proof][layer] = random_ext();
+    end
+
+    for (int offset = 1; offset < 400; offset++) begin
+      reset_with_bus(bus_value);
+      for (int layer = 0; layer < 15; layer++) write_challenge(0, layer, challenge[0][layer]);
+      build_query(0, 0, 20'($urandom), 0, 0);
+      expect_checks(0);
+      checks_failing = 0;
+      failing        = errors;
+      beta_products  = 0;
+      sweep_reads    = 0;
+      sweep_writes   = 0;
+      sweep_window   = 1'b0;
+      sweep_write_cycle = -1;
+      sweep_offset   = offset;
+      bind_and_load(0, 1'b1);
+      wait_checks(15, 5000);
+      repeat (4) @(posedge clk);
+      sweep_offset = 0;
+      if (sweep_reads != 16) fail($sformatf("%0d challenge reads in a query, expected 16", sweep_reads));
+      if (errors != failing) begin
+        offset_failing.push_back(offset);
+        $display("TRIAL FAIL challenge reads with writes at read edge + %0d: %0d errors", offset, errors - failing);
+      end
+      if (sweep_writes == 0) begin
+        $display("write after read: no read still in use %0d edges after its read edge", offset);
+        break;
+      end
+      writes += sweep_writes;
+    end
+
+    $display("write after read: %0d writes, %0d offsets failing", writes, offset_failing.size());
+    if (offset_failing.size() != 0) begin
+      string list;
+      list = "";
+      foreach (offset_failing[item]) list = {list, $sformatf(" %0d", offset_failing[item])};
+      $display("write after read: offsets failing%s", list);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     ext_t known_e0;
@@ -342,6 +468,7 @@ module fqv_fold_tb;
     ext_t known_fold;
     int   start_cycle;
     int   start_products;
+    string test;
 
     rst           = 1'b1;
     scan_en       = 1'b0;
@@ -350,6 +477,7 @@ module fqv_fold_tb;
     chal_wr_valid = 1'b0;
     lane_stall    = 1'b0;
     read_stall    = 1'b0;
+    sweep_offset  = 0;
 
     // Known answers of the reference model for query 0x5a3c7, which check
     // this bench's own arithmetic.
@@ -372,6 +500,12 @@ module fqv_fold_tb;
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
+
+    if ($value$plusargs("test=%s", test)) begin
+      if (test == "challenge_write") run_challenge_write();
+      $display("BENCH FAIL (unknown test %s)", test);
+      $finish;
+    end
 
     // Writes wait for the clearing of the loaded marks.
     start_cycle = cycle;

@@ -183,6 +183,97 @@ module fqv_query_slot_tb;
     end
   end
 
+  // WRITE AFTER READ
+  // A read issued in cycle k has its macro edge at the end of cycle k + 1,
+  // and the bus carries the word in cycle k + 3. A write of another word of
+  // the same slot is timed so that the macros write it j edges after the
+  // read edge, for j = 1 to 3, and the word on the bus must still be the
+  // one read. The macro ports confirm both edges.
+  int macro_read_cycle [2];
+  int macro_write_cycle [2];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (u_outer.u_sram_lo.ce && !u_outer.u_sram_lo.we) macro_read_cycle[0] = cycle;
+      if (u_outer.u_sram_lo.ce && u_outer.u_sram_lo.we) macro_write_cycle[0] = cycle;
+      if (u_inner.u_sram_lo.ce && !u_inner.u_sram_lo.we) macro_read_cycle[1] = cycle;
+      if (u_inner.u_sram_lo.ce && u_inner.u_sram_lo.we) macro_write_cycle[1] = cycle;
+    end
+  end
+
+  task automatic write_after_read(int slot, int read_address, int write_address, int offset, int version);
+    int read_cycle;
+    int checked;
+    int errors_before;
+    idle(4);
+    read_cycle    = cycle;
+    checked       = reads_checked;
+    errors_before = errors;
+    drive((offset == 1) ? 2'(1 << slot) : 2'b00, write_address, version, slot, read_address);
+    step();
+    for (int count = 1; count < offset; count++) begin
+      drive((count == offset - 1) ? 2'(1 << slot) : 2'b00, write_address, version, -1, 0);
+      step();
+    end
+    idle(5);
+    if (reads_checked != checked + 1) begin
+      fail($sformatf("slot %0d word %0d, write at read edge + %0d: the read was not checked", slot, read_address, offset));
+    end
+    if (macro_read_cycle[slot] != read_cycle + 1 || macro_write_cycle[slot] != read_cycle + 1 + offset) begin
+      fail($sformatf("slot %0d: read edge after cycle %0d and write edge after cycle %0d, planned %0d and %0d",
+                     slot, macro_read_cycle[slot], macro_write_cycle[slot], read_cycle + 1, read_cycle + 1 + offset));
+    end
+    if (errors != errors_before) begin
+      $display("TRIAL FAIL slot %0d word %0d, write of word %0d at read edge + %0d", slot, read_address, write_address, offset);
+    end
+  endtask
+
+  task automatic run_write_after_read();
+    int version;
+    int reads;
+    int read_addresses [3];
+    $display("TEST write_after_read");
+    version = 100;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int address = 0; address < 195; address++) begin
+        write_word(slot, address, 1, 1'b0);
+      end
+    end
+    idle(3);
+    reads = reads_checked;
+    read_addresses = '{57, 60, 19};
+
+    // Leaf pair of layer 3 (word 57), its sibling of level 2 (word 60), and
+    // the root's child of layer 0 (word 19). The written words are siblings
+    // of layer 4 (words 75 to 77).
+    for (int slot = 0; slot < 2; slot++) begin
+      foreach (read_addresses[item]) begin
+        for (int offset = 1; offset <= 3; offset++) begin
+          write_after_read(slot, read_addresses[item], 74 + offset, offset, version);
+          version++;
+        end
+      end
+    end
+
+    // The written words hold their new contents.
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        drive(2'b00, 0, 0, slot, 74 + offset);
+        step();
+      end
+    end
+    idle(6);
+
+    $display("write after read: %0d reads checked", reads_checked - reads);
+    if (errors == 0 && reads_checked - reads == 24) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d mismatches", errors);
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     int start_cycle;
@@ -191,6 +282,7 @@ module fqv_query_slot_tb;
     int read_address;
     int write_address;
     logic [1:0] write;
+    string      test;
 
     errors        = 0;
     reads_checked = 0;
@@ -207,6 +299,14 @@ module fqv_query_slot_tb;
     end
     repeat (4) @(negedge clk);
     rst = 1'b0;
+
+    if ($value$plusargs("test=%s", test)) begin
+      if (test == "write_after_read") begin
+        run_write_after_read();
+      end
+      $display("BENCH FAIL");
+      $fatal(1, "unknown test %s", test);
+    end
 
     // Ready after reset
     if (wr_ready !== 2'b11) begin
