@@ -471,6 +471,18 @@ gated branches under an own trunk. The core domain's skew is at most 80 ps,
 the insertion delay about 300 ps, and registers on port paths lie within
 30 ps of the mean arrival.
 
+Clock slew is at most 60 ps at every clock pin (registers, macros and
+clock gates) at SS, TT and FF, in both modes. Sign-off holds clock pins to
+60 ps at typical on this kit; the plan keeps the same figure at the slow
+and fast corners, where setup and hold are signed off, so that the tree is
+built to meet it at SS, the corner with the slowest edges: the tree
+builder takes 60 ps at SS as its sink slew limit. The clock-tree check measures every
+clock pin at each corner and mode on the final layout and fails ``make
+signoff`` where one is over. The limit covers clock pins only, so the SDC
+sets no clock-path transition limit; the pins inside the tree are held to
+the libraries' limits by sign-off's electrical check, and the clock-tree
+check reports their worst slew.
+
 ``pclk`` drives only the APB register file and the APB side of the crossing,
 placed at the south edge near the APB pins.
 

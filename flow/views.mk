@@ -385,19 +385,22 @@ pin-order-selftest: $(call views_layout_sum,DEF)
 # TIMING REPORT
 # SS timing of both modes on the extracted wires, and hold at FF, one corner
 # and mode in each session: a summary by path group and the worst paths of
-# each group.
+# each group. The wires are those of the final stage, which OpenROAD extracts
+# as sign-off does. The router's own extraction, which the hand-off SPEF
+# holds, read the slack of lane 0's worst path 10.5 ps lower.
 TIMING_DIR ?= $(VIEWS_DIR)/timing
 TIMING_SESSIONS := SS_func SS_shift FF_func FF_shift
+VIEWS_TIMING_SPEF ?= $(VIEWS_FINAL)/fqv_slice.spef
 
 define timing_session
 $(TIMING_DIR)/$(1)_$(2).rpt: $(call views_sum,$(LAYOUT_FLOW)/report_timing.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/$(2).sdc \
-        $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
+        $(call views_libs,$(1))) $(call views_layout_sum,DB TIMING_SPEF) $(call views_settings,GENERAL)
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $$(@D)
 	@echo "timing: $(1) $(2)"
 	@start=$$$$(date +%s); \
 	FLOW_DIR=$(LAYOUT_FLOW) RC_TCL="$(LAYOUT_RC)" FINAL_DB=$(VIEWS_DB) CORNER=$(1) MODE=$(2) \
-	    SDC_FILE=$(VIEWS_SDC_DIR)/$(2).sdc SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" \
+	    SDC_FILE=$(VIEWS_SDC_DIR)/$(2).sdc SPEF_FILE=$(VIEWS_TIMING_SPEF) LIB_FILES="$(call views_libs,$(1))" \
 	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" REPORT_FILE=$$@ $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/report_timing.tcl > $(TIMING_DIR)/$(1)_$(2).log 2>&1 \
 	    || { rm -f $$@; tail -20 $(TIMING_DIR)/$(1)_$(2).log; echo "timing: $(1) $(2) failed, see $(TIMING_DIR)/$(1)_$(2).log"; exit 1; }; \
 	echo "elapsed $$$$(( $$$$(date +%s) - start )) s" | tee -a $(TIMING_DIR)/$(1)_$(2).log

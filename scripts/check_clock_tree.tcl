@@ -1,7 +1,6 @@
 set skew_limit 80.0                     ;# ps, register skew in a domain
 set port_limit 30.0                     ;# ps, port register from the mean arrival
-set slew_limit 60.0                     ;# ps, clock pin slew at TT
-set slew_corner TT
+set slew_limits {SS 60.0 TT 60.0 FF 60.0}   ;# ps, clock pin slew by corner, both modes
 set failures 0
 
 proc verdict {ok name text} {
@@ -33,6 +32,22 @@ proc arrival {pin} {
         return ""
     }
     return $value
+}
+
+# The largest of a dict of pin slews, with its pin.
+proc worst_slew {slews} {
+    set worst 0.0
+    set worst_pin ""
+    dict for {name slew} $slews {
+        if {![string is double -strict $slew]} {
+            error "no slew at $name"
+        }
+        if {$slew >= $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    return [list $worst $worst_pin]
 }
 
 proc mean {values} {
@@ -75,9 +90,57 @@ proc branch_root {net} {
     return $root
 }
 
+# Every pin of the tree below a port: the walk passes each cell whose input it
+# reaches and stops at the clock pins of registers and macros. Returns the pins
+# and the cells other than buffers, inverters and clock gates that it passed.
+proc tree_pins {port} {
+    global leaves leaf_cells
+    set pins {}
+    set others {}
+    set nets [list [get_nets -of_objects $port]]
+    set seen [dict create [get_full_name [lindex $nets 0]] 1]
+    for {set at 0} {$at < [llength $nets]} {incr at} {
+        foreach pin [get_pins -of_objects [lindex $nets $at]] {
+            lappend pins $pin
+            if {[get_property $pin direction] ne "input" || [dict exists $leaves [get_full_name $pin]]} continue
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUF|ICG)|INV} $master]} {
+                lappend others [get_full_name $pin]
+            }
+            if {[dict exists $leaf_cells [get_full_name $cell]]} continue
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {![llength $next] || [dict exists $seen [get_full_name $next]]} continue
+                dict set seen [get_full_name $next] 1
+                lappend nets $next
+            }
+        }
+    }
+    return [list $pins $others]
+}
+
 if {[catch {
     set corner [setting CHECK_CORNER]
     set mode [setting CHECK_MODE]
+
+    # A session may tighten a corner's slew limit, as the self-test does, but never loosen one.
+    if {[info exists ::env(CHECK_SLEW_LIMITS)] && $::env(CHECK_SLEW_LIMITS) ne ""} {
+        dict for {name value} $::env(CHECK_SLEW_LIMITS) {
+            if {![dict exists $slew_limits $name]} {
+                error "CHECK_SLEW_LIMITS names $name, a corner without a slew limit"
+            }
+            if {![string is double -strict $value] || $value > [dict get $slew_limits $name]} {
+                error "CHECK_SLEW_LIMITS would loosen the slew limit at $name to $value ps"
+            }
+            dict set slew_limits $name $value
+        }
+        puts "INFO slew limits of this session: $slew_limits"
+    }
+    if {![dict exists $slew_limits $corner]} {
+        error "no clock slew limit for corner $corner"
+    }
+    set slew_limit [dict get $slew_limits $corner]
 
     # READ
     read_lef [readable [setting TECH_LEF]]
@@ -115,6 +178,12 @@ if {[catch {
         puts "parasitics: no SPEF given, so every figure below is an estimate from placement"
     }
     set_propagated_clock [all_clocks]
+    set leaves {}
+    set leaf_cells {}
+    foreach pin [all_registers -clock_pins] {
+        dict set leaves [get_full_name $pin] 1
+        dict set leaf_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
 
     # BRANCH OF EVERY CLOCK PIN
     set block [ord::get_db_block]
@@ -258,37 +327,33 @@ if {[catch {
         }
 
         # SLEW
+        # Clock pins are those of registers, macros and clock gates. The other
+        # pins of the tree are reported, because the limit is set on clock pins.
         set slews {}
         dict for {name entry} $sinks {
             dict set slews $name [lindex $entry 3]
         }
-        foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-            set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-            set iterm [sta::sta_to_db_pin $pin]
-            if {[llength $pin] != 1 || [$iterm getNet] eq "NULL"} {
-                error "clock gate [get_full_name $cell] has no clock"
-            }
-            if {[branch_root [$iterm getNet]] eq $root_net} {
-                dict set slews [get_full_name $pin] [get_property $pin slew_max]
-            }
-        }
-        set worst_slew 0.0
-        set worst_pin ""
-        dict for {name slew} $slews {
-            if {![string is double -strict $slew]} {
-                error "no slew at $name"
-            }
-            if {$slew >= $worst_slew} {
-                set worst_slew $slew
-                set worst_pin $name
+        lassign [tree_pins [get_ports $clock_name]] pins others
+        set inner [dict create $clock_name [get_property [get_ports $clock_name] slew_max]]
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $leaves $name]} continue
+            if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] && \
+                    [get_property $pin direction] eq "input"} {
+                dict set slews $name [get_property $pin slew_max]
+            } else {
+                dict set inner $name [get_property $pin slew_max]
             }
         }
-        set text [format "worst %.1f ps at %s over %d clock pins" $worst_slew $worst_pin [dict size $slews]]
-        if {$corner eq $slew_corner} {
-            verdict [expr {$worst_slew <= $slew_limit}] ${clock_name}_slew "$text, limit [format %.0f $slew_limit]"
-        } else {
-            puts "INFO ${clock_name}_slew $corner $mode: $text, limited at $slew_corner only"
-        }
+        lassign [worst_slew $slews] worst_slew worst_pin
+        lassign [worst_slew $inner] inner_slew inner_pin
+        verdict [expr {$worst_slew <= $slew_limit}] ${clock_name}_slew [format \
+            "worst %.1f ps at %s over %d clock pins, limit %.0f" $worst_slew $worst_pin [dict size $slews] $slew_limit]
+        set over [llength [lmap slew [dict values $inner] { if {$slew <= $slew_limit} continue; set slew }]]
+        set text [format "worst %.1f ps at %s over %d other pins of the tree, %d over %.0f ps" \
+            $inner_slew $inner_pin [dict size $inner] $over $slew_limit]
+        puts "INFO ${clock_name}_tree_slew $corner $mode: $text,\
+            [llength $others] cells other than buffers, inverters and clock gates [lrange $others 0 2]"
     }
 } message]} {
     puts "clock tree FAIL [expr {[info exists corner] ? $corner : {}}] [expr {[info exists mode] ? $mode : {}}]: $message"

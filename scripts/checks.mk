@@ -16,7 +16,8 @@ CHECKS_MACRO_LEFS := $(foreach macro,$(CHECKS_MACROS),$(CHECKS_PLATFORM)/lef/$(m
 CHECKS_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CHECKS_PYTHON_NOTE := $(if $(PYTHON_EXE),,echo "PYTHON_EXE is unset, so python3 runs the GDS check";)
 
-.PHONY: check-gds-layers check-gds-layers-selftest check-clock-tree check-cells check-cells-selftest
+.PHONY: check-gds-layers check-gds-layers-selftest check-clock-tree check-clock-tree-selftest check-cells \
+    check-cells-selftest
 
 # GDS LAYERS
 check-gds-layers:
@@ -84,6 +85,7 @@ CLOCK_TREE_DIR    ?= $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_CORNERS ?= SS TT FF
 CLOCK_TREE_MODES  ?= func shift
 CLOCK_TREE_WIRES  ?= M5
+CLOCK_TREE_SLEW_LIMITS ?=               # corner and ps pairs, which may only tighten the script's table
 
 clock_tree_libs = $(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(1)_nldm_*.lib*)) \
     $(foreach macro,$(CHECKS_MACROS),$(CHECKS_PLATFORM)/lib/NLDM/$(macro).lib)
@@ -97,7 +99,7 @@ $(CLOCK_TREE_DIR)/%.rpt: checks-force
 	TECH_LEF="$(CHECKS_TECH_LEF)" CELL_LEFS="$(CHECKS_CELL_LEFS)" MACRO_LEFS="$(CHECKS_MACRO_LEFS)" \
 	LIB_FILES="$(call clock_tree_libs,$(firstword $(subst _, ,$*)))" RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl \
 	CLOCK_WIRE_LAYER=$(CLOCK_TREE_WIRES) CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF=$$spef \
-	CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
+	CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_SLEW_LIMITS="$(CLOCK_TREE_SLEW_LIMITS)" \
 	$(CHECKS_TIMER) scripts/check_clock_tree.tcl > $@.log 2>&1; echo $$? > $(CLOCK_TREE_DIR)/$*.status
 	@grep -E '^(PASS|FAIL|INFO|parasitics|clock tree|clk:|pclk:)' $@.log > $@ || true
 	@grep -E '^(FAIL|clock tree)' $@ || { echo "clock tree FAIL $*: no verdict, see $@.log"; echo 1 > $(CLOCK_TREE_DIR)/$*.status; }
@@ -112,6 +114,41 @@ check-clock-tree: $(foreach session,$(clock_tree_sessions),$(CLOCK_TREE_DIR)/$(s
 	    echo "check-clock-tree FAIL: $$failed of $(words $(clock_tree_sessions)) sessions, reports in $(CLOCK_TREE_DIR)"; exit 1; \
 	fi; \
 	echo "check-clock-tree PASS: $(words $(clock_tree_sessions)) sessions, reports in $(CLOCK_TREE_DIR)"
+
+# The slew limit at SS is cut to 1 ps, so a check that judged TT alone would pass. The SS session must then fail
+# on the clock pin slew of both clocks and on nothing else, and the TT session must still judge against its own
+# 60 ps. A limit looser than the table's, or one for a corner that has none, must stop the session.
+CLOCK_TREE_SELFTEST := $(CLOCK_TREE_DIR)/selftest
+
+check-clock-tree-selftest:
+	@rm -rf $(CLOCK_TREE_SELFTEST)
+	@for case in tight:SS_func:'SS 1' tight:TT_func:'SS 1' loose:SS_func:'SS 90' unknown:SS_func:'SF 50'; do \
+	    name=$${case%%:*}; rest=$${case#*:}; session=$${rest%%:*}; limits=$${rest#*:}; \
+	    $(MAKE) --no-print-directory $(CLOCK_TREE_SELFTEST)/$$name/$$session.rpt CLOCK_TREE_DIR=$(CLOCK_TREE_SELFTEST)/$$name \
+	        CLOCK_TREE_SLEW_LIMITS="$$limits" > /dev/null || exit 1; \
+	done
+	@cd $(CLOCK_TREE_SELFTEST) && \
+	if [ "$$(cat tight/SS_func.status)" = 0 ]; then \
+	    cat tight/SS_func.rpt; echo "check-clock-tree passed SS with a 1 ps slew limit"; exit 1; \
+	fi; \
+	grep -E '^FAIL clk_slew SS func: .*, limit 1$$' tight/SS_func.rpt && \
+	grep -E '^FAIL pclk_slew SS func: .*, limit 1$$' tight/SS_func.rpt || \
+	    { cat tight/SS_func.rpt; echo "check-clock-tree did not fail the clock pin slew at SS"; exit 1; }; \
+	test "$$(grep -c '^FAIL ' tight/SS_func.rpt)" = 2 || \
+	    { grep '^FAIL ' tight/SS_func.rpt; echo "check-clock-tree failed SS on more than the slew"; exit 1; }; \
+	grep -E '^(PASS|FAIL) clk_slew TT func: .*, limit 60$$' tight/TT_func.rpt || \
+	    { cat tight/TT_func.rpt; echo "check-clock-tree did not judge TT against 60 ps"; exit 1; }; \
+	for case in loose:'would loosen the slew limit at SS' unknown:'names SF, a corner without a slew limit'; do \
+	    name=$${case%%:*}; pattern=$${case#*:}; \
+	    if [ "$$(cat $$name/SS_func.status)" = 0 ]; then \
+	        cat $$name/SS_func.rpt; echo "check-clock-tree passed the $$name limits"; exit 1; \
+	    elif grep -q "$$pattern" $$name/SS_func.rpt; then \
+	        grep "$$pattern" $$name/SS_func.rpt; echo "  $$name limits failed, as they must"; \
+	    else \
+	        cat $$name/SS_func.rpt; echo "check-clock-tree failed the $$name limits, but not on $$pattern"; exit 1; \
+	    fi; \
+	done
+	@echo "check-clock-tree-selftest PASS"
 
 .PHONY: checks-force
 checks-force:
