@@ -108,7 +108,7 @@ set cts_threads 4
 set cts_corners {ss}                    ;# FF hold repair needs 7,500 buffers, over the cell ceiling
 set cts_library_tags {ss _SS_ ff _FF_}
 set trunk_levels 4                      ;# 2^4 taps along the strip
-set gate_level 0                        ;# trunk level whose nets feed the gate branches
+set gate_level 2                        ;# trunk level whose nets feed the gate branches, a quarter of the strip each
 set trunk_height 0.85                   ;# share of the core height, above the tall macros
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
