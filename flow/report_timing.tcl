@@ -17,15 +17,16 @@ read_spef $::env(SPEF_FILE)
 # sorted into classes by their ends here, not by group_path, under which the
 # timer put one path into two groups. A path goes to the first class that
 # fits: a reset input, a port at either end, a macro at either end, a change
-# of clock, or else its clock's register paths. Instance pins hold a slash
-# and ports do not.
+# of clock, the slots' read registers to the scheduler's transport
+# registers (up to 330 um, launched from a gated branch), or else its clock's
+# register paths. Instance pins hold a slash and ports do not.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         dict set macros [$inst getName] 1
     }
 }
-set classes {reset_in in_to_out in_to_reg reg_to_out from_macro to_macro clk_to_pclk pclk_to_clk clk pclk}
+set classes {reset_in in_to_out in_to_reg reg_to_out from_macro to_macro clk_to_pclk pclk_to_clk slot_read clk pclk}
 
 proc path_class {end} {
     set start [get_property $end startpoint]
@@ -51,6 +52,8 @@ proc path_class {end} {
         return to_macro
     } elseif {$start_clock ne $finish_clock} {
         return ${start_clock}_to_$finish_clock
+    } elseif {[string match {u_slot[0-3].read_data_q*} $start_name]} {
+        return slot_read
     }
     return $finish_clock
 }
