@@ -11,15 +11,9 @@ VIEWS_CHAINS  ?= $(LAYOUT_DIR)/3_place/fqv_slice.chains
 VIEWS_DIR     ?= build/views
 VIEWS_SDC_DIR ?= constraints
 VIEWS_SDC     ?= $(VIEWS_SDC_DIR)/func.sdc
-VIEWS_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_PYTHON  ?= python3
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
-
-# Extra options of the extraction, empty for the final database. An
-# unrouted trial database needs the option that keeps the result despite
-# open nets, and its SPEF then holds pin loads only.
-VIEWS_EXTRACT_ARGS ?=
 
 views_libs = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_nldm_*.lib*)) \
              $(foreach macro,$(LAYOUT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -93,13 +87,16 @@ $(VIEWS_DIR)/fqv_slice.v $(VIEWS_DIR)/fqv_slice_lvs.v &: $(call views_sum,$(VIEW
 	$(call views_session,netlist,netlist,)
 
 # PARASITICS
-# One extraction writes the SPEF of every corner, since the kit has one set
-# of rules.
+# The final stage's SPEF, which OpenROAD extracts from the final DEF as
+# sign-off does, serves every corner, since the kit has one set of rules.
+# The router's own extraction read lane 0's worst path 10.5 ps slower.
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fqv_slice_$(corner).spef)
+VIEWS_FINAL_SPEF ?= $(VIEWS_FINAL)/fqv_slice.spef
 
-$(VIEWS_SPEFS) &: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_RULES)) $(call views_layout_sum,DB) $(call views_settings,GENERAL)
-	$(call views_session,spef,spef,RCX_RULES=$(VIEWS_RULES) CORNERS="$(VIEWS_CORNERS)" \
-	    EXTRACT_ARGS="$(VIEWS_EXTRACT_ARGS)")
+$(VIEWS_SPEFS) &: $(call views_layout_sum,FINAL_SPEF)
+	@test -s $(VIEWS_FINAL_SPEF) || { echo "views: no SPEF in $(VIEWS_FINAL_SPEF)"; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	@for spef in $(VIEWS_SPEFS); do cp $(VIEWS_FINAL_SPEF) $$spef; done
 
 # CONSTRAINTS
 # Each mode's SDC as the router holds it at SS on the extracted wires, so

@@ -196,17 +196,6 @@ switch $view {
         write_verilog -include_pwr_gnd $out/${design}_lvs.v
     }
 
-    spef {
-        # EXTRACTION
-        # The kit has one set of extraction rules, so the SPEF of every
-        # corner holds the same RC. The corners differ in their Liberty only.
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
-        foreach corner $::env(CORNERS) {
-            write_spef $out/${design}_$corner.spef
-        }
-    }
-
     sdc -
     liberty -
     ports_flat {
