@@ -133,13 +133,16 @@ module fqv_cdc_tb;
   );
 
   // BENCH STATE
-  int errors;
   int clear_pulses;
   int accesses;
   int min_waits;
   int max_waits;
   bit apb_abort;
   bit carried;               // the core has carried out the pending request
+
+  // Mismatches are reported by time here, because the bench runs two clocks.
+  `define FQV_UNIT_OWN_FAIL
+  `include "fqv_unit_check.svh"
 
   task automatic fail(string message);
     errors++;
@@ -554,19 +557,12 @@ module fqv_cdc_tb;
     register_map();
 
     $display("%0d accesses, %0d to %0d wait states", accesses, min_waits, max_waits);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL");
-      $fatal(1, "%0d mismatches", errors);
-    end
+    finish_bench_fatal(1'b1);
   end
 
   initial begin
     #100000000;
-    $display("BENCH FAIL");
-    $fatal(1, "time-out");
+    stop_bench_fatal("time-out");
   end
 
 endmodule

@@ -107,8 +107,6 @@ module fqv_chain_scheduler_tb;
   end
 
   // BENCH STATE
-  int          cycle;
-  int          errors;
   logic [7:0][30:0] slot_word [4][195];
   logic [19:0] slot_index [4];
   logic [3:0]  slot_loaded;
@@ -118,16 +116,11 @@ module fqv_chain_scheduler_tb;
   int          checks_total;
   int          absorbs_total;
 
+  `include "fqv_unit_check.svh"
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 10) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   function automatic int layer_base(int layer);
     int base;
@@ -677,12 +670,7 @@ module fqv_chain_scheduler_tb;
     end
 
     $display("write after read: %0d trials, %0d failing", trials, trials_failing.size());
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(1'b1);
   endtask
 
   // SEQUENCE
@@ -706,10 +694,7 @@ module fqv_chain_scheduler_tb;
     repeat (5) @(posedge clk);
 
     if (test == "digest_write") run_digest_write();
-    if (test != "") begin
-      $display("BENCH FAIL (unknown test %s)", test);
-      $finish;
-    end
+    if (test != "") stop_bench($sformatf("unknown test %s", test));
 
     // Steady state: eight queries through four slots, fold reads on.
     fold_enable = 1'b1;
@@ -767,17 +752,13 @@ module fqv_chain_scheduler_tb;
     if (digest_collisions == 0) fail("no digest read met a write-back");
     if (errors == 0) begin
       $display("scheduler: %0d absorbs, %0d root checks, %0d fold waits, %0d digest reads delayed", absorbs_total, checks_total, fold_collisions, digest_collisions);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
     end
-    $finish;
+    finish_bench(1'b1);
   end
 
   initial begin
     #20ms;
-    $display("BENCH FAIL (time-out)");
-    $finish;
+    stop_bench("time-out");
   end
 
 endmodule

@@ -43,8 +43,6 @@ module fqv_compare_tb;
   fqv_compare u_dut (.*);
 
   // BENCH STATE
-  int          cycle;
-  int          errors;
   int          ready_mode;
   logic [7:0][30:0] stored_root [16][16];
   logic        root_loaded [16][16];
@@ -71,16 +69,11 @@ module fqv_compare_tb;
   root_check_t root_queue [$];
   fold_check_t fold_queue [$];
 
+  `include "fqv_unit_check.svh"
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 10) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   function automatic logic [7:0][30:0] random_digest();
     logic [7:0][30:0] value;
@@ -119,6 +112,15 @@ module fqv_compare_tb;
   endtask
 
   // CHECK SENDERS
+  task automatic send_root_check(root_check_t item);
+    root_check_valid  <= 1'b1;
+    root_check_slot   <= item.slot;
+    root_check_layer  <= item.layer;
+    root_check_digest <= item.digest;
+    @(posedge clk);
+    root_check_valid <= 1'b0;
+  endtask
+
   // Root checks are spaced at least four cycles apart and hold their digest
   // for three cycles after the pulse, as the scheduler sends them.
   task automatic root_sender();
@@ -127,12 +129,7 @@ module fqv_compare_tb;
       if (root_queue.size() != 0 && $urandom_range(3) == 0) begin
         root_check_t item;
         item = root_queue.pop_front();
-        root_check_valid  <= 1'b1;
-        root_check_slot   <= item.slot;
-        root_check_layer  <= item.layer;
-        root_check_digest <= item.digest;
-        @(posedge clk);
-        root_check_valid <= 1'b0;
+        send_root_check(item);
         root_check_slot  <= 2'($urandom);
         root_check_layer <= 4'($urandom);
         repeat (3) @(posedge clk);
@@ -337,12 +334,7 @@ module fqv_compare_tb;
     int check_cycle;
     @(posedge clk);
     check_cycle = cycle + 1;
-    root_check_valid  <= 1'b1;
-    root_check_slot   <= item.slot;
-    root_check_layer  <= item.layer;
-    root_check_digest <= item.digest;
-    @(posedge clk);
-    root_check_valid <= 1'b0;
+    send_root_check(item);
     repeat (offset - 1) @(posedge clk);
     value = random_digest();
     root_wr_valid <= 1'b1;
@@ -392,12 +384,7 @@ module fqv_compare_tb;
         root_check_t item;
         item = root_queue.pop_front();
         if (round == 3) begin
-          root_check_valid  <= 1'b1;
-          root_check_slot   <= item.slot;
-          root_check_layer  <= item.layer;
-          root_check_digest <= item.digest;
-          @(posedge clk);
-          root_check_valid <= 1'b0;
+          send_root_check(item);
           repeat (6) @(posedge clk);
         end else begin
           root_write_trial(item, offset_of_layer[item.layer]);
@@ -416,12 +403,7 @@ module fqv_compare_tb;
     end
 
     $display("write after read: %0d verdicts checked", verdicts_seen);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(1'b1);
   endtask
 
   // SEQUENCE
@@ -466,8 +448,7 @@ module fqv_compare_tb;
 
     if ($value$plusargs("test=%s", test)) begin
       if (test == "root_write") run_root_write();
-      $display("BENCH FAIL (unknown test %s)", test);
-      $finish;
+      stop_bench($sformatf("unknown test %s", test));
     end
 
     // The loaded marks are cleared before the first root write is taken.
@@ -558,19 +539,13 @@ module fqv_compare_tb;
     run_query(2, 1'b1, 0);
     drain();
 
-    if (errors == 0) begin
-      $display("compare: %0d verdicts checked", verdicts_seen);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    if (errors == 0) $display("compare: %0d verdicts checked", verdicts_seen);
+    finish_bench(1'b1);
   end
 
   initial begin
     #5ms;
-    $display("BENCH FAIL (time-out)");
-    $finish;
+    stop_bench("time-out");
   end
 
 endmodule

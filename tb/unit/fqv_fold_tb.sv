@@ -120,8 +120,6 @@ module fqv_fold_tb;
   endfunction
 
   // BENCH STATE
-  int          cycle;
-  int          errors;
   logic [7:0][30:0] slot_word [4][195];
   logic [19:0] slot_index [4];
   logic [3:0]  slot_proof [4];
@@ -136,16 +134,11 @@ module fqv_fold_tb;
   int          checks_seen;
   int          checks_failing;
 
+  `include "fqv_unit_check.svh"
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 10) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   function automatic int layer_base(int layer);
     int base;
@@ -452,12 +445,7 @@ module fqv_fold_tb;
       foreach (offset_failing[item]) list = {list, $sformatf(" %0d", offset_failing[item])};
       $display("write after read: offsets failing%s", list);
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(1'b1);
   endtask
 
   // SEQUENCE
@@ -503,8 +491,7 @@ module fqv_fold_tb;
 
     if ($value$plusargs("test=%s", test)) begin
       if (test == "challenge_write") run_challenge_write();
-      $display("BENCH FAIL (unknown test %s)", test);
-      $finish;
+      stop_bench($sformatf("unknown test %s", test));
     end
 
     // Writes wait for the clearing of the loaded marks.
@@ -592,19 +579,13 @@ module fqv_fold_tb;
     wait_checks(15, 5000);
     if (checks_failing != 7) fail($sformatf("%0d failing checks, expected 7", checks_failing));
 
-    if (errors == 0) begin
-      $display("fold: %0d fold checks, %0d failing as planted", 135, checks_failing);
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    if (errors == 0) $display("fold: %0d fold checks, %0d failing as planted", 135, checks_failing);
+    finish_bench(1'b1);
   end
 
   initial begin
     #5ms;
-    $display("BENCH FAIL (time-out)");
-    $finish;
+    stop_bench("time-out");
   end
 
 endmodule

@@ -50,20 +50,13 @@ module fqv_ingest_ring_tb;
   logic        expect_valid [8];
   int          entries;
   int          bound;
-  int          cycle;
-  int          errors;
   int          binds_checked;
+
+  `include "fqv_unit_check.svh"
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 10) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   task automatic check_bind();
     int index;
@@ -178,12 +171,7 @@ module fqv_ingest_ring_tb;
     idle(4);
 
     $display("write after read: %0d binds checked", binds_checked);
-    if (errors == 0 && binds_checked == 12) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(binds_checked == 12);
   endtask
 
   // SEQUENCE
@@ -207,8 +195,7 @@ module fqv_ingest_ring_tb;
 
     if ($value$plusargs("test=%s", test)) begin
       if (test == "write_after_read") run_write_after_read();
-      $display("BENCH FAIL (unknown test %s)", test);
-      $finish;
+      stop_bench($sformatf("unknown test %s", test));
     end
 
     // Fill to full, drain, then random traffic across several laps.
@@ -236,18 +223,12 @@ module fqv_ingest_ring_tb;
     idle(4);
 
     $display("ring: %0d binds checked", binds_checked);
-    if (errors == 0 && binds_checked > 1000) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(binds_checked > 1000);
   end
 
   initial begin
     #1ms;
-    $display("BENCH FAIL (time-out)");
-    $finish;
+    stop_bench("time-out");
   end
 
 endmodule

@@ -110,25 +110,19 @@ module fqv_ingest_tb;
   );
 
   // BENCH STATE
-  int cycle;
-  int errors;
   int gap_percent;           // chance that the sender leaves a cycle empty
   int ready_percent;         // chance that a write port is ready
   int release_delay;         // cycles from load done to verdict
   bit hold_releases;
   int enable_low_cycles;
 
+  `define FQV_UNIT_MISMATCH_LINES 12
+  `include "fqv_unit_check.svh"
+
   always @(posedge clk) begin
     cycle             <= cycle + 1;
     enable_low_cycles <= ingest_enable ? 0 : enable_low_cycles + 1;
   end
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 12) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   function automatic bit canonical(logic [31:0] word);
     return word < P;
@@ -958,13 +952,7 @@ module fqv_ingest_tb;
     drain("held header reset");
     wait_releases();
 
-    if (errors == 0 && verdicts > 300) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL");
-      $fatal(1, "%0d mismatches", errors);
-    end
+    finish_bench_fatal(verdicts > 300);
   end
 
   always @(posedge clk) begin
@@ -973,8 +961,7 @@ module fqv_ingest_tb;
 
   initial begin
     #2000000;
-    $display("BENCH FAIL");
-    $fatal(1, "time-out");
+    stop_bench_fatal("time-out");
   end
 
 endmodule

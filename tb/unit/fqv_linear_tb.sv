@@ -55,22 +55,9 @@ module fqv_linear_tb;
   logic [31:0] external_words [CASES * 32];
   logic [31:0] internal_words [CASES * 32];
 
-  int errors;
   int checked;
 
-  function automatic int line_count(input string path);
-    int    fd;
-    int    count;
-    string line;
-    fd = $fopen(path, "r");
-    if (fd == 0) return -1;
-    count = 0;
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() > 1) count++;
-    end
-    $fclose(fd);
-    return count;
-  endfunction
+  `include "fqv_unit_check.svh"
 
   // The known answers come from tests/cases/unit unless +cases=DIR names another folder.
   string case_dir;
@@ -80,8 +67,7 @@ module fqv_linear_tb;
     $readmemh({case_dir, "/linear_external.hex"}, external_words);
     $readmemh({case_dir, "/linear_internal.hex"}, internal_words);
     if (line_count({case_dir, "/linear_external.hex"}) != CASES || line_count({case_dir, "/linear_internal.hex"}) != CASES) begin
-      $display("BENCH FAIL (cases in %s incomplete)", case_dir);
-      $finish;
+      stop_bench($sformatf("cases in %s incomplete", case_dir));
     end
   end
 
@@ -140,12 +126,7 @@ module fqv_linear_tb;
       run_case(k, 1'b1, 2'd2);
     end
     $display("linear cases checked %0d", checked);
-    if (errors == 0 && checked == 4 * CASES) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(checked == 4 * CASES);
   end
 
 endmodule

@@ -58,8 +58,6 @@ module fqv_mont_lane_tb;
   } expected_t;
 
   expected_t   expected [$];
-  int          cycle;
-  int          errors;
   int          checked;
   int          issued;
   int          mode;                     // 0 idle, 1 products back to back, 2 mixed
@@ -67,19 +65,7 @@ module fqv_mont_lane_tb;
   bit          blocked [int];
   int          seed;
 
-  function automatic int line_count(input string path);
-    int    fd;
-    int    count;
-    string line;
-    fd = $fopen(path, "r");
-    if (fd == 0) return -1;
-    count = 0;
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() > 1) count++;
-    end
-    $fclose(fd);
-    return count;
-  endfunction
+  `include "fqv_unit_check.svh"
 
   // The known answers come from tests/cases/unit unless +cases=DIR names another folder.
   string case_dir;
@@ -90,8 +76,7 @@ module fqv_mont_lane_tb;
     $readmemh({case_dir, "/lane_products.hex"}, product_words);
     $readmemh({case_dir, "/lane_cubes.hex"}, cube_words);
     if (line_count({case_dir, "/field.hex"}) != FIELD_CASES || line_count({case_dir, "/lane_products.hex"}) != PRODUCTS || line_count({case_dir, "/lane_cubes.hex"}) != CUBES) begin
-      $display("BENCH FAIL (cases in %s incomplete)", case_dir);
-      $finish;
+      stop_bench($sformatf("cases in %s incomplete", case_dir));
     end
   end
 
@@ -234,18 +219,12 @@ module fqv_mont_lane_tb;
       $display("%0d results never came back", expected.size());
     end
     $display("field cases %0d, lane results checked %0d", FIELD_CASES, checked);
-    if (errors == 0 && checked == PRODUCTS + MIXED_ISSUES) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(checked == PRODUCTS + MIXED_ISSUES);
   end
 
   initial begin
     #2000000;
-    $display("BENCH FAIL (time-out)");
-    $finish;
+    stop_bench("time-out");
   end
 
 endmodule

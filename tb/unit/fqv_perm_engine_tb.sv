@@ -52,19 +52,7 @@ module fqv_perm_engine_tb;
   logic [31:0] permutation_words [CASES * 24];
   logic [31:0] product_words [PRODUCTS * 3];
 
-  function automatic int line_count(input string path);
-    int    fd;
-    int    count;
-    string line;
-    fd = $fopen(path, "r");
-    if (fd == 0) return -1;
-    count = 0;
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() > 1) count++;
-    end
-    $fclose(fd);
-    return count;
-  endfunction
+  `include "fqv_unit_check.svh"
 
   // The known answers come from tests/cases/unit unless +cases=DIR names another folder.
   string case_dir;
@@ -74,14 +62,11 @@ module fqv_perm_engine_tb;
     $readmemh({case_dir, "/permutations.hex"}, permutation_words);
     $readmemh({case_dir, "/lane_products.hex"}, product_words);
     if (line_count({case_dir, "/permutations.hex"}) != CASES || line_count({case_dir, "/lane_products.hex"}) != PRODUCTS) begin
-      $display("BENCH FAIL (cases in %s incomplete)", case_dir);
-      $finish;
+      stop_bench($sformatf("cases in %s incomplete", case_dir));
     end
   end
 
   // BENCH STATE
-  int cycle;
-  int errors;
   int absorbed;          // permutations accepted
   int squeezed;          // digests checked
   int to_absorb;         // permutations the current run sends
@@ -293,18 +278,12 @@ module fqv_perm_engine_tb;
       errors++;
       $display("%0d fold results missing", fold_expected.size());
     end
-    if (errors == 0 && squeezed == 1 + STREAM + CASES && folds_checked > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
+    finish_bench(squeezed == 1 + STREAM + CASES && folds_checked > 0);
   end
 
   initial begin
     #5000000;
-    $display("BENCH FAIL (time-out after %0d digests)", squeezed);
-    $finish;
+    stop_bench($sformatf("time-out after %0d digests", squeezed));
   end
 
 endmodule

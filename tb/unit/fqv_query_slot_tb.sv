@@ -67,10 +67,10 @@ module fqv_query_slot_tb;
   logic [255:0] model [2][256];
   logic [255:0] expect_data [8];
   logic         expect_valid [8];
-  int           cycle;
-  int           errors;
   int           reads_checked;
   int           writes_taken;
+
+  `include "fqv_unit_check.svh"
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -83,13 +83,6 @@ module fqv_query_slot_tb;
     end
     return value;
   endfunction
-
-  task automatic fail(string message);
-    errors++;
-    if (errors <= 10) begin
-      $display("MISMATCH cycle %0d: %s", cycle, message);
-    end
-  endtask
 
   // Compare the bus with the expectation of this cycle and clear it.
   task automatic check_bus();
@@ -265,13 +258,7 @@ module fqv_query_slot_tb;
     idle(6);
 
     $display("write after read: %0d reads checked", reads_checked - reads);
-    if (errors == 0 && reads_checked - reads == 24) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL");
-      $fatal(1, "%0d mismatches", errors);
-    end
+    finish_bench_fatal(reads_checked - reads == 24);
   endtask
 
   // SEQUENCE
@@ -304,8 +291,7 @@ module fqv_query_slot_tb;
       if (test == "write_after_read") begin
         run_write_after_read();
       end
-      $display("BENCH FAIL");
-      $fatal(1, "unknown test %s", test);
+      stop_bench_fatal($sformatf("unknown test %s", test));
     end
 
     // Ready after reset
@@ -380,19 +366,12 @@ module fqv_query_slot_tb;
     idle(6);
 
     $display("reads checked %0d, writes taken %0d", reads_checked, writes_taken);
-    if (errors == 0 && reads_checked > 1000) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL");
-      $fatal(1, "%0d mismatches", errors);
-    end
+    finish_bench_fatal(reads_checked > 1000);
   end
 
   initial begin
     #200000;
-    $display("BENCH FAIL");
-    $fatal(1, "time-out");
+    stop_bench_fatal("time-out");
   end
 
 endmodule
