@@ -31,7 +31,7 @@ $(BENCH_DIR)/lanes/%.status: FORCE
 	@mkdir -p $(dir $@)
 	@lanes=$(lastword $(subst _, ,$*)); \
 	if [ "$(firstword $(subst _, ,$*))" = engine ]; then \
-	    $(call BENCH_SIM_RUN,$(BENCH_DIR)/lanes/$*.log,fqv_perm_engine_tb,tb/unit/fqv_perm_engine_tb.sv,-G LANES=$$lanes); \
+	    $(call BENCH_SIM_RUN,$(BENCH_DIR)/lanes/$*.log,fqv_perm_engine_tb,-I tb/unit tb/unit/fqv_perm_engine_tb.sv,-G LANES=$$lanes); \
 	else \
 	    $(call BENCH_SIM_RUN,$(BENCH_DIR)/lanes/$*.log,fqv_slice_tb,tb/fqv_slice_tb.sv,+define+FQV_BENCH_LANES -G LANES=$$lanes +test=workload); \
 	fi; echo $$? > $@
@@ -138,45 +138,28 @@ bench-runs: $(foreach index,$(BENCH_RUN_INDICES),$(BENCH_DIR)/runs/run$(index).s
 bench-sram-hold: $(foreach index,$(BENCH_RUN_INDICES),$(BENCH_DIR)/sram_hold/run$(index).status)
 	@$(call BENCH_RUNS_JUDGE,bench-sram-hold,$(BENCH_DIR)/sram_hold)
 
-# The bad input is a copy of the RTL in BENCH_RTL whose verdicts always carry the accept bit, so that
-# every rejected query is reported as accepted. bench-sram-hold must fail on it, on a verdict.
-BENCH_SRAM_SELFTEST := $(BENCH_DIR)/sram_hold_selftest
+# $(call BENCH_SELFTEST,target,runs folder,file,edit,edited part,bad copy): the bad input is a copy of the
+# RTL in BENCH_RTL with one edit in file. The target must fail on it, and one of its runs on a verdict.
+BENCH_SELFTEST = dir=$(BENCH_DIR)/$2_selftest; \
+    rm -rf $$dir && mkdir -p $$dir && cp -r $(BENCH_RTL) $$dir/rtl && sed -i "$4" $$dir/rtl/$3 || exit 1; \
+    if cmp -s $(BENCH_RTL)/$3 $$dir/rtl/$3; then echo "$@ FAIL: $5 was not found"; exit 1; fi; \
+    if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) $1 BENCH_RTL=$$dir/rtl BENCH_DIR=$$dir > $$dir/run.log 2>&1; then \
+        echo "$@ FAIL: $6 passed"; exit 1; \
+    fi; \
+    grep -E 'PASS$$|FAIL, see' $$dir/run.log | sed 's/, see .*//'; \
+    grep -q '^BENCH FAIL .*: verdict [0-9]* is ' $$dir/$2/run*.log || { echo "$@ FAIL: no run failed on a verdict"; exit 1; }; \
+    echo "$@ PASS"
+
+# The verdicts of the copy always carry the accept bit, so that every rejected query is reported as
+# accepted.
+SRAM_HOLD_SELFTEST_EDIT := s/verdict_data_q  <= {&head_checks, head_checks};/verdict_data_q  <= {1'b1, head_checks};/
 
 bench-sram-hold-selftest:
-	@rm -rf $(BENCH_SRAM_SELFTEST)
-	@mkdir -p $(BENCH_SRAM_SELFTEST)
-	@cp -r $(BENCH_RTL) $(BENCH_SRAM_SELFTEST)/rtl
-	@sed -i 's/verdict_data_q  <= {&head_checks, head_checks};/verdict_data_q  <= {1'"'"'b1, head_checks};/' \
-	    $(BENCH_SRAM_SELFTEST)/rtl/fqv_compare.sv
-	@! cmp -s $(BENCH_RTL)/fqv_compare.sv $(BENCH_SRAM_SELFTEST)/rtl/fqv_compare.sv || \
-	    { echo "bench-sram-hold-selftest FAIL: the verdict register was not found"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-sram-hold BENCH_RTL=$(BENCH_SRAM_SELFTEST)/rtl \
-	    BENCH_DIR=$(BENCH_SRAM_SELFTEST) > $(BENCH_SRAM_SELFTEST)/run.log 2>&1; then \
-	    echo "bench-sram-hold-selftest FAIL: the verdicts with a fixed accept bit passed"; exit 1; \
-	fi
-	@grep -E 'PASS$$|FAIL, see' $(BENCH_SRAM_SELFTEST)/run.log | sed 's/, see .*//'
-	@grep -q '^BENCH FAIL .*: verdict [0-9]* is ' $(BENCH_SRAM_SELFTEST)/sram_hold/run*.log || \
-	    { echo "bench-sram-hold-selftest FAIL: no run failed on a verdict"; exit 1; }
-	@echo "bench-sram-hold-selftest PASS"
+	@$(call BENCH_SELFTEST,bench-sram-hold,sram_hold,fqv_compare.sv,$(SRAM_HOLD_SELFTEST_EDIT),the verdict register,the verdicts with a fixed accept bit)
 
-# The bad input is a copy of the RTL in BENCH_RTL whose challenge read register loads at every edge again,
-# as in release 1.0, so that the fold relies on the macro output holding after a read. bench-runs, with the
-# SRAM models as they stand, must fail on it, on a verdict.
-BENCH_RUNS_SELFTEST := $(BENCH_DIR)/runs_selftest
+# The challenge read register of the copy loads at every edge again, as in release 1.0, so that the fold
+# relies on the macro output holding after a read. bench-runs uses the SRAM models as they stand.
+RUNS_SELFTEST_EDIT := s/always_ff @(posedge chal_gated_clk) begin/always_ff @(posedge clk) begin/
 
 bench-runs-selftest:
-	@rm -rf $(BENCH_RUNS_SELFTEST)
-	@mkdir -p $(BENCH_RUNS_SELFTEST)
-	@cp -r $(BENCH_RTL) $(BENCH_RUNS_SELFTEST)/rtl
-	@sed -i 's/always_ff @(posedge chal_gated_clk) begin/always_ff @(posedge clk) begin/' \
-	    $(BENCH_RUNS_SELFTEST)/rtl/fqv_fold.sv
-	@! cmp -s $(BENCH_RTL)/fqv_fold.sv $(BENCH_RUNS_SELFTEST)/rtl/fqv_fold.sv || \
-	    { echo "bench-runs-selftest FAIL: the challenge read register was not found"; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-runs BENCH_RTL=$(BENCH_RUNS_SELFTEST)/rtl \
-	    BENCH_DIR=$(BENCH_RUNS_SELFTEST) > $(BENCH_RUNS_SELFTEST)/run.log 2>&1; then \
-	    echo "bench-runs-selftest FAIL: the challenge register that loads every cycle passed"; exit 1; \
-	fi
-	@grep -E 'PASS$$|FAIL, see' $(BENCH_RUNS_SELFTEST)/run.log | sed 's/, see .*//'
-	@grep -q '^BENCH FAIL .*: verdict [0-9]* is ' $(BENCH_RUNS_SELFTEST)/runs/run*.log || \
-	    { echo "bench-runs-selftest FAIL: no run failed on a verdict"; exit 1; }
-	@echo "bench-runs-selftest PASS"
+	@$(call BENCH_SELFTEST,bench-runs,runs,fqv_fold.sv,$(RUNS_SELFTEST_EDIT),the challenge read register,the challenge register that loads every cycle)

@@ -32,7 +32,7 @@ unit:
 	  log=$(UNIT_DIR)/$$name.log; start=$$(date +%s); \
 	  if timeout --kill-after=10 $(UNIT_TIMEOUT) poppy sim --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) \
 	       -f $(UNIT_DIR)/files.f $(UNIT_MACROS) $(addprefix -D ,$(UNIT_DEFINES)) $(addprefix -v ,$(UNIT_CELLS)) \
-	       tb/unit/$$bench.sv --top $$bench $$plusarg > $$log 2>&1 \
+	       -I tb/unit tb/unit/$$bench.sv --top $$bench $$plusarg > $$log 2>&1 \
 	     && tail -5 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log \
 	     && { test -z "$$plusarg" || grep -qx "TEST $${run#*:}" $$log; }; then \
 	    echo "$$name PASS ($$(( $$(date +%s) - start )) s)"; \
