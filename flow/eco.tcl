@@ -13,13 +13,15 @@ if {![file exists $previous_spef]} {
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: extracted, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: extracted, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+    $setup_before $hold_before $limits_before]
 
 # REPAIR
 # Cells that repair adds or resizes are placed in the gaps of the fill, and
 # only their nets are rerouted. Every other cell is locked through the
 # legalization, so the routes of the rest stand.
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $limits_before > 0} {
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -29,6 +31,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
         }
     }
     global_route -start_incremental
+    # A hold buffer placed by its load can leave a long wire from its
+    # driver, over the slew limit once routed.
+    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
     foreach inst [$block getInsts] {

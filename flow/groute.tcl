@@ -16,6 +16,40 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SCAN ENABLE TREE
+# The router's timer takes scan_en as a constant in both modes and reads the
+# tree's slews at under half of what sign-off reads (150 against 351 ps at a
+# far leaf pin at SS), so its sizing took six leaves down to BUFx2 and left two
+# leaf nets over the 320 ps limit at sign-off. Repair may still buffer the
+# tree where the clock tree moved its gates, but no buffer of the tree ends
+# smaller than it came from the clock tree. The walk passes buffers and
+# inverters, since repair drives the port with an inverter pair.
+proc scan_tree_buffers {} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+                lappend found $inst
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+set scan_masters {}
+foreach inst [scan_tree_buffers] {
+    dict set scan_masters [$inst getName] [$inst getMaster]
+}
+
 # REPAIR ON ROUTED WIRES
 # Setup is repaired at SS and hold at both corners. The router keeps its
 # routes and reroutes only the nets that repair touched.
@@ -23,6 +57,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+set restored 0
+foreach inst [scan_tree_buffers] {
+    set name [$inst getName]
+    if {![dict exists $scan_masters $name]} continue
+    set master [dict get $scan_masters $name]
+    if {[[$inst getMaster] getWidth] < [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "groute: [dict size $scan_masters] buffers on the scan_en tree, $restored taken back to their size"
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
