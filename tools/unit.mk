@@ -49,10 +49,13 @@ unit:
 # Each bad input is a copy of the RTL in UNIT_RTL in which one unit takes its read data straight from
 # the macro instead of from its read register, so that it relies on the macro output holding after the
 # read. The directed run of that macro must fail on its copy with the SRAM model as it stands, in at
-# least one of its timed trials.
+# least one of its timed trials. Three more copies carry a mutant that the slice's bench cannot see:
+# the digest and challenge read gates held open, which loads every cycle as release 1.0 did, and the
+# descriptor ring's write enable stuck at 1 (mutant 22 of sign-off's draw), whose write at a bind
+# overwrites only the entry just read.
 UNIT_MAKEFILE     := $(lastword $(MAKEFILE_LIST))
 UNIT_SELFTEST_DIR ?= $(UNIT_DIR)/selftest
-UNIT_MUTANTS      := slot ring roots digest challenge
+UNIT_MUTANTS      := slot ring roots digest challenge digest_gate challenge_gate ring_write
 
 slot_FILE      := fqv_query_slot.sv
 slot_EDIT      := s/read_fresh_q ? read_data_q : chain_in_data;/read_fresh_q ? sram_rdata : chain_in_data;/
@@ -72,6 +75,15 @@ digest_RUN     := fqv_chain_scheduler_tb:digest_write
 challenge_FILE := fqv_fold.sv
 challenge_EDIT := s/issue_b   = chal_word_q\[beta_word\];/issue_b   = chal_rdata[32*beta_word +: 31];/
 challenge_RUN  := fqv_fold_tb:challenge_write
+digest_gate_FILE    := fqv_chain_scheduler.sv
+digest_gate_EDIT    := s/\.enable    (bank_read_sampled_q\[side\]),/.enable    (1),/
+digest_gate_RUN     := fqv_chain_scheduler_tb:digest_write
+challenge_gate_FILE := fqv_fold.sv
+challenge_gate_EDIT := s/\.enable    (chal_stage_q\[1\]),/.enable    (1),/
+challenge_gate_RUN  := fqv_fold_tb:challenge_write
+ring_write_FILE     := fqv_ingest_ring.sv
+ring_write_EDIT     := s/ring_we_q     <= push_valid;/ring_we_q     <= 1;/
+ring_write_RUN      := fqv_ingest_ring_tb:write_after_read
 
 # $(call UNIT_MUTANT_RUN,mutant)
 UNIT_MUTANT_RUN = dir=$(UNIT_SELFTEST_DIR)/$1; rm -rf $$dir; mkdir -p $$dir; cp -r $(UNIT_RTL) $$dir/rtl; \
