@@ -155,6 +155,9 @@ VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fqv_slice_$(corne
 VIEWS_COMPARE_CORNERS := SS FF
 VIEWS_ASYNC_PORTS := rst_n presetn
 VIEWS_MODEL_TOLERANCE ?= 1.0
+# Arcs over the tolerance that are known and explained: corner, port, arc,
+# the most optimism allowed and the reason, tab-separated.
+VIEWS_MODEL_GAPS ?= flow/model_gaps.tsv
 
 define views_compare
 $(VIEWS_DIR)/ports/flat_$(1).tsv: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
@@ -166,8 +169,9 @@ $(VIEWS_DIR)/ports/flat_$(1).tsv: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/m
 	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" PORTS_FILE=$$@)
 
 $(VIEWS_DIR)/ports/compare_$(1).rpt: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DIR)/fqv_slice_$(1).lib \
-        $(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc)
-	$$(call views_session,ports_model,ports_model_$(1),LIB_FILES=$(VIEWS_DIR)/fqv_slice_$(1).lib \
+        $(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc $(VIEWS_MODEL_GAPS))
+	$$(call views_session,ports_model,ports_model_$(1),CORNER=$(1) MODEL_GAPS=$(VIEWS_MODEL_GAPS) \
+	    LIB_FILES=$(VIEWS_DIR)/fqv_slice_$(1).lib \
 	    PORTS_FILE=$(VIEWS_DIR)/ports/flat_$(1).tsv MODEL_PORTS_FILE=$(VIEWS_DIR)/ports/model_$(1).tsv \
 	    PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc \
 	    MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) COMPARE_FILE=$$@)
@@ -180,11 +184,13 @@ VIEWS_COMPARISONS := $(foreach corner,$(VIEWS_COMPARE_CORNERS),$(VIEWS_DIR)/port
 views-ports: $(VIEWS_COMPARISONS)
 	@for report in $^; do echo "== $$report"; sed -n '/^ports /,$$p' $$report; done
 
-# The comparison must fail on the fast model judged against the slow block.
-views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/ports/flat_SS.tsv $(VIEWS_DIR)/model/ports.sdc \
-        $(VIEWS_DIR)/model/derates.sdc
+# The comparison must fail on the fast model judged against the slow block,
+# and on a listed gap whose arc meets the tolerance.
+views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/ports/flat_SS.tsv \
+        $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc
 	@mkdir -p $(VIEWS_DIR)/selftest $(VIEWS_DIR)/logs
-	@if $(VIEWS_ENV) VIEW=ports_model LIB_FILES=$(VIEWS_DIR)/fqv_slice_FF.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
+	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(VIEWS_MODEL_GAPS) \
+	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_FF.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
 	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_FF.tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
 	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
 	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_FF_on_SS.rpt \
@@ -195,6 +201,20 @@ views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/ports/flat_SS.t
 	    echo "views-ports failed on the fast model, as it must"; \
 	else \
 	    tail -5 $(VIEWS_DIR)/logs/ports_selftest.log; echo "views-ports failed, but not on the fast model"; exit 1; \
+	fi
+	@{ cat $(VIEWS_MODEL_GAPS); printf 'SS\tverdict_valid\tlate\t5.0\ta listed arc that meets the tolerance\n'; } \
+	    > $(VIEWS_DIR)/selftest/gaps_stale.tsv
+	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(VIEWS_DIR)/selftest/gaps_stale.tsv \
+	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_SS.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
+	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_SS.tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
+	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
+	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_SS_stale.rpt \
+	        $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/views.tcl > $(VIEWS_DIR)/logs/ports_selftest_stale.log 2>&1; then \
+	    echo "views-ports passed a listed gap that meets the tolerance"; exit 1; \
+	elif grep -q "GAP listed, but within the tolerance" $(VIEWS_DIR)/selftest/compare_SS_stale.rpt; then \
+	    echo "views-ports failed on a listed gap that meets the tolerance, as it must"; \
+	else \
+	    tail -5 $(VIEWS_DIR)/logs/ports_selftest_stale.log; echo "views-ports failed, but not on the listed gap"; exit 1; \
 	fi
 
 # ABSTRACT CHECK

@@ -329,6 +329,26 @@ switch $view {
         set report [open $::env(COMPARE_FILE).new w]
         puts $report [format $layout port clock arc flat model "flat 0%" "model 0%" verdict]
         set gaps 0
+
+        # LISTED GAPS
+        # An arc over the tolerance passes only where the list names it for
+        # this corner with a reason, and only up to the optimism it states.
+        # A listed arc that is within the tolerance is itself a gap, so the
+        # list cannot outlive its cause.
+        set listed {}
+        set source [open $::env(MODEL_GAPS)]
+        foreach line [split [read $source] \n] {
+            if {$line eq "" || [string match #* $line]} continue
+            set row [split $line \t]
+            if {[llength $row] != 5 || ![string is double -strict [lindex $row 3]] || [lindex $row 4] eq ""} {
+                error "cannot read the line '$line' of $::env(MODEL_GAPS)"
+            }
+            lassign $row corner name kind most reason
+            if {$corner eq $::env(CORNER)} {
+                dict set listed $name,$kind [list $most $reason 0]
+            }
+        }
+        close $source
         set groups {}
         foreach arc $derated arc_plain $plain {
             lassign $arc name direction clock kind model_value
@@ -350,6 +370,14 @@ switch $view {
                     set optimism [expr {$kind eq "early" ? $model_value - $flat_value : $flat_value - $model_value}]
                     if {$optimism > $tolerance} {
                         set verdict [format "GAP model optimistic by %.1f ps" $optimism]
+                        if {[dict exists $listed $name,$kind]} {
+                            lassign [dict get $listed $name,$kind] most reason
+                            dict set listed $name,$kind [list $most $reason 1]
+                            if {$optimism <= $most} {
+                                set verdict [format "LISTED model optimistic by %.1f ps, at most %.1f: %s" \
+                                    $optimism $most $reason]
+                            }
+                        }
                     }
                     regsub {\[\d+\]$} $name {[*]} group
                     dict lappend groups [list $group $kind] [list $flat_value $model_value $optimism]
@@ -362,6 +390,13 @@ switch $view {
                 expr {$value eq "-" ? "-" : [format %.1f $value]}
             }]
             puts $report [format $layout $name $clock $kind {*}$figures $verdict]
+        }
+        dict for {key entry} $listed {
+            if {![lindex $entry 2]} {
+                puts $report [format $layout [lindex [split $key ,] 0] - [lindex [split $key ,] 1] - - - - \
+                    "GAP listed, but within the tolerance or not timed"]
+                incr gaps
+            }
         }
         dict for {key row} $flat {
             if {[lindex $row 3] eq "async"} {
