@@ -135,13 +135,13 @@ copies of the RTL against the kit's read behaviour.
      - serious
      - The SRAM wrappers use ICGx8DC (49 ps without wire); the clock-tree stage places it at the macro's clock pin and measures the arrival through it.
      - sign-off electrical and clocks checks; own clock-tree check
-     - electrical and clocks pass in the recorded run of fe07b28; clock slew 37.6 ps at TT (record r11)
+     - electrical and clocks pass in the recorded runs of fe07b28 and 293d044; clock pin slew 37.6 ps at TT in release 1.0 (record r11), 43.4 ps at TT and 52.7 ps at SS in release 1.1 (record r13)
    * - C3
      - Review of C1: the read registers load every cycle and rely on the macro's read data holding until it is used. The kit's model presents the old word of the written address on a write edge, so a digest bank written one or two cycles after a read, or a challenge or root macro written during a check, would hand the read register another word.
      - moderate
-     - None in the RTL. The project's macro model holds read data through writes, and the plan states that as a requirement on the macro. The kit's behaviour on a write is not modelled by the bench.
-     - ``make bench-sram-x BENCH_SRAM_DEFINES="FQV_SRAM_IDLE_X FQV_SRAM_WRITE_READS"``, the sign-off bench's runs with the kit's write behaviour
-     - open: 2 of 10 runs fail (``test=corrupt``, for example verdict 7fff7f7f where 7fffff7f is expected); kept as a listed miss
+     - Release 1.1: every read register loads only in the cycle in which its macro's read data is valid and holds the word until the next read (rows D1 to D8). The macro models read as the kit's do, and the plan no longer asks the macros to hold their output.
+     - ``make bench-runs`` (the sign-off bench's runs on the kit's read behaviour), ``make bench-sram-hold``, the directed unit tests of ``make unit``, sign-off's bench and gate simulation
+     - closed in release 1.1: on the 1.0 RTL 2 of 10 runs failed (record r12); on the 1.1 RTL all 11 pass with either model (record r13)
    * - C4
      - The synthesized test-mode reset select gains a consensus term of the raw reset pin, so the timer and the crossing search see ``rst_n`` and ``presetn`` reach every register of their domain with ``scan_mode`` = 0; the constraints bounded every path from the pins (5,410 endpoints) and the crossing was listed as other.
      - moderate
@@ -182,8 +182,8 @@ copies of the RTL against the kit's read behaviour.
      - The read registers load every cycle and depend on the SRAM model holding its output between reads; the kit's model drives X at an edge without ``ce_in``.
      - moderate
      - The SRAM clock gate of C1: the macro sees no edge without ``ce``.
-     - ``make bench-sram-x``, ``make bench-sram-x-selftest``
-     - 10 of 10 runs pass with the gated clocks; all 10 fail on the frozen RTL
+     - ``make bench-runs``, ``make bench-runs-selftest`` (the SRAM models now give X at an idle edge by default)
+     - 10 of 10 runs passed with the gated clocks, and all 10 failed on the frozen RTL; since release 1.1 the read registers no longer depend on the gate for this (D7)
    * - C11
      - Review case S4 was run only with descriptors ahead of their openings in a short batch.
      - minor
@@ -200,32 +200,32 @@ copies of the RTL against the kit's read behaviour.
      - The digest banks fail on the kit's read behaviour: at four lanes (``test=workload``, cycle 125,330) slot 3's layer-11 root check reads the east bank at edge R and a write-back lands on that bank at R + 3, so the digest read register takes the old word of the written entry; verdict 8 is 7ffff7ff where ffffffff is expected. The scheduler's unit bench shows 103 absorb and 30 root-check mismatches.
      - serious
      - Each bank's read register sits behind a clock gate opened by a registered strobe (the request register's read, one edge later), so it loads only after its bank's read and holds through write-backs.
-     - scheduler unit bench with a same-bank write-back one, two and three cycles after a digest read, for an absorb and for a root check; ``make bench-lanes`` at four lanes
-     - to run on the changed RTL
+     - scheduler unit bench ``digest_write``: a same-bank write-back one to four cycles after a digest read for an absorb and one to five for a root check, from the other slot of the bank and from the same slot; ``make bench-lanes`` at four lanes
+     - on release 1.0, 10 of 18 trials fail (absorbs at +1 and +2, root checks at +1 to +3) and the four-lane workload fails as stated; on 1.1 all pass
    * - D2
      - Sign-off's two-lane bench cannot see D1: in its ten runs a write-back to a bank comes six or seven edges after a read of that bank, so a mutant of the new digest gate would survive a mutant run of the top bench.
      - moderate
      - Directed unit tests time the write-backs exactly; the unit benches and the lane runs use the kit's read behaviour.
-     - as D1
-     - to run on the changed RTL
+     - as D1; ``make unit-selftest`` fails the digest test on a copy that reads the bank straight
+     - the digest test runs in CI, and ``make unit-selftest`` fails it with the digest gate held open (10 trials); the two-lane sign-off bench still cannot reach the case, so such a mutant would survive sign-off's mutant check (none was drawn in record r13)
    * - D3
      - The challenge read register fails on the kit's read behaviour, which is C3 itself: in ``test=corrupt`` the fold takes 32 wrong challenge words in its beta steps and 2 wrong loaded marks, because the ingest writes other proofs' challenges while a layer's fold uses the word read at its start.
      - serious
      - The challenge read register sits behind a clock gate opened by the read's second stage, the cycle in which the macro's read data is valid.
-     - the sign-off bench's ten runs (record r12 for release 1.0); fold unit bench with challenge writes after a read
-     - to run on the changed RTL
+     - the sign-off bench's runs (record r12 for release 1.0) and ``test=write_traffic``; fold unit bench ``challenge_write``, one challenge write at each offset 1 to 81 after each of a query's 16 reads (1,221 writes)
+     - on release 1.0, offsets 1 to 78 fail and ``test=write_traffic`` fails every verdict; on 1.1 all pass
    * - D4
      - The roots, the slots and the descriptor ring never needed the change: each read register is used only in the cycle after it loads, and a write lands at the earliest at that same edge. C3 and record r12 named a root written during a check as a failing case, and none exists.
      - minor
      - The plan says that the digest and challenge gates are needed for function, and that the other three follow the same rule for one uniform schedule and for clock power (about 1,300 read flops no longer take every edge).
-     - directed unit tests of the slot, roots and ring reads, which pass on release 1.0 as expected
-     - to run
+     - directed unit tests of the slot, roots and ring reads (writes one to three cycles after each read); ``make unit-selftest`` fails each on a copy whose unit reads its macro straight
+     - pass on release 1.0 and on 1.1, as the case says
    * - D5
      - The far slots' read registers now launch from a gated branch, and the edge-3 path from slot 0's or slot 3's read register to the scheduler's transport register (up to about 330 um) is the plan's named risk. The own skew check fails a gated branch only if it widens the ungated spread (384.6 to 431.1 ps at SS in release 1.0), so that path could lose up to about 46 ps unnoticed.
      - moderate
      - The release record gives that path's setup slack at SS and hold at FF before and after the change, and the slot branches' mean arrival against the ungated mean.
-     - timing report of the release 1.1 layout
-     - to run
+     - the timing report's class of slot read paths; the own clock-tree check's gated branches
+     - +136.4 ps setup at SS and +7.8 ps hold at FF on release 1.1, against +135.3 and +7.9 on release 1.0; the four slots' gated branches lie 1.0, 7.8, 0.8 and 27.1 ps before the ungated mean at SS (record r13)
    * - D6
      - The change's proposed text said that scan shift leaves a read register unchanged. It does not: the gate's test enable opens it in shift, so shift loads chain data into every read register.
      - minor
@@ -236,8 +236,8 @@ copies of the RTL against the kit's read behaviour.
      - The SRAM self-test of release 1.0 takes wrappers clocked straight from ``clk`` as its bad input. After the change that input passes all ten runs on the kit's read behaviour, because the read registers no longer take the idle edges' X, so the self-test would no longer show that a run depends on the macro holding its output.
      - moderate
      - The self-test's bad input is the changed RTL with the challenge read register loading every cycle again; the kit-behaviour runs must fail on it.
-     - the bench's self-test in CI
-     - to run
+     - ``make bench-runs-selftest`` in CI
+     - the copy fails 3 of 11 runs (both ``test=corrupt`` runs and ``test=write_traffic``), on verdicts
    * - D8
      - The proposal tied the new gates' reset input low, against the plan's rule that every clock gate opens while its domain is in reset.
      - minor

@@ -137,3 +137,33 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r11_release.rst
+   * - the bench on the kit's macro read behaviour, release 1.0 RTL
+     - d5a1ae4
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12_read_hold_failure.rst
+   * - release 1.1, first recorded run: SIGNOFF FAIL on electrical (two scan enable leaf nets)
+     - f567cdc
+     - GDS, sign-off, own checks
+     - +15.9 (sign-off)
+     - 0
+     - +2.6 at FF after repair
+     - 
+     - none beyond stock rules
+     - 68,265 die
+     - r13_release_1_1.rst
+   * - release 1.1: make signoff on a clean checkout, recorded, SIGNOFF PASS
+     - 293d044
+     - GDS, sign-off, own checks
+     - +17.8 (sign-off)
+     - 0
+     - +2.5 at FF after repair
+     - none after repair
+     - none beyond stock rules
+     - 68,265 die
+     - r13_release_1_1.rst
