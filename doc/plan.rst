@@ -468,8 +468,10 @@ tree there. Every other clock gate sits at its tap and heads
 a listed local tree, port registers sit on ungated leaves, and the skew
 script reports each gated branch, because the tree builder does not balance
 gated branches under an own trunk. The core domain's skew is at most 80 ps,
-the insertion delay about 300 ps, and registers on port paths lie within
-30 ps of the mean arrival.
+the insertion delay about 300 ps at TT in the plan (301 ps in release 1.0,
+369 ps in release 1.1, where the slot 3 read gate's branch is the latest head
+of the tree and balancing delays the rest to meet it), and registers on port
+paths lie within 30 ps of the mean arrival.
 
 Clock slew is at most 60 ps at every clock pin (registers, macros and
 clock gates) at SS, TT and FF, in both modes. Sign-off holds clock pins to
