@@ -8,10 +8,42 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. The figures come from the
-recorded sign-off run of release 1.0 (record r11, layout of commit fe07b28,
-SIGNOFF PASS) and from the hand-off views and the timing report made from
-that layout in a clean checkout.
+These notes are written for the chip team. They describe release 1.1
+(commit 293d044). The figures come from the recorded sign-off run of that
+release (record r13, SIGNOFF PASS) and from the hand-off views and the
+timing report made from its layout in a clean checkout. Each table names
+its source.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 was commit d5a1ae4, with the layout of fe07b28 (record r11). For
+a top that used it:
+
+- Nothing changes at the pins. The pin order, the abstract's pins, the port
+  budgets, the resets and the rules for the sender are those of release 1.0.
+- The clock's insertion delay rose: the read registers' clock gates hang
+  from the trunk's quarter nets, slot 3's is the latest head of the tree,
+  and balancing delays every other head to meet it. The mean arrival at the registers went from 405
+  to 492 ps at SS, from 301 to 369 ps at TT and from 243 to 299 ps at FF
+  (sign-off, records r11 and r13), and the models' clock tree paths at SS
+  now span 434 to 583 ps (363 to 479 ps before). The top's tree must be
+  balanced again against these figures.
+- Every macro read register now loads only on its read strobe, behind a
+  clock gate of its own, and in ``func`` holds its last read word through
+  writes and idle cycles (interface specification, section Where requests
+  meet). Scan shift replaces that word, as it does the content of every
+  other flop. The workload's throughput is unchanged (29,318 cycles per
+  query in both releases).
+- The hand-off SPEF is now the final stage's OpenROAD extraction, which
+  differs from sign-off's own extraction only in its date line. Release 1.0
+  handed off the router's own extraction, which read lane 0's paths about
+  10 ps slower.
+- Placement stitched the chains again. Chains 1 and 5 now hold 2,278 flops
+  and no longer invert, and the order inside every chain differs, so test
+  patterns must be made from this release's ``fqv_slice.chains``.
+- The workload draws 79.1 mW instead of 83.0 mW, and the static IR drop on
+  VDD fell from 2.07% to 1.87%.
 
 Hand-off views
 --------------
@@ -40,7 +72,7 @@ since. The views are not committed.
    * - ``fqv_slice_lvs.v``
      - netlist with every cell and the supply connections of the grid
    * - ``fqv_slice_SS.spef``, ``_TT``, ``_FF``
-     - parasitics; one extraction, because the kit has one set of rules
+     - parasitics, the final stage's OpenROAD extraction; one extraction, because the kit has one set of rules
    * - ``fqv_slice_func.sdc``, ``fqv_slice_shift.sdc``
      - constraints of each mode as the timer holds them at SS on the extracted wires; the port budgets stand against named register clock pins
    * - ``fqv_slice_SS.lib``, ``_TT``, ``_FF``
@@ -59,7 +91,8 @@ The checks that run with ``make views`` are these:
   cut short).
 - ``views-ports`` times each model against the flat block (section Timing
   models below). ``make views-ports-selftest`` shows it failing on the FF
-  model judged against the SS block (453 arcs out).
+  model judged against the SS block (362 arcs out on release 1.1), and on a
+  listed gap whose arc meets the tolerance.
 - ``views-figures`` requires the clock to output of ``verdict_valid`` to fall
   from SS to TT to FF, so that no model holds another corner's figures.
 - ``views-gds-layers`` finds no shape on M8, M9, V7, V8 or V9 in the GDS.
@@ -114,28 +147,38 @@ them. There are no other supply pins and no power switches.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (record r11)
+   * - figure (record r13)
      - value
      - limit
    * - power at SS on the bench workload
-     - 83.0 mW: 50.95 mW in the 14 macros (3.5 mW each added by the limits and 1.95 mW of their own clock and access energy), 32.0 mW of logic
+     - 79.1 mW: 50.96 mW in the 14 macros (3.5 mW each added by the limits and 1.96 mW from their Liberty views, mostly leakage), 28.2 mW of logic
      - 
    * - static IR drop inside the block at SS, VDD
-     - 2.07% (13.04 mV)
+     - 1.87% (11.80 mV), at the descriptor macro
      - 2.5% per rail (15.75 mV at 0.63 V)
    * - static IR drop inside the block at SS, VSS
-     - 2.00% (12.63 mV)
+     - 1.70% (10.72 mV)
      - 2.5% per rail
-   * - current of one landing
-     - 3.2 mA (centre, north row) to 11.1 mA (east, south row); 131.7 mA per rail
+   * - current of one VSS landing
+     - 3.3 mA (centre, south row) to 8.7 mA (east, middle row); 125.6 mA per rail
      - 
+
+The power and the drops are sign-off's power and ir items. The macros' share
+comes from ``make power-breakdown`` and the landing currents from ``make
+ir-breakdown``, both run on the sign-off folder of record r13. The IR
+breakdown stops on VDD, because the worst VDD terminal is a macro and it
+finds no grid node within 1 um of the point that sign-off gives for it, so
+the VDD landings were not broken down for release 1.1. On release 1.0 they
+carried 3.2 to 11.1 mA.
 
 The block's own drop is counted from its M7 landings. The drop of the
 redistribution layer and the bumps comes on top of it, because the drops of
 the levels add. The chip's budget must therefore leave 2.5% per rail to the
-block. The block keeps 0.43% of its share spare on VDD. Each SRAM's clock
+block. The block keeps 0.63% of its share spare on VDD. Each SRAM's clock
 is gated by its chip enable, so the macros draw their access energy only
-when the workload accesses them (record r07).
+when the workload accesses them (record r07). Against release 1.0 the logic
+draws 3.9 mW less, mostly in the sequential cells (1.9 mW) and the clock
+tree (1.1 mW), since the read registers now load only on their strobe.
 
 Clocks and port budgets
 -----------------------
@@ -157,32 +200,43 @@ Clocks and port budgets
      - 10 ns
      - constraints
    * - insertion delay, mean of the registers, SS
-     - 405 ps
-     - 71 ps
-     - sign-off, record r11
+     - 492 ps
+     - 67 ps
+     - sign-off, record r13
    * - insertion delay, mean of the registers, TT
-     - 301 ps
-     - 51 ps
-     - sign-off, record r11
+     - 369 ps
+     - 48 ps
+     - sign-off, record r13
    * - insertion delay, mean of the registers, FF
-     - 243 ps
-     - 40 ps
-     - sign-off, record r11
+     - 299 ps
+     - 38 ps
+     - sign-off, record r13
    * - skew in the core domain, SS
-     - 52.6 ps (limit 80)
-     - 1.0 ps
-     - own clock-tree check, record r11
-   * - port registers from the mean arrival
-     - within 18.5 ps at every corner (limit 30)
-     - within 0.5 ps
-     - own clock-tree check and sign-off, record r11
+     - 64.1 ps (limit 80)
+     - 0.9 ps
+     - own clock-tree check, record r13
+   * - stream port registers from the mean arrival
+     - within 10.9 ps at every corner (limit 30)
+     - 
+     - own clock-tree check, record r13
+   * - all port registers from the mean arrival, scan ports included
+     - within 32.1 ps at SS (sign-off's limit 47.15)
+     - within 0.6 ps
+     - sign-off, record r13
 
 The insertion delay is taken midway between the early and late arrival of
 each register, with the constraints' 5% OCV. ``clk`` enters at the south edge
 centre and reaches every register through a fishbone trunk. The top's tree
 must balance the block's clock pin against its insertion delay, which the
-timing models give as their clock tree paths (363 to 479 ps at SS without
-OCV).
+timing models give as their clock tree paths (434 to 583 ps at SS without
+OCV, from ``fqv_slice_SS.lib``).
+
+The own clock-tree check holds the registers of the stream ports
+(``s_axis_*``, ``verdict_*``) within 30 ps of the mean late arrival of all
+registers. Sign-off also counts the scan ports' registers. Its worst is the
+last flop of chain 6 (``u_slot3.read_data_q[130]``, which drives
+``scan_out[6]``), 32.1 ps early at SS, so that one register lies outside
+30 ps.
 
 Port budgets count from the mean clock arrival at the block's registers, and
 inputs are timed with a BUFx2 driver and outputs with a 5 fF load:
@@ -261,7 +315,7 @@ Scan
 ----
 
 Every flop is a mux-D scan flop. The eight chains were stitched by
-placement (release layout):
+placement (release 1.1 layout, ``3_place/fqv_slice.chains``):
 
 .. list-table::
    :header-rows: 1
@@ -270,10 +324,14 @@ placement (release layout):
      - clock
      - length
      - ports
-   * - 0 to 6
+   * - 0, 2, 4
      - ``clk``
-     - 2,277 or 2,278 flops
-     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 2,277 flops
+     - ``scan_in``, ``scan_out`` of the same index
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 2,278 flops
+     - ``scan_in``, ``scan_out`` of the same index
    * - 7
      - ``pclk``
      - 53 flops
@@ -282,10 +340,11 @@ placement (release layout):
 Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1 and both clocks at
 10 ns. ``scan_en`` also opens every clock gate. The scan flops have only an
 inverting output and the stitching adds only buffers, so a chain of odd
-length inverts what it shifts. ``fqv_slice.chains`` gives the order from
-``scan_in`` to ``scan_out``. A shift simulation through every chain of the
-final netlist passed in the recorded run of r11. No test patterns have been generated, and the
-capture mode is not constrained or timed.
+length inverts what it shifts (chains 0, 2, 4 and 7). ``fqv_slice.chains``
+gives the order from ``scan_in`` to ``scan_out``. A shift simulation through
+every chain of the final netlist passed in the recorded run of r13. No test
+patterns have been generated, and the capture mode is not constrained or
+timed.
 
 Timing models
 -------------
@@ -296,10 +355,22 @@ port included, into every arc. Each model was then timed in a wrapper with
 every port delay at 0 on the port's clock, and compared arc by arc with the
 block timed flat on its own SPEF at the same corner, with the constraints'
 5% OCV on both sides. The table gives the worst figure of each port group
-(the largest setup, hold and late time, the smallest early time). Across all
-1,436 arcs of 359 ports at SS and FF the models are at most 0.1 ps
-optimistic and at most 0.8 ps pessimistic, against the check's tolerance of 1 ps. The 33 ports
-without an arc have none in the flat timing either.
+(the largest setup, hold and late time, the smallest early time). The
+figures come from the views sessions of release 1.1 (record r13).
+
+One arc of the 1,436 (359 ports at SS and FF) is outside the check's
+tolerance of 1 ps. The SS model asks 3.5 ps less setup at ``s_axis_tvalid``
+than the flat block (-191.7 against -188.2 ps). The block's worst path there
+starts with a falling input and passes a full adder from its CON output into
+its SN output, an arc between two outputs of one cell, which the model
+writer appears to leave out. That was not proved. The check lists this arc
+with a bound of 4 ps (``flow/model_gaps.tsv``) and fails on any other arc
+over the tolerance. A top that times with the SS model must add 4 ps to the
+setup of ``s_axis_tvalid``. In the block the port meets its 377 ps budget
+with more than 100 ps to spare (timing report). Every other arc is at most
+0.01 ps optimistic and at most 1.3 ps pessimistic, and the FF model has no
+arc over the tolerance. The 33 ports without an arc have none in the flat
+timing either.
 
 .. list-table::
    :header-rows: 1
@@ -313,81 +384,81 @@ without an arc have none in the flat timing either.
      - FF model
    * - ``s_axis_tdata[255:0]``
      - setup / hold
-     - -8.6 / 319.0
-     - -8.6 / 319.0
-     - -35.2 / 205.0
-     - -35.2 / 205.0
+     - -80.4 / 419.5
+     - -80.4 / 419.5
+     - -110.0 / 266.8
+     - -110.0 / 266.8
    * - ``s_axis_tvalid``
      - setup / hold
-     - -84.4 / 263.7
-     - -84.4 / 263.7
-     - -84.4 / 186.9
-     - -84.4 / 186.9
+     - -188.2 / 383.4
+     - -191.7 / 383.4
+     - -145.5 / 256.6
+     - -145.5 / 256.6
    * - ``s_axis_tlast``
      - setup / hold
-     - -169.6 / 287.6
-     - -169.6 / 287.6
-     - -133.0 / 197.5
-     - -133.0 / 197.5
+     - -245.3 / 387.6
+     - -245.3 / 387.6
+     - -184.2 / 259.8
+     - -184.2 / 259.8
    * - ``verdict_ready``
      - setup / hold
-     - -12.8 / 308.9
-     - -12.8 / 308.9
-     - -40.0 / 198.8
-     - -40.0 / 198.8
+     - -109.4 / 411.0
+     - -109.4 / 411.0
+     - -86.8 / 258.7
+     - -86.8 / 258.7
    * - ``apb_paddr[11:0]``
      - setup / hold
-     - 717.5 / -36.2
-     - 717.5 / -36.2
-     - 331.0 / -9.8
-     - 331.0 / -9.8
+     - 619.0 / -23.2
+     - 619.0 / -23.2
+     - 285.9 / -4.3
+     - 286.0 / -4.3
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0]``
      - setup / hold
-     - 638.3 / -39.4
-     - 638.3 / -39.4
-     - 297.4 / -11.4
-     - 297.4 / -11.4
+     - 526.7 / -21.0
+     - 526.7 / -21.0
+     - 248.3 / -2.5
+     - 248.3 / -2.5
    * - ``scan_in[7:0]``
      - setup / hold
-     - 46.0 / 328.0
-     - 46.0 / 328.0
-     - 15.4 / 204.3
-     - 15.4 / 204.3
+     - 56.6 / 394.5
+     - 56.6 / 394.5
+     - 19.9 / 248.9
+     - 19.9 / 248.9
    * - ``s_axis_tready``
      - late / early
-     - 557.4 / 475.7
-     - 558.0 / 475.3
-     - 325.4 / 282.6
-     - 325.9 / 282.6
+     - 769.4 / 661.5
+     - 770.3 / 661.5
+     - 439.1 / 382.2
+     - 439.7 / 382.1
    * - ``verdict_valid``
      - late / early
-     - 703.6 / 601.1
-     - 703.9 / 600.8
-     - 389.3 / 339.4
-     - 389.7 / 339.2
+     - 785.9 / 672.7
+     - 786.7 / 672.6
+     - 454.0 / 396.2
+     - 454.5 / 395.8
    * - ``verdict_data[31:0]``
      - late / early
-     - 715.0 / 546.1
-     - 715.3 / 546.1
-     - 410.2 / 316.9
-     - 410.8 / 316.7
+     - 798.8 / 622.2
+     - 800.1 / 621.7
+     - 462.9 / 368.0
+     - 463.5 / 368.0
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - late / early
-     - 292.1 / 189.0
-     - 292.7 / 189.0
-     - 139.9 / 97.6
-     - 140.0 / 97.6
+     - 273.5 / 181.1
+     - 273.7 / 181.1
+     - 132.5 / 94.4
+     - 132.6 / 94.4
    * - ``scan_out[7:0]``
      - late / early
-     - 710.1 / 178.2
-     - 710.9 / 178.2
-     - 428.6 / 92.4
-     - 429.2 / 92.4
+     - 816.4 / 182.1
+     - 817.1 / 182.0
+     - 490.8 / 94.9
+     - 491.2 / 94.9
 
 A negative setup means that data may arrive after the clock edge at the
 ``clk`` pin. The input registers sit at the north edge, close to their pins,
-and the clock reaches them 340 ps or more after the ``clk`` pin, later than
-the data, so the setup of ``s_axis_tvalid`` (-84.4 ps at SS) is correct and
+and the clock reaches them 437 ps or more after the ``clk`` pin, later than
+the data, so the setup of ``s_axis_tlast`` (-245.3 ps at SS) is correct and
 the flat timing gives the same figure. The hold figures are large for the
 same reason. A top whose tree drives the block's ``clk`` pin earlier than the
 sender's registers by the block's insertion delay covers them.
@@ -398,8 +469,8 @@ What the models include:
   5% OCV already inside, since a top does not derate timing checks;
 - the clock to output of every output, early and late, without OCV. The
   top's own cell-delay derate of 5% on the model gives the flat figure (for
-  ``verdict_valid`` at SS, 670.4 ps in the model becomes 703.9 ps, against
-  703.6 ps flat);
+  ``verdict_valid`` at SS, 749.2 ps in the model becomes 786.7 ps, against
+  785.9 ps flat);
 - the clock tree paths of both clocks, the minimum period and pulse width,
   and the pin capacitances and transition limits.
 
@@ -423,13 +494,18 @@ Timing of the block
 
 ``make timing-report`` times the final database on its SPEF at SS in both
 modes, and hold at FF, one corner and mode in each session. The record
-"Slow-corner timing of the release layout" (runs/timing_ss.rst) keeps its
-summary and a few paths. Every class of path meets in both modes. The
-worst setup at SS in ``func`` is +29.7 ps, inside lane 0's multiplier, and
-the worst hold at FF is +3.4 ps, at an SRAM write-data pin, where the ECO
-repairs hold to 2 ps on the same extraction as sign-off. The inputs keep at
-least +116.4 ps at SS and the crossings at least +367.5 ps. In ``func`` each
-reset input reaches only its own synchronizer's first stage, with +259.8 ps.
+"Slow-corner timing of the release layout" keeps its summary, a few paths
+and the comparison with release 1.0 and with sign-off. Every class of path
+meets in both modes. The worst setup at SS in ``func`` is +17.7 ps, from
+the linear layer's middle gate branch into lane 0's operand register, where
+the unshared clock paths take most of the margin. The worst hold at FF is
++2.5 ps, on a scan hop between two context banks, where the ECO repairs hold
+to 2 ps on the same extraction as sign-off. Sign-off reads +17.8 and
++2.5 ps on the same paths (record r13). The inputs keep at least +95.3 ps at
+SS and the outputs +82.0 ps (+142.0 ps in sign-off, which takes the port
+budget's reference pin at another register), and the crossings at least
++367.8 ps. In ``func`` each reset input reaches only its own synchronizer's
+first stage, with +281.7 ps.
 
 Seven-layer stack
 -----------------
@@ -451,6 +527,8 @@ What was not run
 - The abstract and the models have not been used in a top-level flow, and
   the abstract has not been routed to.
 - The models cover ``func`` only and were compared at SS and FF, not at TT.
+- The cause of the listed gap at ``s_axis_tvalid`` was not proved.
+- The VDD landing currents of release 1.1 were not broken down.
 - No crosstalk or noise analysis was run on the block, and the models carry
   none.
 - The SRAM views are typical only, so the figures that rest on them (the
