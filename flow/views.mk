@@ -158,6 +158,7 @@ VIEWS_MODEL_TOLERANCE ?= 1.0
 # Arcs over the tolerance that are known and explained: corner, port, arc,
 # the most optimism allowed and the reason, tab-separated.
 VIEWS_MODEL_GAPS ?= flow/model_gaps.tsv
+comma := ,
 
 define views_compare
 $(VIEWS_DIR)/ports/flat_$(1).tsv: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
@@ -186,36 +187,30 @@ views-ports: $(VIEWS_COMPARISONS)
 
 # The comparison must fail on the fast model judged against the slow block,
 # and on a listed gap whose arc meets the tolerance.
+# $(call views_ports_bad,name,gaps file,model corner,what it is,what the failure shows)
+define views_ports_bad
+	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(2) \
+	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_$(3).lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
+	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_$(1).tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
+	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
+	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_$(1).rpt \
+	        $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/views.tcl > $(VIEWS_DIR)/logs/ports_selftest_$(1).log 2>&1; then \
+	    echo "views-ports passed $(4)"; exit 1; \
+	elif grep -q "$(5)" $(VIEWS_DIR)/selftest/compare_$(1).rpt; then \
+	    grep "^[0-9]* gaps over" $(VIEWS_DIR)/selftest/compare_$(1).rpt; \
+	    echo "views-ports failed on $(4), as it must"; \
+	else \
+	    tail -5 $(VIEWS_DIR)/logs/ports_selftest_$(1).log; echo "views-ports failed, but not on $(4)"; exit 1; \
+	fi
+endef
+
 views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/ports/flat_SS.tsv \
         $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc
 	@mkdir -p $(VIEWS_DIR)/selftest $(VIEWS_DIR)/logs
-	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(VIEWS_MODEL_GAPS) \
-	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_FF.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
-	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_FF.tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
-	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
-	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_FF_on_SS.rpt \
-	        $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/views.tcl > $(VIEWS_DIR)/logs/ports_selftest.log 2>&1; then \
-	    echo "views-ports passed the fast model against the slow block"; exit 1; \
-	elif grep -q "^model against flat: [1-9][0-9]* gaps" $(VIEWS_DIR)/logs/ports_selftest.log; then \
-	    grep "^model against flat" $(VIEWS_DIR)/logs/ports_selftest.log; \
-	    echo "views-ports failed on the fast model, as it must"; \
-	else \
-	    tail -5 $(VIEWS_DIR)/logs/ports_selftest.log; echo "views-ports failed, but not on the fast model"; exit 1; \
-	fi
+	$(call views_ports_bad,FF_on_SS,$(VIEWS_MODEL_GAPS),FF,the fast model against the slow block,GAP model optimistic)
 	@{ cat $(VIEWS_MODEL_GAPS); printf 'SS\tverdict_valid\tlate\t5.0\ta listed arc that meets the tolerance\n'; } \
 	    > $(VIEWS_DIR)/selftest/gaps_stale.tsv
-	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(VIEWS_DIR)/selftest/gaps_stale.tsv \
-	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_SS.lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
-	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_SS.tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
-	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
-	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_SS_stale.rpt \
-	        $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/views.tcl > $(VIEWS_DIR)/logs/ports_selftest_stale.log 2>&1; then \
-	    echo "views-ports passed a listed gap that meets the tolerance"; exit 1; \
-	elif grep -q "GAP listed, but within the tolerance" $(VIEWS_DIR)/selftest/compare_SS_stale.rpt; then \
-	    echo "views-ports failed on a listed gap that meets the tolerance, as it must"; \
-	else \
-	    tail -5 $(VIEWS_DIR)/logs/ports_selftest_stale.log; echo "views-ports failed, but not on the listed gap"; exit 1; \
-	fi
+	$(call views_ports_bad,SS_stale,$(VIEWS_DIR)/selftest/gaps_stale.tsv,SS,a listed gap that meets the tolerance,GAP listed$(comma) but within the tolerance)
 
 # ABSTRACT CHECK
 # Outline, pin edges and layers as the pin order places them, supply pins
