@@ -167,3 +167,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r13_release_1_1.rst
+   * - release 1.1: signoff run --release on the same layout, SIGNOFF PASS
+     - 3d1d085 (layout of 293d044)
+     - sign-off with the release bars
+     - +17.8 (sign-off)
+     - 0
+     - +2.5 at FF
+     - none after repair
+     - none beyond stock rules
+     - 68,265 die
+     - r13_release_1_1.rst

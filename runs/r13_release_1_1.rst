@@ -291,4 +291,23 @@ it.
 Release run
 -----------
 
-Not yet run when this record was written.
+``signoff run signoff/fqv_slice.toml --release --out build/signoff/release
+-j 6`` on the same layout, in the same checkout, after the record of the run
+above had been committed (3d1d085), ran for 79 minutes and ended in SIGNOFF
+PASS with the release bars applied: 29 checks passed, the record among them
+(all 18 figures within 2% of ``runs/signoff.csv``), and five had nothing to
+judge (frozen, antenna, rebuilt, levels, faults). Nothing stood open, since
+``signoff/pending`` is empty. Its figures equal the recorded run's: setup
++17.8 ps, hold +2.5 ps, 79.1 mW, 1.87%, 29 of 30 mutants and 17 of 20 in
+control logic, with the same four survivors.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4732 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fqv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout was not built again for this run. The commits after 293d044
+change documents, records, pictures, the plan's text, the views comparison
+and its list of gaps, and the unit self-test, not the design or the layout
+scripts.
