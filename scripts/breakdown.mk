@@ -6,11 +6,12 @@ BREAKDOWN_CONFIG ?= signoff/fqv_slice.toml
 BREAKDOWN_LIMITS ?= signoff/fqv_slice.limits.toml
 BREAKDOWN_RC ?= build/platform/setRC.tcl
 BREAKDOWN_TECH_LEF ?= build/platform/lef/asap7_tech_1x_201209.lef
+BREAKDOWN_LEFS ?= $(filter-out $(BREAKDOWN_TECH_LEF),$(wildcard $(dir $(BREAKDOWN_TECH_LEF))*.lef))
 BREAKDOWN_SUPPLY ?= 0.63                  # SS corner
 
 BREAKDOWN_POWER = python3 scripts/power_breakdown.py $(1) --limits $(2)
 BREAKDOWN_IR = python3 scripts/ir_breakdown.py $(1) --def $(2) --config $(3) --rc $(4) --tech-lef $(5) \
-    --supply $(BREAKDOWN_SUPPLY)
+    $(foreach lef,$(6),--lef $(lef)) --supply $(BREAKDOWN_SUPPLY)
 
 .PHONY: power-breakdown ir-breakdown breakdown-selftest
 
@@ -22,7 +23,7 @@ power-breakdown:
 
 ir-breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
-	@$(call BREAKDOWN_IR,$(SIGNOFF_DIR),$(DEF),$(BREAKDOWN_CONFIG),$(BREAKDOWN_RC),$(BREAKDOWN_TECH_LEF)) \
+	@$(call BREAKDOWN_IR,$(SIGNOFF_DIR),$(DEF),$(BREAKDOWN_CONFIG),$(BREAKDOWN_RC),$(BREAKDOWN_TECH_LEF),$(BREAKDOWN_LEFS)) \
 	    > $(BREAKDOWN_DIR)/ir.rst; \
 	status=$$?; cat $(BREAKDOWN_DIR)/ir.rst; exit $$status
 
@@ -30,7 +31,8 @@ ir-breakdown:
 # Each rail of the clean case is one chain from its feed to one terminal. Every other case breaks one input.
 BREAKDOWN_CASES := $(BREAKDOWN_DIR)/selftest
 breakdown_ir_case = $(call BREAKDOWN_IR,$(BREAKDOWN_CASES)/$(1),$(BREAKDOWN_CASES)/$(1)/layout/final.def,\
-    $(BREAKDOWN_CASES)/$(1)/signoff.toml,$(BREAKDOWN_CASES)/$(1)/rc.tcl,$(BREAKDOWN_CASES)/$(1)/tech.lef)
+    $(BREAKDOWN_CASES)/$(1)/signoff.toml,$(BREAKDOWN_CASES)/$(1)/rc.tcl,$(BREAKDOWN_CASES)/$(1)/tech.lef,\
+    $(BREAKDOWN_CASES)/$(1)/cells.lef)
 breakdown_power_case = $(call BREAKDOWN_POWER,$(BREAKDOWN_CASES)/$(1),$(BREAKDOWN_CASES)/$(1)/limits.toml)
 
 BREAKDOWN_IR_BROKEN := \
@@ -41,7 +43,11 @@ BREAKDOWN_IR_BROKEN := \
     ir_no_rail:'has no special net VDD' \
     ir_polygon:'POLYGON is not read' \
     ir_mismatch:'VDD: path drop .* differ by' \
-    ir_no_feed:'no power.sources.VSS'
+    ir_no_feed:'no power.sources.VSS' \
+    ir_pin_point:'u_ram/VDD average to .* but the voltage table has it' \
+    ir_pin_layer:'no grid node lies on any of the 2 pin shapes of u_ram/VDD' \
+    ir_no_pin:'ram_case .* has no pin shape of VDD' \
+    ir_unplaced:'component u_ram is not placed'
 BREAKDOWN_POWER_BROKEN := \
     power_no_total:'has no figures.power_mw' \
     power_column:'instances.tsv:10: cannot read' \

@@ -14,7 +14,6 @@ from rst_table import table
 RAILS = ("VDD", "VSS")
 AGREEMENT = 0.10                  # path drop against the voltage table
 VIA_REACH_UM = 0.5                # merged grid nodes sit up to this far off their cuts
-TERMINAL_REACH_UM = 1.0
 CELL_UM = 4.0
 
 CURRENT_HEADER = ["node0 layer", "node0 x location", "node0 y location",
@@ -173,12 +172,15 @@ def wire_rect(start, end, width, extensions):
 
 
 def parse_special_net(tokens, path, vias):
-    """Wires (layer, rect) and via placements (definition, x, y) of one special net."""
+    """Wires (layer, rect), via placements (definition, x, y) and pins (component or *, pin) of one special net."""
     wires = []
     placed = []
+    pins = []
     position = 2
     while position < len(tokens) and tokens[position] == "(":
         close = tokens.index(")", position)
+        if close == position + 3 and tokens[position + 1] != "PIN":
+            pins.append((tokens[position + 1], tokens[position + 2]))
         position = close + 1
 
     simple = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "PATTERN": 1, "ESTCAP": 1, "VOLTAGE": 1,
@@ -238,13 +240,42 @@ def parse_special_net(tokens, path, vias):
                 position += 1
                 continue
             break
-    return wires, placed
+    return wires, placed, pins
 
 
-def read_def(path, rail):
+# DEF orientations of a cell point in a cell of width w and height h
+ORIENTATIONS = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def read_component(statement, path):
+    """Cell, location and orientation of one COMPONENTS statement."""
+    for position in range(3, len(statement) - 6):
+        if statement[position] == "+" and statement[position + 1] in ("PLACED", "FIXED", "COVER"):
+            point = statement[position + 2:position + 7]
+            if point[0] != "(" or point[3] != ")" or point[4] not in ORIENTATIONS:
+                break
+            try:
+                return statement[2], (int(point[1]), int(point[2])), point[4]
+            except ValueError:
+                break
+    raise BreakdownError("%s: component %s is not placed, or its placement cannot be read" % (path, statement[1]))
+
+
+def read_def(path, rail, wanted):
+    """The rail's wiring, its pins, and the placement of every component that wanted(name, cell) keeps."""
     units = None
     vias = {}
     net = None
+    components = {}
     with open_text(path) as handle:
         for line in handle:
             words = line.split()
@@ -252,6 +283,12 @@ def read_def(path, rail):
                 continue
             if words[0] == "UNITS":
                 units = int(words[3])
+            elif words[0] == "COMPONENTS":
+                for statement in read_statements(handle, path, "END COMPONENTS"):
+                    if len(statement) < 3 or statement[0] != "-":
+                        raise BreakdownError("%s: cannot read component '%s'" % (path, " ".join(statement[:4])))
+                    if wanted(statement[1], statement[2]):
+                        components[statement[1]] = read_component(statement, path)
             elif words[0] == "VIAS":
                 for statement in read_statements(handle, path, "END VIAS"):
                     if len(statement) < 2 or statement[0] != "-":
@@ -272,12 +309,109 @@ def read_def(path, rail):
     if net is None:
         raise BreakdownError("%s has no special net %s" % (path, rail))
     try:
-        wires, placed = parse_special_net(net, path, vias)
+        wires, placed, pins = parse_special_net(net, path, vias)
     except (IndexError, ValueError):
         raise BreakdownError("%s: cannot read the wiring of %s" % (path, rail))
     if not wires:
         raise BreakdownError("%s: %s has no wire" % (path, rail))
-    return units, wires, placed
+    return units, wires, placed, pins, components
+
+
+# CELL LEF
+def read_cells(paths):
+    """Class, size and pin rectangles (layer name, x1, y1, x2, y2 in microns) of every MACRO in the LEFs."""
+    cells = {}
+    for path in paths:
+        with open_text(path) as lef:
+            name = cell = pin = section = layer = None
+            for number, line in enumerate(lef, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                where = "%s:%d" % (path, number)
+
+                if section == "PROPERTYDEFINITIONS":
+                    if words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                        section = None
+                elif cell is None:
+                    if words[0] == "PROPERTYDEFINITIONS":
+                        section = words[0]
+                    elif words[0] == "MACRO" and len(words) == 2:
+                        name = words[1]
+                        if name in cells:
+                            raise BreakdownError("%s: MACRO %s is defined again (first in %s)" % (
+                                where, name, cells[name]["file"]))
+                        cell = cells[name] = {"file": path, "class": "", "size": None, "origin": (0.0, 0.0),
+                                              "pins": {}}
+                elif section == "OBS":
+                    if words == ["END"]:
+                        section = None
+                elif section == "PORT":
+                    if words == ["END"]:
+                        section = None
+                    elif words[0] == "LAYER" and len(words) >= 2:
+                        layer = words[1]
+                    elif words[0] == "RECT" and layer:
+                        numbers = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                        try:
+                            if len(numbers) != 5 or numbers[4] != ";":
+                                raise ValueError()
+                            x1, y1, x2, y2 = (float(value) for value in numbers[:4])
+                        except ValueError:
+                            raise BreakdownError("%s: cannot read %s" % (where, line.strip()))
+                        pin["shapes"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+                    else:
+                        pin["unread"] = "%s: %s" % (where, words[0])
+                elif pin is not None:
+                    if words[0] == "PORT":
+                        section = "PORT"
+                        layer = None
+                    elif words[0] == "END" and words[1:2] == [pin["name"]]:
+                        pin = None
+                elif words[0] == "PIN" and len(words) == 2:
+                    pin = cell["pins"][words[1]] = {"name": words[1], "shapes": [], "unread": None}
+                elif words[0] == "OBS":
+                    section = "OBS"
+                elif words[0] == "CLASS" and len(words) >= 2:
+                    cell["class"] = words[1]
+                elif words[0] in ("SIZE", "ORIGIN"):
+                    try:
+                        if words[0] == "SIZE":
+                            if len(words) != 5 or words[2] != "BY":
+                                raise ValueError()
+                            cell["size"] = (float(words[1]), float(words[3]))
+                        else:
+                            cell["origin"] = (float(words[1]), float(words[2]))
+                    except (IndexError, ValueError):
+                        raise BreakdownError("%s: cannot read %s" % (where, line.strip()))
+                elif words[0] == "END" and words[1:2] == [name]:
+                    cell = None
+            if cell is not None or section is not None:
+                raise BreakdownError("%s ends inside MACRO %s" % (path, name))
+    return cells
+
+
+def pin_shapes(cells, instance, component, pin_name, scale):
+    """Rectangles (layer name, x1, y1, x2, y2 in database units) of one pin of a placed component."""
+    cell_name, (x, y), orientation = component
+    cell = cells.get(cell_name)
+    if cell is None:
+        raise BreakdownError("cell %s of %s is in none of the LEFs given" % (cell_name, instance))
+    pin = cell["pins"].get(pin_name)
+    if pin is None or not pin["shapes"]:
+        raise BreakdownError("cell %s (%s) has no pin shape of %s" % (cell_name, cell["file"], pin_name))
+    if pin["unread"]:
+        raise BreakdownError("pin %s of %s: %s is not read" % (pin_name, cell_name, pin["unread"]))
+    if cell["size"] is None or cell["origin"] != (0.0, 0.0):
+        raise BreakdownError("cell %s (%s) has no SIZE, or an ORIGIN other than 0 0" % (cell_name, cell["file"]))
+    width, height = (round(value * scale) for value in cell["size"])
+    shapes = []
+    for layer, *corners in pin["shapes"]:
+        x1, y1, x2, y2 = (round(value * scale) for value in corners)
+        a = ORIENTATIONS[orientation](x1, y1, width, height)
+        b = ORIENTATIONS[orientation](x2, y2, width, height)
+        shapes.append((layer, x + min(a[0], b[0]), y + min(a[1], b[1]), x + max(a[0], b[0]), y + max(a[1], b[1])))
+    return shapes
 
 
 # SPATIAL INDEX
@@ -415,7 +549,7 @@ def read_voltages(path, rail):
             try:
                 if len(row) != 6 or metal_index(row[2]) is None:
                     raise ValueError()
-                entry = (float(row[5]), row[0], float(row[3]), float(row[4]), metal_index(row[2]))
+                entry = (float(row[5]), row[0], float(row[3]), float(row[4]), metal_index(row[2]), row[1])
                 if not math.isfinite(entry[0]):
                     raise ValueError()
             except ValueError:
@@ -645,17 +779,32 @@ CLASS_ORDER = ["landing M7", "M7", "V6", "M6", "V5", "M5", "V4", "M4", "V3", "M3
 
 
 # REPORT
-def analyse(rail, folder, def_path, config, per_square, per_cut, supply):
+def analyse(rail, folder, def_path, config, cells, per_square, per_cut, supply):
     current_path = "%s/ir/%s.current.csv" % (folder, rail)
     voltage_path = "%s/ir/%s.voltage.csv" % (folder, rail)
     for path in (current_path, voltage_path):
         check_complete(path)
 
-    scale, wires, placed = read_def(def_path, rail)
+    (worst_volts, worst_name, worst_x, worst_y, worst_layer, worst_pin), terminals = read_voltages(voltage_path, rail)
+    worst_plain = worst_name.replace("\\", "")
+    blocks = {name for name, cell in cells.items() if cell["class"] == "BLOCK"}
+    scale, wires, placed, pins, components = read_def(
+        def_path, rail, lambda name, cell: cell in blocks or name.replace("\\", "") == worst_plain)
     grid = read_currents(current_path, scale)
     grid.ohms = array("d", [-1.0]) * len(grid.node0)
     grid.link()
-    (worst_volts, worst_name, worst_x, worst_y, worst_layer), terminals = read_voltages(voltage_path, rail)
+
+    # Pins of blocks as wires
+    block_shapes = {}
+    for instance, component in sorted(components.items()):
+        if component[0] not in blocks:
+            continue
+        for target, pin_name in pins:
+            if target in ("*", instance) and pin_name in cells[component[0]]["pins"]:
+                for layer, *rect in pin_shapes(cells, instance, component, pin_name, scale):
+                    if metal_index(layer):
+                        wires.append((metal_index(layer), tuple(rect)))
+                        block_shapes.setdefault(layer, []).append(instance)
 
     missing_metal = metal_resistance(grid, wires, per_square, scale)
     unplaced, uncut = via_resistance(grid, placed, per_cut, scale)
@@ -690,21 +839,43 @@ def analyse(rail, folder, def_path, config, per_square, per_cut, supply):
 
     drop = spread_drop(grid, feeds)
 
-    # Worst terminal onto its nearest grid node
-    target_x, target_y = round(worst_x * scale), round(worst_y * scale)
-    reach = TERMINAL_REACH_UM * scale
-    start = None
+    # WORST TERMINAL
+    # The voltage table puts a terminal on the solver's own node for it, on M1 at the mean of its pin shapes' centres,
+    # tied to each shape by a link that the current table leaves out. So the shapes come from the cell's LEF and must
+    # average to exactly the table's point, and each enters the grid at the node on its layer inside it nearest its
+    # centre. The links hold all shapes at one voltage, and a drop estimate (the least sum of I*R over the paths to a
+    # node) is never below the node's drop, so the path starts at the shape with the smallest estimate.
+    owner = next((name for name in components if name.replace("\\", "") == worst_plain), None)
+    if owner is None:
+        raise BreakdownError("%s: worst terminal %s is no placed component of %s" % (rail, worst_name, def_path))
+    shapes = pin_shapes(cells, worst_name, components[owner], worst_pin, scale)
+    mean = (int(sum(shape[1] + shape[3] for shape in shapes) / (2.0 * len(shapes))),
+            int(sum(shape[2] + shape[4] for shape in shapes) / (2.0 * len(shapes))))
+    target = (round(worst_x * scale), round(worst_y * scale))
+    if worst_layer != 1 or mean != target:
+        raise BreakdownError("%s: the %d pin shapes of %s/%s average to (%.3f, %.3f), but the voltage table has it "
+                             "on M%d at (%.3f, %.3f)" % (rail, len(shapes), worst_name, worst_pin, mean[0] / scale,
+                                                        mean[1] / scale, worst_layer, worst_x, worst_y))
+    pin_nodes = {metal_index(shape[0]): Buckets(CELL_UM * scale) for shape in shapes if metal_index(shape[0])}
     for node in range(len(grid.layer)):
-        if grid.layer[node] == worst_layer and abs(grid.x[node] - target_x) <= reach \
-                and abs(grid.y[node] - target_y) <= reach:
-            distance = math.hypot(grid.x[node] - target_x, grid.y[node] - target_y)
-            if start is None or distance < start[0]:
-                start = (distance, node)
-    if start is None:
-        raise BreakdownError("%s: no grid node within %.1f um of %s" % (rail, TERMINAL_REACH_UM, worst_name))
-    start = start[1]
-    if math.isinf(drop[start]):
-        raise BreakdownError("%s: %s is not reached from any feed" % (rail, describe(grid, start, scale)))
+        if grid.layer[node] in pin_nodes:
+            pin_nodes[grid.layer[node]].add((grid.x[node], grid.y[node], grid.x[node], grid.y[node]), node)
+    entries = []
+    for layer, *rect in shapes:
+        if metal_index(layer) is None:
+            continue
+        held = pin_nodes[metal_index(layer)].within(rect, grid)
+        if held:
+            centre = ((rect[0] + rect[2]) / 2.0, (rect[1] + rect[3]) / 2.0)
+            entries.append(min(held, key=lambda node: (
+                math.hypot(grid.x[node] - centre[0], grid.y[node] - centre[1]), node)))
+    if not entries:
+        raise BreakdownError("%s: no grid node lies on any of the %d pin shapes of %s/%s" % (
+            rail, len(shapes), worst_name, worst_pin))
+    reached = [node for node in entries if not math.isinf(drop[node])]
+    if not reached:
+        raise BreakdownError("%s: no pin shape of %s/%s is reached from any feed" % (rail, worst_name, worst_pin))
+    start = min(reached, key=lambda node: (drop[node], node))
 
     path, feed = steepest_path(grid, drop, start, feeds, scale)
     table_drop = (supply - worst_volts) if rail == "VDD" else worst_volts
@@ -717,6 +888,9 @@ def analyse(rail, folder, def_path, config, per_square, per_cut, supply):
     print()
     print("The grid holds %d nodes and %d segments, and %d terminals are in the voltage table." % (
         len(grid.layer), len(grid.node0), terminals))
+    for layer, owners in sorted(block_shapes.items()):
+        blocks_named = "%d block%s" % (len(set(owners)), "" if len(set(owners)) == 1 else "s")
+        print("- %d %s pin shapes of %s count as wires of the rail." % (len(owners), layer, blocks_named))
     for layer, count in sorted(missing_metal.items()):
         print("- %d M%d segments lie on no wire of the DEF and are left out of the path search." % (count, layer))
     for level, count in sorted(unplaced.items()):
@@ -724,8 +898,17 @@ def analyse(rail, folder, def_path, config, per_square, per_cut, supply):
     for level, count in sorted(uncut.items()):
         print("- %d V%d segments drew no cut of their via and count as one cut." % (count, level))
     print()
-    print("Worst terminal: %s at (%.3f, %.3f) um, %.6f V, a drop of %.2f mV (%.2f %% of %.3f V)." % (
-        worst_name, worst_x, worst_y, worst_volts, table_drop * 1e3, 100 * table_drop / supply, supply))
+    print("Worst terminal: %s/%s at (%.3f, %.3f) um, %.6f V, a drop of %.2f mV (%.2f %% of %.3f V)." % (
+        worst_name, worst_pin, worst_x, worst_y, worst_volts, table_drop * 1e3, 100 * table_drop / supply, supply))
+    layers = " and ".join(sorted({shape[0] for shape in shapes}))
+    if len(shapes) == 1:
+        print("Its pin shape (%s, on %s) is centred on that point, and the path starts at its grid node, %s." % (
+            components[owner][0], layers, describe(grid, start, scale)))
+    else:
+        print("Its %d pin shapes (%s, on %s) average to that point, %d of them hold%s a grid node, and the path "
+              "starts at the one with the smallest drop estimate, %s." % (
+                  len(shapes), components[owner][0], layers, len(entries), "s" if len(entries) == 1 else "",
+                  describe(grid, start, scale)))
 
     by_class = {name: [0, 0.0, 0.0] for name in CLASS_ORDER}
     runs = []
@@ -801,6 +984,7 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration with power.sources")
     parser.add_argument("--rc", required=True, help="the kit's set_layer_rc script")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="a LEF of standard cells or macros")
     parser.add_argument("--supply", type=float, required=True, help="supply in volts at the sign-off corner")
     parser.add_argument("--rail", action="append", choices=RAILS)
     arguments = parser.parse_args()
@@ -816,6 +1000,7 @@ def main():
         for level in range(1, 7):
             if level not in per_cut:
                 raise BreakdownError("%s gives no resistance for V%d" % (arguments.rc, level))
+        cells = read_cells(arguments.lef)
     except (OSError, tomllib.TOMLDecodeError, BreakdownError) as error:
         print("ir_breakdown FAIL: %s" % error)
         return 1
@@ -828,7 +1013,8 @@ def main():
 
     for rail in arguments.rail or RAILS:
         try:
-            analyse(rail, arguments.signoff_dir, arguments.def_path, config, per_square, per_cut, arguments.supply)
+            analyse(rail, arguments.signoff_dir, arguments.def_path, config, cells, per_square, per_cut,
+                    arguments.supply)
         except BreakdownError as error:
             print("ir_breakdown FAIL: %s" % error)
             print()
