@@ -134,26 +134,51 @@ $(VIEWS_DIR)/model/derates.sdc: $(call views_sum,$(VIEWS_SDC))
 	@test -s $@.new || { echo "$(VIEWS_SDC) sets no derate on every cell"; exit 1; }
 	@mv $@.new $@
 
+# PORT ARCS OF THE BLOCK
+# Every port's arcs, on each edge at the port, of the block timed flat on its
+# SPEF with the models' constraints, and again without the arcs between two
+# outputs of one cell, which the model writer leaves out. The reset inputs
+# are asynchronous and synchronized inside, so they are listed and not timed.
+VIEWS_ASYNC_PORTS := rst_n presetn
+
+define views_flat
+$(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/ports/flat_writer_$(1).tsv &: $(call views_sum,$(VIEWS_TIMED) \
+        $(VIEWS_DIR)/model/func.sdc $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) \
+        $(call views_layout_sum,DB) $(call views_settings,GENERAL)
+	@mkdir -p $(VIEWS_DIR)/ports
+	$$(call views_session,ports_flat,ports_flat_$(1),CORNER=$(1) SDC_FILE=$(VIEWS_DIR)/model/func.sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" \
+	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" PORTS_FILE=$(VIEWS_DIR)/ports/flat_$(1).tsv \
+	    WRITER_PORTS_FILE=$(VIEWS_DIR)/ports/flat_writer_$(1).tsv)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_flat,$(corner))))
+
 # TIMING MODELS
-# One session for each corner, each with that corner's libraries alone.
+# One session for each corner, each with that corner's libraries alone. The
+# written model is then raised, arc by arc and edge by edge, by the time that
+# the arcs it leaves out add to the block (ports/raised_CORNER.tsv).
 define views_model
-$(VIEWS_DIR)/fqv_slice_$(1).lib: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
+$(VIEWS_DIR)/model/fqv_slice_$(1).written.lib: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
         $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) \
         $(call views_settings,GENERAL)
 	$$(call views_session,liberty,liberty_$(1),CORNER=$(1) SDC_FILE=$(VIEWS_DIR)/model/func.sdc \
-	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))")
+	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" MODEL_FILE=$$@)
+
+$(VIEWS_DIR)/fqv_slice_$(1).lib: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DIR)/model/fqv_slice_$(1).written.lib \
+        $(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/ports/flat_writer_$(1).tsv)
+	$$(call views_session,raise,raise_$(1),MODEL_FILE=$(VIEWS_DIR)/model/fqv_slice_$(1).written.lib \
+	    PORTS_FILE=$(VIEWS_DIR)/ports/flat_$(1).tsv WRITER_PORTS_FILE=$(VIEWS_DIR)/ports/flat_writer_$(1).tsv \
+	    RAISES_FILE=$(VIEWS_DIR)/ports/raised_$(1).tsv LIBERTY_FILE=$$@)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fqv_slice_$(corner).lib)
 
 # MODELS AGAINST FLAT TIMING
-# Every port's arc of a model against the block timed flat on its SPEF at
-# the same corner, with the same constraints. The reset inputs are
-# asynchronous and synchronized inside, so they are listed and not
-# compared. A model may be optimistic by the tolerance (ps) at most.
-VIEWS_COMPARE_CORNERS := SS FF
-VIEWS_ASYNC_PORTS := rst_n presetn
+# Every port's arc of a model, on each edge, against the block timed flat at
+# the same corner with the same constraints. A model may be optimistic by the
+# tolerance (ps) at most.
+VIEWS_COMPARE_CORNERS := $(VIEWS_CORNERS)
 VIEWS_MODEL_TOLERANCE ?= 1.0
 # Arcs over the tolerance that are known and explained: corner, port, arc,
 # the most optimism allowed and the reason, tab-separated.
@@ -161,14 +186,6 @@ VIEWS_MODEL_GAPS ?= flow/model_gaps.tsv
 comma := ,
 
 define views_compare
-$(VIEWS_DIR)/ports/flat_$(1).tsv: $(call views_sum,$(VIEWS_TIMED) $(VIEWS_DIR)/model/func.sdc \
-        $(VIEWS_DIR)/fqv_slice_$(1).spef $(call views_libs,$(1))) $(call views_layout_sum,DB) \
-        $(call views_settings,GENERAL)
-	@mkdir -p $$(@D)
-	$$(call views_session,ports_flat,ports_flat_$(1),CORNER=$(1) SDC_FILE=$(VIEWS_DIR)/model/func.sdc \
-	    SPEF_FILE=$(VIEWS_DIR)/fqv_slice_$(1).spef LIB_FILES="$(call views_libs,$(1))" \
-	    ASYNC_PORTS="$(VIEWS_ASYNC_PORTS)" PORTS_FILE=$$@)
-
 $(VIEWS_DIR)/ports/compare_$(1).rpt: $(call views_sum,$(VIEWS_SCRIPT) $(VIEWS_DIR)/fqv_slice_$(1).lib \
         $(VIEWS_DIR)/ports/flat_$(1).tsv $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc $(VIEWS_MODEL_GAPS))
 	$$(call views_session,ports_model,ports_model_$(1),CORNER=$(1) MODEL_GAPS=$(VIEWS_MODEL_GAPS) \
@@ -186,11 +203,13 @@ views-ports: $(VIEWS_COMPARISONS)
 	@for report in $^; do echo "== $$report"; sed -n '/^ports /,$$p' $$report; done
 
 # The comparison must fail on the fast model judged against the slow block,
-# and on a listed gap whose arc meets the tolerance.
-# $(call views_ports_bad,name,gaps file,model corner,what it is,what the failure shows)
+# on a listed gap whose arc meets the tolerance, and on a copy of the slow
+# model that asks 5 ps less setup of a falling s_axis_tvalid, while its rising
+# edge stays as it was.
+# $(call views_ports_bad,name,gaps file,model,what it is,what the failure shows)
 define views_ports_bad
 	@if $(VIEWS_ENV) VIEW=ports_model CORNER=SS MODEL_GAPS=$(2) \
-	        LIB_FILES=$(VIEWS_DIR)/fqv_slice_$(3).lib PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
+	        LIB_FILES=$(3) PORTS_FILE=$(VIEWS_DIR)/ports/flat_SS.tsv \
 	        MODEL_PORTS_FILE=$(VIEWS_DIR)/selftest/model_$(1).tsv PORTS_SDC=$(VIEWS_DIR)/model/ports.sdc \
 	        DERATES_SDC=$(VIEWS_DIR)/model/derates.sdc MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) \
 	        COMPARE_FILE=$(VIEWS_DIR)/selftest/compare_$(1).rpt \
@@ -207,10 +226,21 @@ endef
 views-ports-selftest: $(VIEWS_DIR)/fqv_slice_FF.lib $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/ports/flat_SS.tsv \
         $(VIEWS_DIR)/model/ports.sdc $(VIEWS_DIR)/model/derates.sdc
 	@mkdir -p $(VIEWS_DIR)/selftest $(VIEWS_DIR)/logs
-	$(call views_ports_bad,FF_on_SS,$(VIEWS_MODEL_GAPS),FF,the fast model against the slow block,GAP model optimistic)
-	@{ cat $(VIEWS_MODEL_GAPS); printf 'SS\tverdict_valid\tlate\t5.0\ta listed arc that meets the tolerance\n'; } \
+	$(call views_ports_bad,FF_on_SS,$(VIEWS_MODEL_GAPS),$(VIEWS_DIR)/fqv_slice_FF.lib,the fast model against the slow block,GAP model optimistic)
+	@{ cat $(VIEWS_MODEL_GAPS); printf 'SS\tverdict_valid\tlate_rise\t5.0\ta listed arc that meets the tolerance\n'; } \
 	    > $(VIEWS_DIR)/selftest/gaps_stale.tsv
-	$(call views_ports_bad,SS_stale,$(VIEWS_DIR)/selftest/gaps_stale.tsv,SS,a listed gap that meets the tolerance,GAP listed$(comma) but within the tolerance)
+	$(call views_ports_bad,SS_stale,$(VIEWS_DIR)/selftest/gaps_stale.tsv,$(VIEWS_DIR)/fqv_slice_SS.lib,a listed gap that meets the tolerance,GAP listed$(comma) but within the tolerance)
+	@awk '/^ *pin\("s_axis_tvalid"\)/ { port = 1 } port && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && /fall_constraint\(/ { table = 1; print; next } \
+	     table { line = $$0; out = ""; \
+	             while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+	                 out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) - 5); \
+	                 line = substr(line, RSTART + RLENGTH) } \
+	             $$0 = out line; if (/\)/) { table = 0; setup = 0; port = 0 } } \
+	     { print }' $(VIEWS_DIR)/fqv_slice_SS.lib > $(VIEWS_DIR)/selftest/fqv_slice_SS_short.lib
+	@! cmp -s $(VIEWS_DIR)/fqv_slice_SS.lib $(VIEWS_DIR)/selftest/fqv_slice_SS_short.lib \
+	    || { echo "the short copy is no change of the model"; exit 1; }
+	$(call views_ports_bad,SS_short,$(VIEWS_MODEL_GAPS),$(VIEWS_DIR)/selftest/fqv_slice_SS_short.lib,a model short on one edge,^s_axis_tvalid .* setup_fall .*GAP model optimistic)
 
 # ABSTRACT CHECK
 # Outline, pin edges and layers as the pin order places them, supply pins
@@ -275,9 +305,9 @@ views-chains: $(VIEWS_DIR)/fqv_slice.chains
 
 # FIGURES OF THE TIMING MODELS
 # Clock to output of verdict_valid at the 5 fF load of the constraints, and
-# the setup of s_axis_tvalid, both at zero slew. Each must fall from SS to
-# TT to FF. A fast model with the slow figures would hide hold misses at the
-# top. A figure that is not found fails too.
+# the setup of s_axis_tvalid on its worse edge, both at zero slew. Each must
+# fall from SS to TT to FF. A fast model with the slow figures would hide hold
+# misses at the top. A figure that is not found fails too.
 define VIEWS_FIGURES
 function numbers(text, list) {
     sub(/^[^"]*"/, "", text)
@@ -291,14 +321,15 @@ FNR == 1 { corner = FILENAME; sub(/.*_/, "", corner); sub(/\.lib$/, "", corner);
 /^ *timing\(\)/ { kind = ""; early = 0 }
 /timing_type :/ { kind = $3; sub(/;/, "", kind) }
 /sdf_cond :/ { early = 1 }
-/^ *(cell_rise|rise_constraint)\(/ {
+/^ *(cell_rise|rise_constraint|fall_constraint)\(/ {
     table = $0
     sub(/.*\(/, "", table)
     sub(/\).*/, "", table)
     getline row
     count = numbers(row, values)
     if (pin == "s_axis_tvalid" && kind == "setup_rising") {
-        figure[corner, "setup s_axis_tvalid"] = values[1]
+        if (!((corner, "setup s_axis_tvalid") in figure) || values[1] > figure[corner, "setup s_axis_tvalid"])
+            figure[corner, "setup s_axis_tvalid"] = values[1]
     } else if (pin == "verdict_valid" && kind == "rising_edge") {
         numbers(loads_of[table], loads)
         for (k = 1; k < count - 1 && loads[k + 1] < load; k++) ;

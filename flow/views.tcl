@@ -10,7 +10,7 @@ set view $::env(VIEW)
 if {[info exists ::env(LIB_FILES)]} {
     foreach lib $::env(LIB_FILES) { read_liberty $lib }
 }
-if {$view ne "ports_model"} {
+if {$view ni {ports_model raise}} {
     read_db $::env(FINAL_DB)
 }
 
@@ -61,35 +61,57 @@ proc cover_without {box holes} {
 }
 
 # Port arcs as the timer sees them from the clock port: setup and hold of an
-# input, late and early clock to output. Every port delay is 0 on the port's
-# own clock and the uncertainty is removed, because the model holds neither.
-# A port without a clock must have no path at all.
+# input, late and early clock to output, for each edge at the port (setup_fall
+# is the setup of a falling input). Every port delay is 0 on the port's own
+# clock and the uncertainty is removed, because the model holds neither. A
+# port without a clock must have no path at all.
 proc port_arcs {ports} {
     set arcs {}
     foreach {name direction clock} $ports {
         set port [get_ports $name]
-        set from [expr {$direction eq "input" ? "-from" : "-to"}]
+        set side [expr {$direction eq "input" ? "from" : "to"}]
         if {$clock eq "-"} {
-            set found [find_timing_paths $from $port -path_delay min_max]
+            set found [find_timing_paths -$side $port -path_delay min_max]
             lappend arcs [list $name $direction - [expr {[llength $found] ? "unexpected" : "none"}] -]
             continue
         }
-        set late [find_timing_paths $from $port -path_delay max -sort_by_slack]
-        set early [find_timing_paths $from $port -path_delay min -sort_by_slack]
-        if {$direction eq "input"} {
-            set period [get_property [get_clocks $clock] period]
-            lappend arcs [list $name $direction $clock setup \
-                [expr {[llength $late] ? $period - [get_property [lindex $late 0] slack] : "-"}]]
-            lappend arcs [list $name $direction $clock hold \
-                [expr {[llength $early] ? -[get_property [lindex $early 0] slack] : "-"}]]
-        } else {
-            lappend arcs [list $name $direction $clock late \
-                [expr {[llength $late] ? [get_property [lindex $late 0] arrival] : "-"}]]
-            lappend arcs [list $name $direction $clock early \
-                [expr {[llength $early] ? [get_property [lindex $early 0] arrival] : "-"}]]
+        foreach edge {rise fall} {
+            set late [find_timing_paths -${edge}_$side $port -path_delay max -sort_by_slack]
+            set early [find_timing_paths -${edge}_$side $port -path_delay min -sort_by_slack]
+            if {$direction eq "input"} {
+                set period [get_property [get_clocks $clock] period]
+                lappend arcs [list $name $direction $clock setup_$edge \
+                    [expr {[llength $late] ? $period - [get_property [lindex $late 0] slack] : "-"}]]
+                lappend arcs [list $name $direction $clock hold_$edge \
+                    [expr {[llength $early] ? -[get_property [lindex $early 0] slack] : "-"}]]
+            } else {
+                lappend arcs [list $name $direction $clock late_$edge \
+                    [expr {[llength $late] ? [get_property [lindex $late 0] arrival] : "-"}]]
+                lappend arcs [list $name $direction $clock early_$edge \
+                    [expr {[llength $early] ? [get_property [lindex $early 0] arrival] : "-"}]]
+            }
         }
     }
     return $arcs
+}
+
+# Rows of a table that write_arcs wrote, by port and arc.
+proc read_arcs {file} {
+    set rows {}
+    set source [open $file]
+    foreach line [split [read $source] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        set row [split $line \t]
+        if {[llength $row] != 6} {
+            error "cannot read the line '$line' of $file"
+        }
+        dict set rows [lindex $row 0],[lindex $row 3] $row
+    }
+    close $source
+    if {![dict size $rows]} {
+        error "$file lists no port"
+    }
+    return $rows
 }
 
 proc retime_ports {ports} {
@@ -214,7 +236,7 @@ switch $view {
         if {$view eq "sdc"} {
             write_sdc $out/${design}_$::env(MODE).sdc
         } elseif {$view eq "liberty"} {
-            write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+            write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL_FILE)
         } else {
             # FLAT PORT ARCS
             # Each port's clock is the one that captures its paths, or
@@ -245,9 +267,40 @@ switch $view {
             unset_output_delay [all_outputs]
             retime_ports $ports
             set derated [port_arcs $ports]
+
+            # THE BLOCK AS THE MODEL WRITER TIMES IT
+            # The writer leaves out every arc from one output of a cell to
+            # another, such as a full adder's CON to SN. The block is timed
+            # again without them, and the difference is what the model is
+            # raised by.
+            set output_arcs {}
+            foreach cell [get_lib_cells */*] {
+                if {[llength [get_lib_pins -quiet -of_objects $cell -filter "direction == output"]] < 2} continue
+                foreach arc_set [get_timing_edges -of_objects $cell] {
+                    if {![regexp {^\S+ (\S+) -> (\S+)$} [get_name $arc_set] -> from to]} {
+                        error "cannot read the arc set '[get_name $arc_set]'"
+                    }
+                    if {[get_property [get_lib_pins [get_full_name $cell]/$from] direction] eq "output"} {
+                        lappend output_arcs [list $cell $from $to]
+                    }
+                }
+            }
+            puts "views: [llength $output_arcs] arcs between two outputs of one cell"
+            foreach arc $output_arcs {
+                lassign $arc cell from to
+                set_disable_timing -from $from -to $to $cell
+            }
+            set derated_writer [port_arcs $ports]
+
             unset_timing_derate
+            set plain_writer [port_arcs $ports]
+            foreach arc $output_arcs {
+                lassign $arc cell from to
+                unset_disable_timing -from $from -to $to $cell
+            }
             set plain [port_arcs $ports]
             write_arcs $::env(PORTS_FILE) $derated $plain $async
+            write_arcs $::env(WRITER_PORTS_FILE) $derated_writer $plain_writer $async
         }
     }
 
@@ -256,22 +309,11 @@ switch $view {
         # The model is timed inside a wrapper with the flat session's ports,
         # clocks and loads, once plain and once with the derates that the
         # constraints set on every cell, as a top level derates the model.
-        set flat {}
+        set flat [read_arcs $::env(PORTS_FILE)]
         set ports {}
-        set source [open $::env(PORTS_FILE)]
-        foreach line [split [read $source] \n] {
-            if {$line eq "" || [string match #* $line]} continue
-            set row [split $line \t]
-            if {[llength $row] != 6} {
-                error "cannot read the line '$line' of $::env(PORTS_FILE)"
-            }
-            lassign $row name direction clock arc
-            dict set flat $name,$arc $row
+        foreach row [dict values $flat] {
+            lassign $row name direction clock
             dict set ports $name [list $direction $clock]
-        }
-        close $source
-        if {![dict size $ports]} {
-            error "$::env(PORTS_FILE) lists no port"
         }
 
         set buses [dict create clk input pclk input]
@@ -322,10 +364,11 @@ switch $view {
 
         # MODEL AGAINST FLAT
         # A model is optimistic where it asks less setup or hold than the
-        # block, or gives a later early or an earlier late clock to output.
-        # The figures with derates decide, because the top times so.
+        # block, or gives a later early or an earlier late clock to output,
+        # on either edge at the port. The figures with derates decide,
+        # because the top times so.
         set tolerance $::env(MODEL_TOLERANCE)
-        set layout "%-22s %-5s %-6s %9s %9s %9s %9s  %s"
+        set layout "%-22s %-5s %-10s %9s %9s %9s %9s  %s"
         set report [open $::env(COMPARE_FILE).new w]
         puts $report [format $layout port clock arc flat model "flat 0%" "model 0%" verdict]
         set gaps 0
@@ -367,7 +410,8 @@ switch $view {
                         set verdict "GAP one side has no path"
                     }
                 } else {
-                    set optimism [expr {$kind eq "early" ? $model_value - $flat_value : $flat_value - $model_value}]
+                    set optimism [expr {[string match early* $kind] ? $model_value - $flat_value
+                                                                    : $flat_value - $model_value}]
                     if {$optimism > $tolerance} {
                         set verdict [format "GAP model optimistic by %.1f ps" $optimism]
                         if {[dict exists $listed $name,$kind]} {
@@ -410,14 +454,14 @@ switch $view {
         # Worst figure of each bus: the largest requirement or late time,
         # the smallest early time, and the largest optimism.
         puts $report ""
-        puts $report [format "%-22s %-6s %5s %9s %9s %9s" ports arc count flat model optimism]
+        puts $report [format "%-22s %-10s %5s %9s %9s %9s" ports arc count flat model optimism]
         dict for {key rows} $groups {
             lassign $key group kind
-            set pick [expr {$kind eq "early" ? "min" : "max"}]
+            set pick [expr {[string match early* $kind] ? "min" : "max"}]
             set worst_flat [tcl::mathfunc::$pick {*}[lmap row $rows {lindex $row 0}]]
             set worst_model [tcl::mathfunc::$pick {*}[lmap row $rows {lindex $row 1}]]
             set most [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
-            puts $report [format "%-22s %-6s %5d %9.1f %9.1f %9.1f" $group $kind [llength $rows] \
+            puts $report [format "%-22s %-10s %5d %9.1f %9.1f %9.1f" $group $kind [llength $rows] \
                 $worst_flat $worst_model $most]
         }
         puts $report ""
@@ -428,6 +472,121 @@ switch $view {
         if {$gaps} {
             error "model against flat: $gaps gaps over $tolerance ps, see $::env(COMPARE_FILE)"
         }
+    }
+
+    raise {
+        # MODEL RAISED TO FLAT TIMING
+        # Each arc of the written model is raised by what the arcs that the
+        # writer leaves out add to the block's timing on the same edge: setup,
+        # hold and late clock to output go up, early clock to output comes
+        # down. The input checks hold the derates already, and the clock to
+        # output is plain because the top derates it. Every amount is rounded
+        # up to 0.01 ps.
+        set full [read_arcs $::env(PORTS_FILE)]
+        set writer [read_arcs $::env(WRITER_PORTS_FILE)]
+        set raises {}
+        dict for {key row} $full {
+            lassign $row name direction clock kind
+            if {![regexp {^(setup|hold|late|early)_(rise|fall)$} $kind -> check edge]} continue
+            if {![dict exists $writer $key]} {
+                error "$name $kind is missing from $::env(WRITER_PORTS_FILE)"
+            }
+            set column [expr {$direction eq "input" ? 4 : 5}]
+            set with [lindex $row $column]
+            set without [lindex [dict get $writer $key] $column]
+            if {$with eq "-" && $without eq "-"} continue
+            if {$with eq "-" || $without eq "-"} {
+                error "$name $kind has a path on one side only, which a raise cannot mend"
+            }
+            set amount [expr {$check eq "early" ? $without - $with : $with - $without}]
+            if {$amount < -0.005} {
+                error [format "%s %s is %.2f ps better with every arc than without some" $name $kind [expr {-$amount}]]
+            }
+            if {$amount >= 0.005} {
+                set amount [expr {ceil($amount * 100) / 100.0}]
+                dict set raises $name,$check,$edge [list $clock $kind [expr {$check eq "early" ? -$amount : $amount}] 0]
+            }
+        }
+
+        set source [open $::env(MODEL_FILE)]
+        set lines [split [read $source] \n]
+        close $source
+        set text {}
+        set pin {}
+        set related {}
+        set type {}
+        set early 0
+        set shift {}
+        foreach line $lines {
+            if {$shift ne ""} {
+                if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+                    error "cannot read the table line '$line' of $::env(MODEL_FILE)"
+                }
+                set values {}
+                foreach value [split $numbers ,] {
+                    set digits [expr {[regexp {\.(\d+)$} $value -> fraction] ? max(2, [string length $fraction]) : 2}]
+                    lappend values [format %.${digits}f [expr {$value + $shift}]]
+                }
+                lappend text $head[join $values ,]$tail
+                if {[string match *)* $tail]} {
+                    set shift {}
+                }
+                continue
+            }
+            lappend text $line
+            if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            } elseif {[regexp {^\s*timing\(\)} $line]} {
+                set related {}
+                set type {}
+                set early 0
+            } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+            } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+            } elseif {[regexp {^\s*sdf_cond :} $line]} {
+                set early 1
+            } elseif {[regexp {^\s*(?:(rise|fall)_constraint|cell_(rise|fall))\(} $line -> constraint_edge delay_edge]} {
+                switch -glob $type {
+                    setup_* { set check setup }
+                    hold_* { set check hold }
+                    *_edge { set check [expr {$early ? "early" : "late"}] }
+                    default { continue }
+                }
+                set key $pin,$check,$constraint_edge$delay_edge
+                if {[dict exists $raises $key] && [lindex [dict get $raises $key] 0] eq $related} {
+                    set entry [dict get $raises $key]
+                    set shift [lindex $entry 2]
+                    lset entry 3 [expr {[lindex $entry 3] + 1}]
+                    dict set raises $key $entry
+                }
+            }
+        }
+
+        # A note of each raise below the library line, and a table of them.
+        set notes {}
+        set table [open $::env(RAISES_FILE).new w]
+        puts $table "# port\tclock\tarc\traise (ps)"
+        dict for {key entry} $raises {
+            lassign $entry clock kind amount count
+            set name [lindex [split $key ,] 0]
+            if {$count != 1} {
+                error "$name $kind: $count tables of the clock $clock in $::env(MODEL_FILE), not one"
+            }
+            lappend notes [format "  /* %s %s raised by %.2f ps to flat timing, %s */" $name $kind [expr {abs($amount)}] \
+                "for arcs between two outputs of one cell that the writer leaves out."]
+            puts $table [join [list $name $clock $kind [format %.2f $amount]] \t]
+            puts [format "views: %s %s raised by %.2f ps" $name $kind [expr {abs($amount)}]]
+        }
+        close $table
+        set at [lsearch -regexp $text {^library \(}]
+        if {$at < 0} {
+            error "no library line in $::env(MODEL_FILE)"
+        }
+        set text [linsert $text [expr {$at + 1}] {*}$notes]
+        set target [open $::env(LIBERTY_FILE).new w]
+        puts -nonewline $target [join $text \n]
+        close $target
+        file rename -force $::env(RAISES_FILE).new $::env(RAISES_FILE)
+        file rename -force $::env(LIBERTY_FILE).new $::env(LIBERTY_FILE)
+        puts "views: [dict size $raises] arcs raised"
     }
 
     default {
