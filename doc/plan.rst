@@ -461,17 +461,64 @@ netlist, recorded in runs/, checks the estimate.
 Clocks, resets and modes
 ------------------------
 
-``clk`` enters at the south edge centre. A fishbone trunk runs east-west
-along the strip and the tree builder drives local trees from its taps. Each
-SRAM's clock gate stands at the macro's clock pin and joins the register
-tree there. Every other clock gate sits at its tap and heads
-a listed local tree, port registers sit on ungated leaves, and the skew
-script reports each gated branch, because the tree builder does not balance
-gated branches under an own trunk. The core domain's skew is at most 80 ps,
-the insertion delay about 300 ps at TT in the plan (301 ps in release 1.0,
-369 ps in release 1.1, where the slot 3 read gate's branch is the latest head
-of the tree and balancing delays the rest to meet it), and registers on port
-paths lie within 30 ps of the mean arrival.
+``clk`` enters at the south edge centre. A trunk of SLVT BUFx12f buffers
+halves the strip at each level (the root at the port, levels 0 to 3, and
+16 taps at level 4, 34.9 um apart on a row at 85% of the core height), and
+the tree builder drives local trees from the taps. Each SRAM's clock gate
+stands at the macro's clock pin and joins the register tree there. Every
+other clock gate stands on the trunk's row above the middle of its
+registers and is fed from the level-3 net above it, so that it takes a
+tap's place in the path: the port, four trunk buffers, the gate and the
+gate's own tree. In the layout the gates are ICGx4 SLVT cells, since the
+gated trees are one level deeper than a tap's and the RTL's ICGx1 would
+add to the lag. A head, tap or gate, that still lags the others by 20 ps
+or more before balancing moves one trunk level up; delay buffers balance
+only what this leaves, and heads on one net that all need delay share a
+chain of them at the net's driver, so that the register paths among them
+share that delay too. Port registers sit on ungated leaves, and each scan
+chain ends on the ungated register nearest its ``scan_out`` pin.
+
+Release 1.1 fed the gates from branch buffers on the level-2 nets and
+placed them at their taps; the slot 3 read gate's tree, run down a channel
+between two SRAMs, set the balancing target, and 359 delay buffers, none
+shared, brought every other head to it. Its worst setup path shared only
+the root and the level-0 buffer, and took about 41 ps of OCV on the rest.
+The tree of release 1.2 aims, at SS in ``func`` unless named, at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - aim of release 1.2
+   * - worst setup slack
+     - +17.8 ps
+     - at least +34.3 ps (release 1.0's)
+   * - OCV on the worst setup path's unshared clock
+     - about 41 ps
+     - at most 20.5 ps
+   * - clock path shared by the worst setup paths
+     - root and level 0 (82 ps)
+     - at least the level-3 buffer (about half the insertion delay) for paths inside one level-3 span, 70 um
+   * - insertion delay (mean arrival)
+     - 492 ps
+     - at most 405 ps
+   * - skew
+     - 64.1 ps
+     - at most 52.6 ps
+   * - hold slack at FF
+     - +2.5 ps, 2,270 hold buffers at the tree stage
+     - at least +2.5 ps, with fewer hold buffers
+   * - clock pin slew at SS, TT and FF, both modes
+     - 52.7 ps at SS
+     - at most 60 ps
+   * - port registers from the mean, scan outputs included
+     - 32.1 ps (``scan_out[6]``)
+     - at most 30 ps
+
+The core domain's skew limit stays 80 ps, and registers on port paths lie
+within 30 ps of the mean arrival. Release 1.0 had 301 ps and release 1.1
+369 ps of insertion delay at TT.
 
 Clock slew is at most 60 ps at every clock pin (registers, macros and
 clock gates) at SS, TT and FF, in both modes. Sign-off holds clock pins to
@@ -525,8 +572,9 @@ stages into the other domain and the handshake that the crossing must clear.
      - ``scan_en`` = 1, ``scan_mode`` = 1
 
 Scan is full mux-D on every flop in eight chains: chains 0 to 6 on ``clk``,
-chain 7 on ``pclk``, stitched by placement, none ending on a synchronizer's
-first stage. ASAP7's SDFH has only QN, so chains invert.
+chain 7 on ``pclk``, stitched by placement. Each chain ends on the register
+nearest its ``scan_out`` pin that is neither a synchronizer's first stage
+nor behind a clock gate. ASAP7's SDFH has only QN, so chains invert.
 
 Power grid
 ----------
