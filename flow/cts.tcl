@@ -110,6 +110,7 @@ set root_net [new_clock_net clk_trunk_root]
 [$root findITerm Y] connect $root_net
 
 set level_nets [list $root_net]
+set level_nets_by_level {}
 set level_x [list $centre_x]
 set trunk_cells [list $root]
 for {set level 0} {$level <= $trunk_levels} {incr level} {
@@ -129,9 +130,7 @@ for {set level 0} {$level <= $trunk_levels} {incr level} {
         lappend xs $x
         lappend trunk_cells $buffer
     }
-    if {$level == $gate_level} {
-        set gate_sources $nets
-    }
+    lappend level_nets_by_level $nets
     set level_nets $nets
     set level_x $xs
 }
@@ -156,49 +155,42 @@ foreach iterm $registers {
     $iterm connect [lindex $tap_nets [tap_index $x]]
 }
 
-# GATES AT THEIR TAPS
-# A gate moves next to the tap nearest the middle of its registers. Its own
-# tree is deeper than a tap's, so the gates are fed earlier than the taps:
-# each trunk net of gate_level drives one branch buffer amid its gates,
-# and the branch drives them.
+# GATES ON THE TRUNK
+# A gate stands on the trunk's row above the middle of its registers, so
+# its input wire is short and the long way down to its registers is driven
+# by its own tree. It is fed from the trunk level above the taps, and is as
+# many stages from the port as a tap is; its tree is one level deeper than
+# a tap's, which the larger gate cell makes up in part.
 set gate_nets {}
-set gate_groups {}
 set gated_registers {}
+set gate_sources [lindex $level_nets_by_level $gate_level]
 foreach gate $gates {
     set gclk [[$gate findITerm GCLK] getNet]
     if {$gclk eq "NULL"} {
         error "clock gate [$gate getName] drives nothing"
     }
-    set sum 0.0
-    set count 0
+    set xs {}
     foreach iterm [$gclk getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        set sum [expr {$sum + $x}]
-        incr count
+        lappend xs $x
+        lappend gated_registers $iterm
     }
-    set index [tap_index [expr {$sum / max($count, 1)}]]
-    $gate setLocation [expr {round([lindex $tap_x $index])}] [expr {round($trunk_y) - 2160}]
-    dict lappend gate_groups [expr {$index >> ($trunk_levels - $gate_level)}] $gate
+    if {![llength $xs]} {
+        error "clock gate [$gate getName] drives no register"
+    }
+    set gate_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set index [tap_index $gate_x]
+    new_location $gate $gate_x [expr {$trunk_y - 2160}]
+    set master [[ord::get_db] findMaster $gate_master]
+    if {$master eq "NULL"} {
+        error "no cell $gate_master"
+    }
+    $gate swapMaster $master
+    [$gate findITerm CLK] connect [lindex $gate_sources [expr {$index >> ($trunk_levels - $gate_level)}]]
     lappend gate_nets $gclk
-    foreach iterm [$gclk getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend gated_registers $iterm
-        }
-    }
-    puts [format "cts: %s with %d registers at tap %d" [$gate getName] $count $index]
-}
-dict for {source group} $gate_groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex [$gate getLocation] 0}]] / [llength $group]}]
-    set branch [new_buffer $trunk_buffer clk_gate_branch_$source $x [expr {$trunk_y - 4320}]]
-    [$branch findITerm A] connect [lindex $gate_sources $source]
-    set net [new_clock_net clk_gate_branch_$source]
-    [$branch findITerm Y] connect $net
-    foreach gate $group {
-        [$gate findITerm CLK] connect $net
-    }
-    lappend trunk_cells $branch
-    puts [format "cts: gate branch %d at x %.1f um drives %d gates" $source [expr {$x / $dbu}] [llength $group]]
+    puts [format "cts: %s with %d registers at tap %d, x %.1f um" [$gate getName] [llength $xs] $index \
+        [expr {$gate_x / $dbu}]]
 }
 detailed_placement
 foreach cell $trunk_cells {
@@ -210,7 +202,7 @@ foreach cell $trunk_cells {
 set pclk_net [[$block findBTerm pclk] getNet]
 set tree_nets [concat $tap_nets $gate_nets [list $pclk_net]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
+    -root_buf $trunk_buffer -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
     -max_sink_slew $sink_slew_max
 
 
@@ -397,6 +389,47 @@ proc insert_ahead {head_name} {
 }
 set delay_count 0
 
+# Heads on one net that all want delay share a chain of delay buffers at
+# the net's driver, as long as the fewest of them want; each keeps only the
+# rest. The chain's last buffer is a trunk buffer, which drives the net's
+# old wire. Launch and capture clocks of paths among them share the chain.
+proc share_delay {wanted_name} {
+    upvar $wanted_name wanted
+    global heads delay_buffer share_delays trunk_buffer
+    if {!$share_delays} return
+    set groups {}
+    dict for {head count} $wanted {
+        lassign [dict get $heads $head] inst pin_name
+        set net [[$inst findITerm $pin_name] getNet]
+        dict lappend groups [$net getName] $head
+    }
+    dict for {net_name group} $groups {
+        if {[llength $group] < 2} continue
+        set shared [tcl::mathfunc::min {*}[lmap head $group {dict get $wanted $head}]]
+        set net [[ord::get_db_block] findNet $net_name]
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        for {set step 0} {$step < $shared} {incr step} {
+            set number [incr ::delay_count]
+            set master [expr {$step == $shared - 1 ? $::trunk_buffer : $delay_buffer}]
+            set buffer [new_buffer $master clk_delay_$number $x $y]
+            set delayed [new_clock_net clk_delay_$number]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            foreach head $group {
+                lassign [dict get $heads $head] inst pin_name
+                set pin [$inst findITerm $pin_name]
+                $pin disconnect
+                $pin connect $delayed
+            }
+            set net $delayed
+        }
+        foreach head $group {
+            dict incr wanted $head [expr {-$shared}]
+        }
+        puts "cts: $shared delay buffers shared by [llength $group] heads on $net_name"
+    }
+}
+
 proc latest_middle {arrivals} {
     set target -inf
     dict for {head pins} $arrivals {
@@ -422,14 +455,19 @@ proc balance {passes} {
             puts [format "cts: late head %s at %.1f ps" {*}$entry]
         }
         set added {}
+        set wanted {}
         dict for {head pins} $arrivals {
             set middle [lindex [spread [dict values $pins]] 3]
             set count [expr {int(($target - $middle) / $delay_step + 0.25)}]
             if {$target - $middle <= $balance_tolerance || $count < 1} continue
+            dict set wanted $head $count
+            dict set added $head [list $count $middle]
+        }
+        share_delay wanted
+        dict for {head count} $wanted {
             for {set step 0} {$step < $count} {incr step} {
                 insert_ahead $head
             }
-            dict set added $head [list $count $middle]
         }
         puts [format "cts: balance pass %d, target %.1f ps, %d heads delayed" $pass $target [dict size $added]]
         if {![dict size $added]} break
@@ -446,17 +484,20 @@ proc balance {passes} {
         puts [format "cts: one delay buffer is %.1f ps" $delay_step]
     }
 }
-# LATE TAPS UP THE TRUNK
-# A tap whose tree is far slower than the rest would set the target for
-# all. It moves one trunk level up, beside its parent buffer.
+# LATE HEADS UP THE TRUNK
+# A head, tap or gate, whose tree is far slower than the rest would set the
+# target for all. It moves one trunk level up, beside its parent buffer.
 set arrivals [sink_arrivals]
 set middles [lsort -real -decreasing -index 1 [lmap {head pins} $arrivals {list $head [lindex [spread [dict values $pins]] 3]}]]
+foreach entry $middles {
+    puts [format "cts: before balancing %-45s %6.1f ps" {*}$entry]
+}
 for {set index 0} {$index < [llength $middles] - 1} {incr index} {
     lassign [lindex $middles $index] head middle
     set next [lindex $middles $index+1 1]
-    if {$middle - $next < $tap_lift_gap} break
-    if {![string match clk_tap_* $head]} break
-    set input [[lindex [dict get $heads $head] 0] findITerm A]
+    if {$middle - $next < $lift_gap} break
+    lassign [dict get $heads $head] head_inst head_pin
+    set input [$head_inst findITerm $head_pin]
     set parent [[[$input getNet] getFirstOutput] getInst]
     set grandparent [[$parent findITerm A] getNet]
     $input disconnect
@@ -648,7 +689,10 @@ set balanced_cells [llength [$block getInsts]]
 
 # TIMING REPAIR
 # Hold is repaired at the corners loaded, with the margin of the settings.
-repair_timing -setup
+source $::env(FLOW_DIR)/scan_tree.tcl
+with_scan_tree_held {
+    repair_timing -setup
+}
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]

@@ -3,6 +3,7 @@ set_thread_count $route_threads
 set out $::env(STAGE_DIR)
 
 source $::env(FLOW_DIR)/open_routed.tcl
+source $::env(FLOW_DIR)/scan_tree.tcl
 
 # TIMING ON EXTRACTED WIRES
 # The route stage wrote its parasitics beside its database, and the opener
@@ -34,7 +35,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
     # A hold buffer placed by its load can leave a long wire from its
     # driver, over the slew limit once routed.
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
+    with_scan_tree_held {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} {

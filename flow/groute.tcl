@@ -24,27 +24,7 @@ report_worst_slack -min -digits 1
 # tree where the clock tree moved its gates, but no buffer of the tree ends
 # smaller than it came from the clock tree. The walk passes buffers and
 # inverters, since repair drives the port with an inverter pair.
-proc scan_tree_buffers {} {
-    set found {}
-    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-                lappend found $inst
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend next $output
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
+source $::env(FLOW_DIR)/scan_tree.tcl
 set scan_masters {}
 foreach inst [scan_tree_buffers] {
     dict set scan_masters [$inst getName] [$inst getMaster]
@@ -55,7 +35,9 @@ foreach inst [scan_tree_buffers] {
 # routes and reroutes only the nets that repair touched.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+with_scan_tree_held {
+    repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $route_hold_margin
 set restored 0
 foreach inst [scan_tree_buffers] {

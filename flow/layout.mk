@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/3_place/fqv_slice.odb: \
 	$(call layout_stage,3_place,place.tcl,$(LAYOUT_DIR)/2_pdn/fqv_slice.odb)
 
 $(LAYOUT_DIR)/5_cts/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/cts.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/3_place/fqv_slice.odb) \
+    $(call layout_sum,$(LAYOUT_FLOW)/cts.tcl $(LAYOUT_FLOW)/scan_tree.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/3_place/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS CLOCKS)
 	$(call layout_stage,5_cts,cts.tcl,$(LAYOUT_DIR)/3_place/fqv_slice.odb)
 
@@ -89,7 +89,7 @@ LAYOUT_EXTRACTION := $(LAYOUT_FLOW)/parasitics.tcl $(LAYOUT_FLOW)/extract.tcl $(
 LAYOUT_CORNERS := $(LAYOUT_FLOW)/libraries.tcl $(LAYOUT_FLOW)/open_routed.tcl $(LAYOUT_FAST_LIBS)
 
 $(LAYOUT_DIR)/6_groute/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/groute.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/5_cts/fqv_slice.odb) \
+    $(call layout_sum,$(LAYOUT_FLOW)/groute.tcl $(LAYOUT_FLOW)/scan_tree.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_DIR)/5_cts/fqv_slice.odb) \
     $(call layout_settings,GENERAL ROUTING)
 	$(call layout_stage,6_groute,groute.tcl,$(LAYOUT_DIR)/5_cts/fqv_slice.odb)
 
@@ -100,7 +100,7 @@ $(LAYOUT_DIR)/7_route/fqv_slice.odb: \
 	$(call layout_stage,7_route,route.tcl,$(LAYOUT_DIR)/6_groute/fqv_slice.odb)
 
 $(LAYOUT_DIR)/8_eco/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
+    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/scan_tree.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
         $(LAYOUT_DIR)/7_route/fqv_slice.odb) \
     $(call layout_settings,GENERAL ROUTING ECO)
 	$(call layout_stage,8_eco,eco.tcl,$(LAYOUT_DIR)/7_route/fqv_slice.odb)
@@ -108,7 +108,7 @@ $(LAYOUT_DIR)/8_eco/fqv_slice.odb: \
 # The flow times the func mode. A second round repairs the hold paths that
 # only the shift mode has, such as the reset pins into their synchronizers.
 $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl constraints/shift.sdc $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
+    $(call layout_sum,$(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/scan_tree.tcl constraints/shift.sdc $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
         $(LAYOUT_EXTRACTION) $(LAYOUT_DIR)/8_eco/fqv_slice.odb) \
     $(call layout_settings,GENERAL ROUTING ECO)
 	$(call layout_stage,8_eco_shift,eco.tcl,$(LAYOUT_DIR)/8_eco/fqv_slice.odb,SDC_FILE=constraints/shift.sdc)

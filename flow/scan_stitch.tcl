@@ -29,8 +29,13 @@ proc clock_sinks {port} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "CLK"} {
                 lappend sinks $inst
+                if {[dict exists $::gated_nets [$net getName]]} {
+                    dict set ::gated_flops $inst 1
+                }
             } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-                lappend nets [[$inst findITerm GCLK] getNet]
+                set gclk [[$inst findITerm GCLK] getNet]
+                dict set ::gated_nets [$gclk getName] 1
+                lappend nets $gclk
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[[$inst getMaster] isBlock]} {
@@ -60,6 +65,8 @@ proc by_x {insts} {
     return [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
 }
 
+set gated_nets {}
+set gated_flops {}
 set clk_flops [clock_sinks clk]
 set pclk_flops [clock_sinks pclk]
 set flops {}
@@ -89,21 +96,35 @@ for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
 }
 lappend chains [list pclk [snake_order $pclk_flops]]
 
-# A chain that ends on a synchronizer's first stage gives the crossing a
-# second, unsynchronized path out of the block. The last register of any
-# other kind moves to the end instead.
+# Each chain ends on the register nearest its scan_out pin that is neither
+# a synchronizer's first stage, which would give the crossing a second,
+# unsynchronized path out of the block, nor behind a clock gate, whose
+# branch arrives apart from the port registers' mean.
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set stitched {}
-foreach entry $chains {
-    lassign $entry clock members
-    set keep [llength $members]
-    while {$keep > 0 && [string match $scan_sync_pattern [plain_name [lindex $members $keep-1]]]} {
-        incr keep -1
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [lindex $chains $chain] clock members
+    lassign [pin_centre "scan_out\[$chain\]"] port_x port_y
+    set best -1
+    set best_distance inf
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index]
+        if {[string match $scan_sync_pattern [plain_name $inst]] || [dict exists $gated_flops $inst]} continue
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
     }
-    if {$keep == 0} {
-        error "a $clock chain holds only synchronizer first stages"
+    if {$best < 0} {
+        error "chain $chain on $clock holds no ungated register outside the synchronizers"
     }
-    set tail [lindex $members $keep-1]
-    lappend stitched [list $clock [concat [lreplace $members $keep-1 $keep-1] [list $tail]]]
+    set tail [lindex $members $best]
+    lappend stitched [list $clock [concat [lreplace $members $best $best] [list $tail]]]
 }
 
 # STITCH

@@ -101,25 +101,27 @@ set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 
 # ECO
 set eco_setup_margin 0.0
-set eco_hold_margin 2.0                ;# ps, port budgets read up to 2 ps apart with two corners loaded
+set eco_hold_margin 3.0                ;# ps, port budgets read up to 2 ps apart with two corners loaded, and 1 ps kept in hand
 
 # CLOCKS
 set cts_threads 4
 set cts_corners {ss}                    ;# FF hold repair needs 7,500 buffers, over the cell ceiling
 set cts_library_tags {ss _SS_ ff _FF_}
 set trunk_levels 4                      ;# 2^4 taps along the strip
-set gate_level 2                        ;# trunk level whose nets feed the gate branches, a quarter of the strip each
+set gate_level 3                        ;# trunk level whose nets feed the clock gates, one above the taps
+set gate_master ICGx4_ASAP7_75t_SL      ;# the gates' cell in the layout; the RTL instantiates the smallest
 set trunk_height 0.85                   ;# share of the core height, above the tall macros
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_buffer BUFx4_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 20.0                     ;# ps, first guess for one delay buffer at SS, measured on each pass
 set sink_slew_max 60                    ;# ps at SS, the leaves aim at 4/5 of it
 set leaf_reach 15.0                     ;# um from a leaf buffer to the middle of its registers
-set tap_lift_gap 20.0                   ;# ps by which a tap leads the rest before it moves up
+set lift_gap 20.0                       ;# ps by which a head leads the rest before it moves up
 set far_reach 30.0                      ;# um from a leaf buffer beyond which registers get their own
 set balance_passes 3
+set share_delays 1                      ;# heads on one net share their common delay buffers
 set balance_tolerance 5.0               ;# ps
 set leaf_tolerance 20.0                 ;# ps
 set sram_delay_guess 130.0               ;# ps from the source net to an SRAM clock pin, buffer and gate
