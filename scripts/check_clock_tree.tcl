@@ -291,8 +291,12 @@ if {[catch {
 
         # PORT REGISTERS
         if {$clock_name eq "clk"} {
-            set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast verdict_ready}]
-            set outputs [get_ports {s_axis_tready verdict_data[*] verdict_valid}]
+            # The stream ports and the ends of the core-clock scan chains.
+            set chains {0 1 2 3 4 5 6}
+            set inputs [concat [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast verdict_ready}] \
+                [get_ports [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]]
+            set outputs [concat [get_ports {s_axis_tready verdict_data[*] verdict_valid}] \
+                [get_ports [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]]
             set port_cells [concat \
                 [get_fanout -from $inputs -endpoints_only -only_cells] \
                 [get_fanin -to $outputs -startpoints_only -only_cells]]
@@ -304,7 +308,7 @@ if {[catch {
                 }
             }
             if {![dict size $port_registers]} {
-                error "no clk register found on the stream ports"
+                error "no clk register found on the ports"
             }
             set worst 0.0
             set worst_name ""
