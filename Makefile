@@ -42,6 +42,7 @@ endef
 # The project's own checks of the layout.
 include scripts/checks.mk
 include scripts/breakdown.mk
+include flow/study.mk
 
 ifneq ($(wildcard flow/layout.mk),)
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
