@@ -951,7 +951,8 @@ if {[catch {
         puts $out ""
         puts $out "buffers and inverters on the tree: $buffers; clock gates: [expr {[dict size $cells] - $buffers}];\
             sinks: [llength $sinks]"
-        puts $out "delay buffers ahead of heads: $delay_ahead; ahead of other tree cells: [expr {$delay_total - $delay_ahead}]"
+        puts $out "delay buffers on the heads' paths, summed over the heads: $delay_ahead (a buffer that several heads\
+            share counts once for each); delay buffers in all: $delay_total"
 
         # Input pin capacitance from the Liberty files
         set tree_cap 0.0
