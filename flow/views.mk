@@ -454,6 +454,25 @@ $(foreach session,$(TIMING_SESSIONS),$(eval $(call timing_session,$(word 1,$(sub
 timing-report: $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session).rpt)
 	@for session in $(TIMING_SESSIONS); do sed -n '/^SUMMARY/,/^$$/p' $(TIMING_DIR)/$$session.rpt; done
 
+# PORT PATHS
+# The worst path of every port at SS in func, taken apart into the port
+# budget's reference pin, both clock arrivals, the common clock point, the
+# reconvergence credit, OCV and the data path (runs/timing_ss.rst). The
+# session stops where the parts do not sum to the path's slack.
+$(TIMING_DIR)/port_paths_SS.txt: $(call views_sum,$(LAYOUT_FLOW)/port_paths.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/func.sdc \
+        $(call views_libs,SS)) $(call views_layout_sum,DB TIMING_SPEF) $(call views_settings,GENERAL)
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@mkdir -p $(@D)
+	FLOW_DIR=$(LAYOUT_FLOW) RC_TCL="$(LAYOUT_RC)" FINAL_DB=$(VIEWS_DB) CORNER=SS MODE=func \
+	    SDC_FILE=$(VIEWS_SDC_DIR)/func.sdc SPEF_FILE=$(VIEWS_TIMING_SPEF) LIB_FILES="$(call views_libs,SS)" \
+	    OUT_FILE=$@.new PATH_COUNT=6 $(PNR) $(PNR_FLAGS) $(LAYOUT_FLOW)/port_paths.tcl > $(TIMING_DIR)/port_paths_SS.log 2>&1 \
+	    || { rm -f $@.new; tail -20 $(TIMING_DIR)/port_paths_SS.log; echo "port paths failed, see $(TIMING_DIR)/port_paths_SS.log"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: port-paths
+port-paths: $(TIMING_DIR)/port_paths_SS.txt
+	@head -40 $<
+
 # HAND-OFF
 # The layout, then every view, its checks, the timing report and the pin
 # order, in one call.
