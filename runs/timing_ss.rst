@@ -1,41 +1,40 @@
 Slow-corner timing of the release layout
 ========================================
 
-The final database of release 1.1 (commit 293d044), built on a clean
-checkout and judged by ``make signoff`` in the recorded run of r13, timed by
+The final database of release 1.2 (commit 9282af3), built on a clean
+checkout and judged by ``make signoff`` in the recorded run of r14, timed by
 ``make timing-report`` on the wires that the final stage extracts
-(``9_final/fqv_slice.spef``). Since release 1.1 the hand-off SPEF is that
-same file. Each session loads one corner and one mode. The four worst paths
-of every endpoint are sorted into classes by their ends, because with a
-``group_path`` for each class the timer put one path into two groups. The
-full reports, with the five worst paths of each class, stand in
-``build/views/timing``. The release 1.0 figures further down come from the
-same target, with the same script and constraints, run again on the layout
-of commit fe07b28, so that both releases have the class of the slots' read
-registers.
+(``9_final/fqv_slice.spef``, which is also the hand-off SPEF). Each session
+loads one corner and one mode. The four worst paths of every endpoint are
+sorted into classes by their ends, because with a ``group_path`` for each
+class the timer put one path into two groups. The full reports, with the
+five worst paths of each class, stand in ``build/views/timing``. The
+release 1.0 and 1.1 figures further down come from the same target, with
+the same script and constraints, run on the layouts of commits fe07b28 and
+293d044.
 
 Summary
 -------
 
-Worst slack in ps. No endpoint fails in any session. An endpoint is a data,
-scan or macro input pin, so a scan flop counts twice. An endpoint whose four
-worst paths start both at a slot's read register and at other ``clk``
-registers counts in both of those classes.
+Worst slack in ps, release 1.2. No endpoint fails in any session. An
+endpoint is a data, scan or macro input pin, so a scan flop counts twice.
+An endpoint whose four worst paths start both at a slot's read register and
+at other ``clk`` registers counts in both of those classes.
 
 =============================  =========  ========  ========  =======  =======
 class                          endpoints  SS func   SS shift  FF func  FF shift
                                (SS func)  setup     setup     hold     hold
 =============================  =========  ========  ========  =======  =======
-clk, register to register         28,975  +17.7     +9,082.3  +2.5     +2.5
-slot read to transport (clk)       1,469  +136.4    +9,193.4  +7.8     +7.8
-pclk, register to register            61  +4,475.1  +9,627.9  +20.1    +20.1
-input to register                    604  +95.3     +5,293.6  +2.7     +2.7
-register to output                    76  +82.0     +4,610.5  +50.4    +50.4
-from a macro                       1,885  +345.0    +9,402.0  +130.6   +130.6
-to a macro                         2,078  +201.4    +9,258.4  +3.2     +3.2
-clk to pclk                           34  +605.6    +9,750.8
-pclk to clk                           37  +367.8    +9,424.8
-from a reset input                     2  +281.7    +5,061.9  +10.8    +10.8
+clk, register to register         28,975  +40.0     +9,097.0  +5.3     +5.3
+slot read to transport (clk)       1,468  +144.5    +9,201.5  +10.5    +10.5
+pclk, register to register            61  +4,455.2  +9,628.4  +20.2    +20.2
+input to register                    603  +127.8    +5,258.9  +7.6     +7.6
+register to output                    76  +118.8    +4,647.3  +45.4    +45.4
+from a macro                       1,885  +401.5    +9,458.5  +139.9   +139.9
+to a macro                         2,078  +231.2    +9,288.2  +3.1     +3.1
+clk to pclk                           34  +710.4    +9,767.4
+pclk to clk                           37  +386.5    +9,443.5
+from a reset input                     2  +274.8    +5,085.4  +23.9    +23.9
 =============================  =========  ========  ========  =======  =======
 
 The slot read class runs from the slots' read registers (``read_data_q``) to
@@ -44,98 +43,366 @@ branch. No path runs from an input straight to an output. In ``func`` each
 reset input reaches only its own synchronizer's first stage (two endpoints).
 In ``shift`` the pins bypass the synchronizers and reach 2,535 endpoints.
 
-Against release 1.0
--------------------
+Against releases 1.0 and 1.1
+----------------------------
 
 Worst slack in ps, in ``func``.
 
-=============================  ========  ========  ========  ========
-class                          SS setup  SS setup  FF hold   FF hold
-                               1.0       1.1       1.0       1.1
-=============================  ========  ========  ========  ========
-clk, register to register      +29.5     +17.7     +2.5      +2.5
-slot read to transport (clk)   +135.3    +136.4    +7.9      +7.8
-pclk, register to register     +4,482.5  +4,475.1  +19.8     +20.1
-input to register              +123.9    +95.3     +3.1      +2.7
-register to output             +116.3    +82.0     +41.1     +50.4
-from a macro                   +335.9    +345.0    +148.9    +130.6
-to a macro                     +174.2    +201.4    +2.3      +3.2
-clk to pclk                    +589.5    +605.6
-pclk to clk                    +377.0    +367.8
-from a reset input             +267.7    +281.7    +10.6     +10.8
-=============================  ========  ========  ========  ========
+=============================  ========  ========  ========  ========  ========  ========
+class                          SS setup  SS setup  SS setup  FF hold   FF hold   FF hold
+                               1.0       1.1       1.2       1.0       1.1       1.2
+=============================  ========  ========  ========  ========  ========  ========
+clk, register to register      +29.5     +17.7     +40.0     +2.5      +2.5      +5.3
+slot read to transport (clk)   +135.3    +136.4    +144.5    +7.9      +7.8      +10.5
+pclk, register to register     +4,482.5  +4,475.1  +4,455.2  +19.8     +20.1     +20.2
+input to register              +123.9    +95.3     +127.8    +3.1      +2.7      +7.6
+register to output             +116.3    +82.0     +118.8    +41.1     +50.4     +45.4
+from a macro                   +335.9    +345.0    +401.5    +148.9    +130.6    +139.9
+to a macro                     +174.2    +201.4    +231.2    +2.3      +3.2      +3.1
+clk to pclk                    +589.5    +605.6    +710.4
+pclk to clk                    +377.0    +367.8    +386.5
+from a reset input             +267.7    +281.7    +274.8    +10.6     +10.8     +23.9
+=============================  ========  ========  ========  ========  ========  ========
 
-The register paths and the ports lost setup slack, mostly to the clock
-tree. The clock gates now hang from the trunk's quarter nets, the tree holds
-359 delay buffers where release 1.0 had 157, and the mean insertion delay at
-SS rose by 87 ps. Most of that delay lies below the trunk's first level,
-where launch and capture part, so the 5% OCV on the unshared part takes more
-of the period. The slot read paths kept their slack, although each read
-register now sits behind a read gate of its own.
+Release 1.1 lost register and port slack to its clock tree; release 1.2's
+tree (record r14) gives it back and more. Its mean insertion delay at SS is
+371.3 ps (1.1: 491.7, 1.0: 404.7), it holds 152 delay buffers (1.1: 359),
+and the register paths inside one level-3 span of the trunk share that
+level's buffer, and often a shared delay chain below it.
 
 What limits the worst paths
 ---------------------------
 
-The worst register path at SS launches from the linear layer's middle gate
-branch and captures in lane 0's operand register. The two clock paths share
-only the trunk's root and its first buffer (``clk_trunk_0_0``), so
-reconvergence pessimism gives back only 10.2 ps. The launch clock passes the gate branch,
-four delay buffers, the gate and four levels of its local tree and arrives
-late at 528.1 ps. The capture clock passes seven delay buffers ahead of
-tap 9 and arrives early at 448.8 ps. Of those 79.3 ps, about 41 ps are the
-5% OCV on the unshared 446 and 377 ps. The data path takes 809.6 ps through
-28 cells, and one of the ECO's hold buffers (48.1 ps) follows the launch
-register.
+The worst register path at SS launches behind the linear layer's external
+gate and captures behind its middle gate, both on the level-3 net
+``clk_trunk_3_2``. The two clock paths share the root, four trunk levels
+and the shared delay buffer ``clk_delay_9`` (227.1 ps late), so
+reconvergence pessimism gives back 26.9 ps (1.1: 10.2). Below that point
+the launch clock takes three delay buffers, the gate and three levels of
+its tree (183.1 ps, late), and the capture clock three delay buffers, the
+gate and three levels (148.3 ps, early). The 5% OCV on those two parts is
+about 16.5 ps (1.1: about 41). The launch clock arrives about 24 ps after the
+capture clock on its nominal delays, because the external gate's tree
+lies in the later half of the gated heads. The data path takes 827.5 ps
+through 47 cells, with no hold buffer on it.
 
 .. code-block:: text
 
-   Startpoint: u_engine.u_linear.late_sum[29]$_DFF_P_
-   Endpoint: u_engine.g_lane[0].u_lane.operand_b[14]$_DFF_P_
-        2   69.1   85.6   51.7   82.0 ^ clk_trunk_0_0/Y (BUFx12f_ASAP7_75t_L)
-        1    2.6   43.3   37.0  397.8 ^ u_engine.u_linear.u_middle_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
-                   34.5    3.0  528.1 ^ u_engine.u_linear.late_sum[29]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
-        1    2.3   18.9   48.1  625.5 v hold28340/Y (BUFx4_ASAP7_75t_R)
-                               1337.7   data arrival time
-        1    1.8   15.9   20.1 1283.3 ^ clk_delay_203/Y (BUFx2_ASAP7_75t_L)
-        1    6.1   13.0   18.4 1301.7 ^ clk_tap_9/Y (BUFx12f_ASAP7_75t_L)
-                   27.9    1.4 1391.8 ^ u_engine.g_lane[0].u_lane.operand_b[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
-                         -28.0 1363.8   clock uncertainty
-                          10.2 1374.0   clock reconvergence pessimism
-                         -18.7 1355.3   library setup time
-                                 17.7   slack (MET)
+   Startpoint: u_engine.u_linear.u_external.column_q[122]$_DFF_P_
+   Endpoint: u_engine.u_linear.late_sum[252]$_DFF_P_
+        2   11.1   17.1   27.4  205.1 ^ clk_trunk_3_2/Y (BUFx12f_ASAP7_75t_SL)
+        5   15.4   20.3   22.0  227.1 ^ clk_delay_9/Y (BUFx12f_ASAP7_75t_SL)
+        1    6.6   23.3   25.0  318.8 ^ u_engine.u_linear.u_external_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+                   26.0    1.4  410.2 ^ u_engine.u_linear.u_external.column_q[122]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+                               1237.7   data arrival time
+        5   14.3   19.3   19.4 1143.3 ^ clk_delay_9/Y (BUFx12f_ASAP7_75t_SL)
+        1    3.0   13.9   18.1 1217.5 ^ u_engine.u_linear.u_middle_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+                   28.3    2.2 1291.6 ^ u_engine.u_linear.late_sum[252]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+                          26.9 1290.5   clock reconvergence pessimism
+                                 40.0   slack (MET)
 
-The next four endpoints of the class start at the same register and end in
-the operand registers of both lanes at taps 9 and 10 (+19.8 to +23.7 ps).
-The worst input, ``s_axis_tdata[222]`` into the skid buffer, is timed
-against the budget's reference pin ``u_slot1.write_data_q[15]/CLK``, whose
-late arrival (526.1 ps) lies 65.6 ps after the early arrival at the capture
-register on tap 6. Its data path passes two INVx1 rebuffers with slews up to
-193 ps.
+The worst hold path at FF is a write-data register of slot 1 into its
+SRAM's ``wd_in[37]`` (+3.1 ps), at the ECO's 3 ps margin, against the
+SRAM's own 50 ps hold measured to the clock pin behind its clock gate. The
+worst register pair is a scan hop from the linear layer's internal state
+into its external partial sums, straight from ``QN`` to ``SI`` (+5.3 ps).
 
-The worst hold paths sit at the 2 ps margin to which the ECO repairs hold.
-The worst of all is a scan hop from context bank 1 into context bank 0,
-straight from ``QN`` to ``SI`` with no cell between. With OCV the capture
-clock reaches bank 0, through another gate branch, 37.3 ps after the launch
-clock reaches bank 1. At the macros the margin stands on the SRAM's own 50 ps hold,
-measured to the clock pin behind the SRAM's clock gate.
+Port classes across the releases
+--------------------------------
 
-.. code-block:: text
+The input and output classes lost 28.6 and 34.3 ps of setup slack at SS from
+release 1.0 to release 1.1, and release 1.2 gives all of it back. The
+figures below come from the ``timing-report`` session at SS in ``func``,
+with the scripts of commit 9282af3, run on three final layouts: release 1.0
+(the layout of fe07b28, rebuilt to the final stage in a clean checkout of
+that commit), release 1.1 (the layout of 293d044) and release 1.2 (the
+layout of commit 9282af3 that its sign-off run built). On the rebuilt 1.0
+layout the report reads the SS setup figures of release 1.0 above in every
+class, and its clock arrivals, to 0.1 ps. A second session with the same
+libraries, constraints and SPEF (``make port-paths``) took the worst path of every port again and
+read both clock arrivals at its two registers, the reconvergence credit from
+the path report, and the tree from each register back to the ``clk`` port.
 
-   Startpoint: u_engine.g_context[1].u_bank.state[372]$_DFFE_PP_
-   Endpoint: u_engine.g_context[0].u_bank.state[434]$_DFFE_PP_
-                   17.1    2.3  277.0 ^ u_engine.g_context[1].u_bank.state[372]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-        5    3.9   31.0   46.8  323.7 v u_engine.g_context[1].u_bank.state[372]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-                   31.0    0.2  324.0 v u_engine.g_context[0].u_bank.state[434]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-                   18.6    2.5  314.3 ^ u_engine.g_context[0].u_bank.state[434]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-                           8.0  322.3   clock uncertainty
-                          -5.7  316.6   clock reconvergence pessimism
-                           4.9  321.5   library hold time
-                                  2.5   slack (MET)
+How a port budget meets the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst macro input is ``u_slot0.write_data_q[147]`` into
-``u_slot0.u_sram_hi``'s ``wd_in[19]`` (+3.2 ps), and the worst input is a
-bit of the ingest stream into the skid buffer (``s_axis_tdata[235]``,
-+2.7 ps).
+Each budget counts from one reference pin, the register whose midway arrival
+lies nearest the mean (``at_mean_arrival`` in the constraints). An input's
+data leaves at the reference pin's late arrival plus 377 ps and is captured
+at the port register's early arrival. An output's data leaves at its
+register's late arrival and must arrive 472 ps before the reference pin's
+early arrival at the next edge. The insertion delay itself therefore
+cancels, and the clock takes three things from the slack:
+
+- the offset of the port register's midway arrival from the reference pin's,
+  which lies on the mean,
+- half the late to early spread of each of the two clock paths,
+- less the reconvergence credit for the part of the tree that both share.
+
+With the 5% derates each clock path's late arrival lies about 14% of its
+midway arrival after its early one (57.9 ps at the 1.0 reference pin, 68.8
+in 1.1, 52.2 in 1.2). The router's timer gives the credit on output paths
+only. On the worst path of every output port it equals the spread above the
+common point. On the worst path of every input port, 266 in each release, it
+is 0.0, although the reference pin and the capture register share 8.8 to
+57.5 ps of spread, so an input pays both spreads in full.
+
+=======  =================================  ================  =======  =====  =====  =====
+release  reference pin (``/CLK``)           place             delay    late   early  mean
+                                                              buffers
+=======  =================================  ================  =======  =====  =====  =====
+1.0      ``u_scheduler.transport_q[456]``   x 329 um, tap 9   2        433.6  375.7  404.7
+1.1      ``u_slot1.write_data_q[15]``       x 67 um, tap 1    9        526.1  457.3  491.7
+1.2      ``u_scheduler.bank_wdata_q[362]``  x 368 um, tap 10  3        397.4  345.2  371.3
+=======  =================================  ================  =======  =====  =====  =====
+
+The mean is that of every ``clk`` register, in ps, and the delay buffers are
+those on the reference pin's own clock path.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst path of each class, in ps. An input's slack is the period less the
+28 ps uncertainty, the input delay, the setup time, the data path and the
+clock's late minus early. An output's is the period less the uncertainty,
+plus the credit, less the output delay, the data path and the clock's late
+minus early.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - port
+     - ``s_axis_tdata[213]``
+     - ``s_axis_tdata[222]``
+     - ``s_axis_tdata[2]``
+   * - capture register (``u_ingest.u_skid``)
+     - ``entry_data_q[469]``
+     - ``entry_data_q[222]``
+     - ``entry_data_q[2]``
+   * - slack
+     - +123.9
+     - +95.3
+     - +127.8
+   * - reference pin, late
+     - 433.6
+     - 526.1
+     - 397.4
+   * - capture register, early
+     - 379.0
+     - 460.5
+     - 352.7
+   * - late minus early
+     - 54.6
+     - 65.6
+     - 44.7
+   * - offset of the midway arrivals
+     - -3.2
+     - -2.8
+     - -8.1
+   * - common point
+     - ``clk_trunk_0_0``
+     - ``clk_trunk_1_0``
+     - ``clk_trunk_2_2``
+   * - spread above it, credit given
+     - 10.7, 0.0
+     - 20.0, 0.0
+     - 21.1, 0.0
+   * - OCV below the common point
+     - 47.1
+     - 48.5
+     - 31.6
+   * - data path from the pin
+     - 326.8
+     - 355.9
+     - 340.3
+   * - setup
+     - 32.7
+     - 21.1
+     - 25.3
+
+.. list-table:: Outputs
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - port
+     - ``verdict_data[23]``
+     - ``scan_out[4]``
+     - ``scan_out[4]``
+   * - launch register
+     - ``u_compare.verdict_data_q[23]``
+     - ``u_scheduler.transport_q[378]``, end of chain 4
+     - ``u_cdc.u_core_reset_echo.sync_q``, end of chain 4
+   * - slack
+     - +116.3
+     - +82.0
+     - +118.8
+   * - launch register, late
+     - 444.4
+     - 535.7
+     - 407.7
+   * - reference pin, early
+     - 375.7
+     - 457.3
+     - 345.2
+   * - late minus early
+     - 68.7
+     - 78.4
+     - 62.6
+   * - offset of the midway arrivals
+     - +10.1
+     - +8.5
+     - +9.9
+   * - common point
+     - ``clk_trunk_2_2``
+     - ``clk_trunk_0_0``
+     - ``clk_trunk_2_2``
+   * - credit (the spread above it)
+     - 25.4
+     - 10.2
+     - 21.1
+   * - OCV below the common point
+     - 33.2
+     - 59.6
+     - 31.5
+   * - data path, clock to the pin
+     - 283.5
+     - 293.3
+     - 283.3
+   * - output delay
+     - 472.0
+     - 471.5
+     - 471.5
+
+The three worst paths of each class, in ps. The clock charge is the late
+minus early less the credit.
+
+Inputs:
+
+=======  =====================  =====================================  ======  ======  ========
+release  port                   register                               slack   clock   data and
+                                                                               charge  setup
+=======  =====================  =====================================  ======  ======  ========
+1.0      ``s_axis_tdata[213]``  ``u_ingest.u_skid.entry_data_q[469]``  +123.9  54.6    359.5
+1.0      ``verdict_ready``      ``u_compare.verdict_data_q[31]``       +126.7  48.5    362.8
+1.0      ``s_axis_tdata[38]``   ``u_ingest.u_skid.entry_data_q[294]``  +128.9  57.8    351.4
+1.1      ``s_axis_tdata[222]``  ``u_ingest.u_skid.entry_data_q[222]``  +95.3   65.6    377.0
+1.1      ``verdict_ready``      ``u_compare.order_head_q[2]``          +112.9  78.5    346.7
+1.1      ``scan_in[0]``         ``u_slot0.write_data_q[87]``           +130.8  64.7    342.3
+1.2      ``s_axis_tdata[2]``    ``u_ingest.u_skid.entry_data_q[2]``    +127.8  44.7    365.6
+1.2      ``scan_in[0]``         ``u_slot0.write_data_q[87]``           +134.3  49.6    354.0
+1.2      ``verdict_ready``      ``u_compare.verdict_data_q[31]``       +135.7  44.6    357.7
+=======  =====================  =====================================  ======  ======  ========
+
+Outputs:
+
+=======  ====================  ==================================  ======  ======  ========
+release  port                  register                            slack   clock   data and
+                                                                           charge  setup
+=======  ====================  ==================================  ======  ======  ========
+1.0      ``verdict_data[23]``  ``u_compare.verdict_data_q[23]``    +116.3  43.3    283.5
+1.0      ``scan_out[4]``       ``u_ingest.beat_index_q[7]``        +120.6  40.2    282.8
+1.0      ``verdict_data[27]``  ``u_compare.verdict_data_q[27]``    +123.6  44.7    274.7
+1.1      ``scan_out[4]``       ``u_scheduler.transport_q[378]``    +82.0   68.1    293.3
+1.1      ``scan_out[5]``       ``u_scheduler.best_layer_q[14]``    +90.7   65.0    287.9
+1.1      ``verdict_data[0]``   ``u_compare.verdict_data_q[0]``     +99.1   49.7    294.3
+1.2      ``scan_out[4]``       ``u_cdc.u_core_reset_echo.sync_q``  +118.8  41.5    283.3
+1.2      ``verdict_valid``     ``u_compare.verdict_valid_q``       +122.1  38.7    282.1
+1.2      ``verdict_data[17]``  ``u_compare.verdict_data_q[17]``    +128.1  41.1    273.8
+=======  ====================  ==================================  ======  ======  ========
+
+Where the slack went
+~~~~~~~~~~~~~~~~~~~~
+
+Change of the worst path's slack in each class, in ps, split by its parts.
+
+============================================  ==========  ==========  ==========  ==========
+part                                          inputs      outputs     inputs      outputs
+                                              1.0 to 1.1  1.0 to 1.1  1.1 to 1.2  1.1 to 1.2
+============================================  ==========  ==========  ==========  ==========
+spread of both clock paths (insertion delay)  -10.7       -11.2       +15.8       +17.2
+credit (the reference pin's place)            0.0         -15.2       0.0         +10.9
+port register's offset from the mean          -0.4        +1.5        +5.2        -1.4
+data path and setup (another port)            -17.5       -9.9        +11.5       +10.1
+port budget (a scan port takes 471.5 ps)      0.0         +0.5        0.0         0.0
+total                                         -28.6       -34.3       +32.5       +36.8
+============================================  ==========  ==========  ==========  ==========
+
+- Insertion delay. The mean arrival rose by 87.0 ps to 491.7 ps, and the
+  spreads with it, by 10.7 ps on the worst input and 11.2 ps on the worst
+  output. The insertion delay reaches the ports only through OCV, because
+  the reference pin moves with the mean.
+- The reference pin's place. In 1.0 the pin nearest the mean was a transport
+  register at the south edge on tap 9, which shares the trunk down to level
+  2 or further with 37 of the 41 output registers. In 1.1 it was slot 1's
+  write register at the west end on tap 1, behind nine delay buffers, which
+  shares only the root and level 0 with 38 of them. The outputs' credit fell
+  from 25.4 to 10.2 ps, so the OCV on the unshared clock of the worst output
+  rose from 33.2 to 59.6 ps, 11.2 ps of it from the longer paths and 15.2 ps
+  from the lost credit. The inputs get no credit, and the pin's midway
+  arrival lies on the mean in every release, so its place cost them nothing.
+- Data paths. The worst input of every release is a skid buffer bit whose
+  pin buffer drives a long wire along the north edge through repair
+  inverters. In 1.1 ``s_axis_tdata[222]``'s pin buffer stands at x 337 um
+  and its register at x 228 um, with two INVx1 of 100.1 and 124.7 ps between
+  them. The same port read 227.8 ps of data path and setup in 1.0 and 209.2
+  ps in 1.2, while ``s_axis_tdata[213]``, the worst of 1.0, read 273.8 ps in
+  1.1. Single ports move by as much as 171 ps of slack between builds of the
+  same netlist and floorplan, while the median data path and setup of the
+  266 inputs moved by 0.6 ps (220.8 to 221.4 ps). The data part is therefore
+  placement scatter and no trend. The worst output of 1.1 is
+  ``scan_out[4]``, whose two repair inverters after the chain-end register
+  make its data path 9.9 ps longer than that of 1.0's worst.
+- Port registers. From 1.0 to 1.1 the worst paths' offsets moved by less
+  than 2 ps. The compare unit's registers moved from about 10 ps after the
+  mean in 1.0 to 9 ps before it in 1.1, which cost the ``verdict_ready``
+  paths 20 ps and gave the verdict outputs as much. That is why the scan
+  outputs, and not the verdict outputs, are the worst of 1.1.
+
+Over the worst path of every port (266 inputs, 41 outputs), the median clock
+charge was 54.6, 68.5 and 49.1 ps on the inputs and 43.7, 50.0 and 39.7 ps
+on the outputs in 1.0, 1.1 and 1.2. The median data path and setup moved by
+11.1 ps at most (220.8, 221.4 and 210.3 ps on the inputs, 250.9, 251.9 and
+254.5 ps on the outputs).
+
+Release 1.2
+~~~~~~~~~~~
+
+The mean arrival of release 1.2 is 371.3 ps, 33.4 ps below that of 1.0, so
+both spreads are 5 to 6 ps smaller than in 1.0. Its reference pin is a scheduler register on
+tap 10, which shares the trunk to level 2 or further with 38 of the 41
+output registers (21.1 ps of credit on the worst, 4.3 ps below 1.0). The
+input class reads +127.8 ps and the output class +118.8 ps, 3.8 and 2.5 ps
+above release 1.0 and 32.5 and 36.8 ps above 1.1.
+
+The outputs' credit still depends on where the reference pin falls. In each
+release between 876 and 1,537 registers lie within 0.5 ps of the mean, from
+x 25 to 543 um, and the nearest of them can stand anywhere on the strip. A
+pin at the west end, as in 1.1, would share only the root and level 0 with
+the south-edge port registers and give 8.8 ps of credit on the 1.2 tree
+instead of 21.1 ps.
+
+Not checked
+~~~~~~~~~~~
+
+- Only setup at SS in ``func`` was traced. Hold at FF and the ``shift`` mode
+  were not.
+- All figures come from the router's timer. Sign-off takes its own reference
+  pin (``u_engine.g_context[7].u_bank.state[228]`` on 1.1), and whether
+  OpenROAD also gives input paths no reconvergence credit was not checked.
+- The 1.2 figures were read from the final stage's files of its sign-off
+  build before that run had ended; the run then passed on the same files.
+- The rebuilt 1.0 layout could not be compared with the recorded one, which
+  is no longer kept. Its report at SS equals the recorded 1.0 figures in
+  every class and in the clock arrivals. Hold at FF was not run on it.
 
 Clock arrivals
 --------------
@@ -147,22 +414,22 @@ same report. The macros are left out.
 corner   registers   ``clk`` min / mean /   port registers from the
          (``clk``)   max                    mean (``clk``)
 =======  ==========  =====================  ===========================
+SS 1.2   15,957      346.1 / 371.3 / 394.4  567 within 10.9
 SS 1.1   15,957      458.0 / 491.7 / 520.1  566 within 32.1
 SS 1.0   15,955      385.9 / 404.7 / 437.3  566 within 14.8
+FF 1.2   15,957      226.4 / 247.3 / 255.9  570 within 8.6
 FF 1.1   15,957      285.1 / 299.3 / 314.8  568 within 8.5
 FF 1.0   15,955      221.0 / 242.8 / 263.5  568 within 17.9
 =======  ==========  =====================  ===========================
 
-``pclk`` reaches its 53 registers at 67.2 ps at SS (37.9 ps at FF) within
-0.6 ps. The register 32.1 ps from the mean at SS is ``u_slot3.read_data_q[130]``,
-the last flop of scan chain 6, which drives ``scan_out[6]`` and hangs on
-slot 3's read gate. Sign-off's port skew check reads the same 32.1 ps there,
-over 569 port registers, against its own limit of 47.15 ps. The own
-clock-tree check takes only the registers of the stream ports (557, without
-the scan ports) from the late arrivals and reads 10.9 ps at SS against the
-plan's 30 ps (record r13). The scan ports' registers are therefore not held
-to 30 ps by any check, and this one is 2.1 ps over that figure on the
-midway measure.
+``pclk`` reaches its 53 registers at 57.4 ps at SS (34.6 ps at FF) within
+0.8 ps. In release 1.1 the register 32.1 ps from the mean at SS was
+``u_slot3.read_data_q[130]``, the last flop of scan chain 6, on slot 3's
+read gate. In release 1.2 every chain ends on the ungated register nearest
+its ``scan_out`` pin, and the own clock-tree check holds the first and last
+registers of the core-clock chains to the plan's 30 ps with the stream
+ports' registers (570 in all, within 12.2 ps at SS on the late arrivals;
+record r14).
 
 Against the sign-off command
 ----------------------------
@@ -278,6 +545,39 @@ reference pin at different registers (``u_slot1.write_data_q[15]`` in the
 report, ``u_engine.g_context[7].u_bank.state[228]`` in sign-off's
 constraints), and this was not followed further.
 
+Release 1.2
+~~~~~~~~~~~
+
+On release 1.2 the report and sign-off's slack check in the recorded run
+of r14 name the same worst setup path and the same worst hold path at FF.
+Figures in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - path
+     - report
+     - sign-off
+   * - setup at SS, ``column_q[122]`` to ``late_sum[252]`` (worst in both)
+     - +40.0
+     - +40.6
+   * - hold at SS, worst
+     - +16.1
+     - +16.0
+   * - hold at FF, slot 1's ``write_data_q[165]`` into ``u_sram_hi``'s ``wd_in[37]`` (worst in both)
+     - +3.1
+     - +3.1
+   * - output at SS in ``func``, the end of chain 4 to ``scan_out[4]`` (worst in both)
+     - +118.8
+     - +149.6
+
+The setup path reads 0.6 ps lower in the report, the router's term for
+inputs that switch together, as on release 1.0. The outputs read 30.8 ps
+below sign-off (1.1: 60.0 ps). The report takes the budgets' reference
+pin at ``u_scheduler.bank_wdata_q[362]`` and sign-off's constraints at
+``u_engine.squeeze_digest[133]``, and this was not followed further.
+
 Not checked
 -----------
 
@@ -285,5 +585,6 @@ Not checked
   check, which sign-off and the own clock-tree check cover.
 - The clock arrivals in the reports are midway between early and late with
   OCV, as sign-off's are. The own clock-tree check reads the late arrivals,
-  whose mean lies 35.4 ps later at SS (527.1 ps).
+  whose mean lies 25.7 ps later at SS on release 1.2 (397.0 ps; 1.1: 527.1
+  ps, 35.4 ps later).
 - The SRAM views are typical only, so every path at a macro is an estimate.
