@@ -177,3 +177,43 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r13_release_1_1.rst
+   * - clock-tree trials t1 to t15 on the 1.1 placement: gate place, feed level, cells, lift, shared delay
+     - scratch clone of 293d044
+     - clock tree
+     - +3.0 to +28.3 (tree stage)
+     - 0
+     - 497 to 3,982 hold buffers at the tree stage
+     - 
+     - 
+     - 68,265 die
+     - r14_release_1_2.rst
+   * - clock-tree trials t16 and t20 to GDS, new chain ends: SIGNOFF FAIL on electrical (eight SE pins)
+     - scratch clone
+     - GDS, sign-off slack and electrical
+     - +35.8 and +42.5 (sign-off)
+     - 0
+     - +2.1 and +2.2 at FF after repair
+     - 9 and 5 gcell edges, one track each
+     - 
+     - 68,265 die
+     - r14_release_1_2.rst
+   * - global-route trials on t16: more rounds, lower reserve, padding
+     - scratch clone
+     - global route
+     - +14.4 to +19.7 (global route)
+     - 0
+     - 
+     - 10, 6 and 9 gcell edges
+     - 
+     - 68,265 die
+     - r14_release_1_2.rst
+   * - trial t21, the tree of release 1.2, to GDS
+     - scratch clone of 9588bb6
+     - GDS, sign-off slack and electrical
+     - +40.6 (sign-off)
+     - 0
+     - +3.1 at FF after repair
+     - 8 gcell edges, one track each
+     - 
+     - 68,265 die
+     - r14_release_1_2.rst
