@@ -1,12 +1,7 @@
 # Worst port paths at one corner: reference pin, register clock arrivals, common clock point and OCV.
 source $::env(FLOW_DIR)/settings.tcl
 set_thread_count 4
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-read_db $::env(FINAL_DB)
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
-read_spef $::env(SPEF_FILE)
+source $::env(FLOW_DIR)/open_final.tcl
 
 set block [ord::get_db_block]
 set period 943.0

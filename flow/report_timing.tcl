@@ -4,13 +4,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set report $::env(REPORT_FILE)
 
-# ONE CORNER ON EXTRACTED WIRES
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-read_db $::env(FINAL_DB)
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/timing.tcl
-read_spef $::env(SPEF_FILE)
+source $::env(FLOW_DIR)/open_final.tcl
 
 # PATH CLASSES
 # The four worst paths of every endpoint, from different startpoints, are

@@ -436,7 +436,7 @@ TIMING_SESSIONS := SS_func SS_shift FF_func FF_shift
 VIEWS_TIMING_SPEF ?= $(VIEWS_FINAL)/fqv_slice.spef
 
 define timing_session
-$(TIMING_DIR)/$(1)_$(2).rpt: $(call views_sum,$(LAYOUT_FLOW)/report_timing.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/$(2).sdc \
+$(TIMING_DIR)/$(1)_$(2).rpt: $(call views_sum,$(LAYOUT_FLOW)/report_timing.tcl $(LAYOUT_FLOW)/open_final.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/$(2).sdc \
         $(call views_libs,$(1))) $(call views_layout_sum,DB TIMING_SPEF) $(call views_settings,GENERAL)
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $$(@D)
@@ -459,7 +459,7 @@ timing-report: $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session).rpt
 # budget's reference pin, both clock arrivals, the common clock point, the
 # reconvergence credit, OCV and the data path (runs/timing_ss.rst). The
 # session stops where the parts do not sum to the path's slack.
-$(TIMING_DIR)/port_paths_SS.txt: $(call views_sum,$(LAYOUT_FLOW)/port_paths.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/func.sdc \
+$(TIMING_DIR)/port_paths_SS.txt: $(call views_sum,$(LAYOUT_FLOW)/port_paths.tcl $(LAYOUT_FLOW)/open_final.tcl $(VIEWS_TIMED) $(VIEWS_SDC_DIR)/func.sdc \
         $(call views_libs,SS)) $(call views_layout_sum,DB TIMING_SPEF) $(call views_settings,GENERAL)
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(@D)
