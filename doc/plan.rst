@@ -517,8 +517,8 @@ The tree of release 1.2 aims, at SS in ``func`` unless named, at:
      - at most 30 ps
 
 The core domain's skew limit stays 80 ps, and registers on port paths lie
-within 30 ps of the mean arrival. Release 1.0 had 301 ps and release 1.1
-369 ps of insertion delay at TT.
+within 30 ps of the mean arrival. Release 1.0 had 301 ps, release 1.1
+369 ps and release 1.2 290 ps of insertion delay at TT.
 
 Clock slew is at most 60 ps at every clock pin (registers, macros and
 clock gates) at SS, TT and FF, in both modes. Sign-off holds clock pins to

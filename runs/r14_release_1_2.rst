@@ -191,8 +191,13 @@ and none reached zero: 200 rounds of congestion repair (10 left), a 0.18
 reserve on M2 to M4 instead of 0.2 (6 left), and padding of one site on the
 cells in and around each such gcell, three rounds (9 left; the overflow
 moved). The gcells lie in the north bus band above the west macros
-(x 165 and 210 um) and by slot 2's channel (x 469 um). Detailed routing
-started with them, as in release 1.1, and left no violation.
+(x 165 and 210 um) and by slot 2's channel (x 469 um). On the recorded
+layout all 8 sit in one column at x 164.7 um, y 91 to 103 um, inside the
+linear layer's adder array (about 530 logic cells, most of them full
+adders, in the 10 by 17 um around them), not among the clock cells of the
+trunk's row. Detailed routing started with them, as in release 1.1, and
+left no violation. Spreading that array, for example by a density limit
+on the linear layer's region at placement, was not tried.
 
 Routed trials, worst setup slack of the flow's timer at global route and
 after the detailed router, and hold after the ECO, in ps:
