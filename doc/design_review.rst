@@ -24,6 +24,11 @@ schedules worked through for ordinary traffic, resets, scan, back-to-back
 queries and the four-cycle read budget, and the failing cases were run on
 copies of the RTL against the kit's read behaviour.
 
+Release 1.2 changed only the layout's clock tree, scan stitching and scan
+enable tree and the ECO's hold margin (3 ps, where row C12 gives 2 ps), and
+of the rows below only R11, C2 and D5 rest on these, so their status gives
+the figures of 1.2.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 20 8
@@ -97,9 +102,9 @@ copies of the RTL against the kit's read behaviour.
    * - R11
      - Gated branches under an own trunk are not balanced by the tree builder (84 ps with 72 gates).
      - moderate
-     - Each clock gate sits at its tap and heads a listed local tree; port registers on ungated leaves; the skew script reports each gated branch.
+     - Each clock gate stands on the trunk's row above the middle of its registers, fed from the level-3 net one level above the taps, and heads a listed local tree; port registers and scan chain ends on ungated leaves; the skew script reports each gated branch.
      - skew script on the routed layout
-     - own clock-tree check on the routed layout passes at SS, TT and FF in both modes: skew 56.6 ps at SS, gated branches within 25 ps of the ungated mean (record r06)
+     - own clock-tree check on the routed layout of release 1.2 passes at SS, TT and FF in both modes: skew 51.2 ps at SS, the 24 register gates' branches within 14.5 ps and the 14 SRAM gates' within 22.8 ps of the ungated mean at every corner (record r14); 56.6 ps and 25 ps on the first routed layout (record r06)
    * - S1
      - Slots 0 and 1 share one read bus. A scheduler read of slot 0 and a fold read of slot 1 granted in one cycle by per-slot arbiters both need the bus at edge 3, and one requester gets the wrong word.
      - serious
@@ -135,7 +140,7 @@ copies of the RTL against the kit's read behaviour.
      - serious
      - The SRAM wrappers use ICGx8DC (49 ps without wire); the clock-tree stage places it at the macro's clock pin and measures the arrival through it.
      - sign-off electrical and clocks checks; own clock-tree check
-     - electrical and clocks pass in the recorded runs of fe07b28 and 293d044; clock pin slew 37.6 ps at TT in release 1.0 (record r11), 43.4 ps at TT and 52.7 ps at SS in release 1.1 (record r13)
+     - electrical and clocks pass in the recorded runs of fe07b28, 293d044 and 9282af3; clock pin slew 37.6 ps at TT in release 1.0 (record r11), 43.4 ps at TT and 52.7 ps at SS in release 1.1 (record r13), 40.6 ps at TT in sign-off and 46.8 ps at SS in the own check in release 1.2 (record r14)
    * - C3
      - Review of C1: the read registers load every cycle and rely on the macro's read data holding until it is used. The kit's model presents the old word of the written address on a write edge, so a digest bank written one or two cycles after a read, or a challenge or root macro written during a check, would hand the read register another word.
      - moderate
@@ -193,9 +198,9 @@ copies of the RTL against the kit's read behaviour.
    * - C12
      - The flow's timer read hold up to 13 ps better than sign-off's, so the ECO repaired to a 10 ps margin and added 4,101 hold buffers.
      - moderate
-     - The routed stages extract with OpenROAD as sign-off does, and read those parasitics ahead of the constraints; the ECO repairs misses only, to 2 ps (record r09).
+     - The routed stages extract with OpenROAD as sign-off does, and read those parasitics ahead of the constraints; the ECO repairs misses only, to 2 ps (record r09), and to 3 ps since release 1.2 (record r14).
      - sign-off slack check at FF
-     - +2.2 ps at FF in the recorded run of fe07b28 (record r11)
+     - +2.2 ps at FF in the recorded run of fe07b28 (record r11), +2.5 ps in that of 293d044 (r13), +3.1 ps in that of 9282af3 (r14)
    * - D1
      - The digest banks fail on the kit's read behaviour: at four lanes (``test=workload``, cycle 125,330) slot 3's layer-11 root check reads the east bank at edge R and a write-back lands on that bank at R + 3, so the digest read register takes the old word of the written entry; verdict 8 is 7ffff7ff where ffffffff is expected. The scheduler's unit bench shows 103 absorb and 30 root-check mismatches.
      - serious
@@ -225,7 +230,7 @@ copies of the RTL against the kit's read behaviour.
      - moderate
      - The release record gives that path's setup slack at SS and hold at FF before and after the change, and the slot branches' mean arrival against the ungated mean.
      - the timing report's class of slot read paths; the own clock-tree check's gated branches
-     - +136.4 ps setup at SS and +7.8 ps hold at FF on release 1.1, against +135.3 and +7.9 on release 1.0; the four slots' gated branches lie 1.0, 7.8, 0.8 and 27.1 ps before the ungated mean at SS (record r13)
+     - +144.5 ps setup at SS and +10.5 ps hold at FF on release 1.2, against +136.4 and +7.8 on release 1.1 and +135.3 and +7.9 on release 1.0; slot 0's read gate branch lies 2.3 ps after the ungated mean at SS and those of slots 1, 2 and 3 lie 1.3, 8.5 and 0.1 ps before it (record r14)
    * - D6
      - The change's proposed text said that scan shift leaves a read register unchanged. It does not: the gate's test enable opens it in shift, so shift loads chain data into every read register.
      - minor

@@ -8,42 +8,50 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. They describe release 1.1
-(commit 293d044). The figures come from the recorded sign-off run of that
-release (record r13, SIGNOFF PASS) and from the hand-off views and the
-timing report made from its layout in a clean checkout. Each table names
-its source.
+These notes are written for the chip team. They describe release 1.2, the
+layout of commit 9282af3. The figures come from the recorded sign-off run of
+that commit (record r14, SIGNOFF PASS) and from the hand-off views and the
+timing report made from its layout in the same clean checkout. Each table
+names its source.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.0 was commit d5a1ae4, with the layout of fe07b28 (record r11). For
-a top that used it:
+Release 1.0 was commit d5a1ae4 with the layout of fe07b28 (record r11), and
+release 1.1 was commit bbc196b with the layout of 293d044 (record r13).
+Release 1.2 rebuilds the core clock's tree and keeps the RTL, floorplan,
+grid and testbench of release 1.1. For a top that used 1.1:
 
-- Nothing changes at the pins. The pin order, the abstract's pins, the port
-  budgets, the resets and the rules for the sender are those of release 1.0.
-- The clock's insertion delay rose: the read registers' clock gates hang
-  from the trunk's quarter nets, slot 3's is the latest head of the tree,
-  and balancing delays every other head to meet it. The mean arrival at the registers went from 405
-  to 492 ps at SS, from 301 to 369 ps at TT and from 243 to 299 ps at FF
-  (sign-off, records r11 and r13), and the models' clock tree paths at SS
-  now span 434 to 583 ps (363 to 479 ps before). The top's tree must be
-  balanced again against these figures.
-- Every macro read register now loads only on its read strobe, behind a
-  clock gate of its own, and in ``func`` holds its last read word through
-  writes and idle cycles (interface specification, section Where requests
-  meet). Scan shift replaces that word, as it does the content of every
-  other flop. The workload's throughput is unchanged (29,318 cycles per
-  query in both releases).
-- The hand-off SPEF is now the final stage's OpenROAD extraction, which
-  differs from sign-off's own extraction only in its date line. Release 1.0
-  handed off the router's own extraction, which read lane 0's paths about
-  10 ps slower.
-- Placement stitched the chains again. Chains 1 and 5 now hold 2,278 flops
-  and no longer invert, and the order inside every chain differs, so test
-  patterns must be made from this release's ``fqv_slice.chains``.
-- The workload draws 79.1 mW instead of 83.0 mW, and the static IR drop on
-  VDD fell from 2.07% to 1.87%.
+- Nothing changes at the pins. The pin order, the abstract (the same file as
+  that of release 1.1), the port budgets, the resets and the rules for the
+  sender are those of release 1.1. The workload's throughput is unchanged
+  (29,318 cycles per query).
+- The clock's insertion delay fell. The clock gates now stand on the trunk's
+  row and are fed from the level-3 nets, the trunk and the local trees are
+  SLVT, and heads on one net that need delay share a chain of delay buffers. The mean arrival at the
+  registers went from 492 to 371 ps at SS, from 369 to 290 ps at TT and
+  from 299 to 247 ps at FF (sign-off, records r13 and r14), and the models'
+  clock tree paths at SS now span 329 to 455 ps (434 to 583 ps before). The
+  top's tree must be balanced again against these figures.
+- The 24 register clock gates are ICGx4 SLVT cells in the layout, where the
+  RTL instantiates ICGx1. The netlist differs from the RTL in the size and
+  threshold voltage of these cells only, and equivalence passes in the
+  recorded run. The 14 SRAM gates stay ICGx8DC.
+- Placement stitched the chains again, and each chain now ends on the
+  ungated register nearest its ``scan_out`` pin. The lengths are unchanged.
+  Chains 0, 2 and 7 keep their order, but chains 1, 3, 4, 5 and 6 end on
+  other registers and their order differs, so test patterns must be made
+  from this release's ``fqv_slice.chains``.
+- The block's margins grew. Setup at SS went from +17.8 to +40.6 ps and hold
+  at FF from +2.5 to +3.1 ps in sign-off, and the timing report's inputs and
+  outputs from +95.3 to +127.8 ps and from +82.0 to +118.8 ps.
+- The timing models are now raised for the arcs that the model writer
+  leaves out, and no arc is outside the comparison's tolerance at any
+  corner. The top no longer adds anything to the setup of
+  ``s_axis_tvalid``.
+- The workload draws 79.6 mW instead of 79.1 mW. The static IR drop stays
+  at 1.87% on VDD and rose from 1.70% to 1.75% on VSS. The IR breakdown now
+  follows both rails, so the landing currents of VDD are given too.
 
 Hand-off views
 --------------
@@ -89,12 +97,19 @@ The checks that run with ``make views`` are these:
   failing on six bad copies (an M8 blockage, a pin moved to the other edge, no
   M6 blockage, a VDD landing on a VSS site, a blockage over the pins, a file
   cut short).
-- ``views-ports`` times each model against the flat block (section Timing
-  models below). ``make views-ports-selftest`` shows it failing on the FF
-  model judged against the SS block (362 arcs out on release 1.1), and on a
-  listed gap whose arc meets the tolerance.
-- ``views-figures`` requires the clock to output of ``verdict_valid`` to fall
-  from SS to TT to FF, so that no model holds another corner's figures.
+- ``views-ports`` times each model against the flat block at SS, TT and FF
+  (section Timing models below). ``make views-ports-selftest`` shows it
+  failing on three bad inputs: the FF model judged against the SS block, a
+  listed gap whose arc meets the tolerance, and a copy of the SS model that
+  asks 5 ps less setup of a falling ``s_axis_tvalid``. The self-test was not
+  run on the views of release 1.2. When the raise was added (commit
+  73b0858) it ran on the release 1.1 layout and failed on all three, with
+  721 arcs out on the first and the one changed arc on the third.
+- ``views-figures`` requires the clock to output of ``verdict_valid`` and the
+  setup of ``s_axis_tvalid`` on its worse edge to fall from SS to TT to FF,
+  so that no model holds another corner's figures. On release 1.2 the late
+  clock to output reads 637.7, 475.0 and 385.0 ps and the setup -101.9,
+  -109.7 and -111.0 ps.
 - ``views-gds-layers`` finds no shape on M8, M9, V7, V8 or V9 in the GDS.
 
 The abstract writer lays its layer blockage over the pins. A router at the
@@ -124,8 +139,8 @@ pattern repeats only under a shift of an even number of lattice steps, so:
 A slice placed at (0, 120) has every landing on the wrong rail, although
 every check of the block passes (design review case S2).
 ``scripts/check_feed_lattice.py DEF --origin X,Y`` checks a placement. On the
-release layout it passes at (0, 0), (0, 160), (640, 0) and (600, 40), and fails
-on all 42 sites at (0, 120) and at (600, 0).
+release 1.2 layout it passes at (0, 0), (0, 160), (640, 0) and (600, 40),
+and fails on all 42 sites at (0, 120) and at (600, 0).
 
 Pins
 ----
@@ -147,38 +162,43 @@ them. There are no other supply pins and no power switches.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (record r13)
+   * - figure (record r14)
      - value
      - limit
    * - power at SS on the bench workload
-     - 79.1 mW: 50.96 mW in the 14 macros (3.5 mW each added by the limits and 1.96 mW from their Liberty views, mostly leakage), 28.2 mW of logic
+     - 79.6 mW: 50.96 mW in the 14 macros (3.5 mW each added by the limits and 1.96 mW from their Liberty views, mostly leakage), 28.7 mW of logic
      - 
    * - static IR drop inside the block at SS, VDD
-     - 1.87% (11.80 mV), at the descriptor macro
+     - 1.87% (11.81 mV), at the descriptor macro
      - 2.5% per rail (15.75 mV at 0.63 V)
    * - static IR drop inside the block at SS, VSS
-     - 1.70% (10.72 mV)
+     - 1.75% (11.05 mV), by slot 2
      - 2.5% per rail
+   * - current of one VDD landing
+     - 3.2 mA (centre, north row) to 10.6 mA (east, south row); 126.4 mA per rail
+     - 
    * - current of one VSS landing
-     - 3.3 mA (centre, south row) to 8.7 mA (east, middle row); 125.6 mA per rail
+     - 3.4 mA (centre, south row) to 8.7 mA (east, middle row); 126.4 mA per rail
      - 
 
 The power and the drops are sign-off's power and ir items. The macros' share
 comes from ``make power-breakdown`` and the landing currents from ``make
-ir-breakdown``, both run on the sign-off folder of record r13. The IR
-breakdown stops on VDD, because the worst VDD terminal is a macro and it
-finds no grid node within 1 um of the point that sign-off gives for it, so
-the VDD landings were not broken down for release 1.1. On release 1.0 they
-carried 3.2 to 11.1 mA.
+ir-breakdown``, both run on the sign-off folder of the recorded run of
+9282af3. The IR breakdown follows the worst point of each rail back to its
+feed. On VDD it enters the grid on the descriptor macro's pin shapes and
+sums 12.00 mV along the path, 77% of it on M6, against 11.81 mV in
+sign-off's table. On VSS it sums 11.05 mV, as the table gives.
 
 The block's own drop is counted from its M7 landings. The drop of the
 redistribution layer and the bumps comes on top of it, because the drops of
 the levels add. The chip's budget must therefore leave 2.5% per rail to the
-block. The block keeps 0.63% of its share spare on VDD. Each SRAM's clock
-is gated by its chip enable, so the macros draw their access energy only
-when the workload accesses them (record r07). Against release 1.0 the logic
-draws 3.9 mW less, mostly in the sequential cells (1.9 mW) and the clock
-tree (1.1 mW), since the read registers now load only on their strobe.
+block. The block keeps 0.63% of its share spare on VDD and 0.75% on VSS.
+Each SRAM's clock is gated by its chip enable, so the macros draw their
+access energy only when the workload accesses them (record r07). Against
+release 1.1 the logic draws 0.5 mW more, mostly in the clock network (6.77
+against 6.14 mW), because the SLVT trunk and tree buffers and the larger
+gates draw more than the 359 small delay buffers of the 1.1 tree. Leakage
+rose from 3.20 to 3.46 mW (record r14).
 
 Clocks and port budgets
 -----------------------
@@ -200,43 +220,59 @@ Clocks and port budgets
      - 10 ns
      - constraints
    * - insertion delay, mean of the registers, SS
-     - 492 ps
-     - 67 ps
-     - sign-off, record r13
+     - 371 ps
+     - 57 ps
+     - sign-off, record r14
    * - insertion delay, mean of the registers, TT
-     - 369 ps
-     - 48 ps
-     - sign-off, record r13
+     - 290 ps
+     - 42 ps
+     - sign-off, record r14
    * - insertion delay, mean of the registers, FF
-     - 299 ps
-     - 38 ps
-     - sign-off, record r13
-   * - skew in the core domain, SS
-     - 64.1 ps (limit 80)
-     - 0.9 ps
-     - own clock-tree check, record r13
-   * - stream port registers from the mean arrival
-     - within 10.9 ps at every corner (limit 30)
+     - 247 ps
+     - 35 ps
+     - sign-off, record r14
+   * - skew in the core domain, SS / TT / FF
+     - 51.2 / 35.1 / 31.5 ps (limit 80)
+     - 0.9 / 1.0 / 1.2 ps
+     - own clock-tree check, record r14
+   * - clock skew, sign-off's figure
+     - 48.3 ps
      - 
-     - own clock-tree check, record r13
+     - sign-off, record r14
+   * - clock pin slew, SS / TT / FF
+     - 46.8 / 40.7 / 39.5 ps (limit 60)
+     - 17.0 / 12.9 / 11.1 ps
+     - own clock-tree check, record r14
+   * - stream port registers and scan chain ends from the mean arrival
+     - within 12.2 ps at SS, 10.5 at TT, 9.3 at FF (limit 30)
+     - 
+     - own clock-tree check, record r14
    * - all port registers from the mean arrival, scan ports included
-     - within 32.1 ps at SS (sign-off's limit 47.15)
+     - within 10.9 ps at every corner (sign-off's limit 47.15)
      - within 0.6 ps
-     - sign-off, record r13
+     - sign-off, record r14
 
 The insertion delay is taken midway between the early and late arrival of
 each register, with the constraints' 5% OCV. ``clk`` enters at the south edge
-centre and reaches every register through a fishbone trunk. The top's tree
-must balance the block's clock pin against its insertion delay, which the
-timing models give as their clock tree paths (434 to 583 ps at SS without
-OCV, from ``fqv_slice_SS.lib``).
+centre. A one-dimensional H-tree trunk of SLVT buffers halves the strip at
+each level, from the root at the port through four levels to 16 taps, and
+the tree builder drives a local tree from each tap. Each register clock gate
+stands on the trunk's row above the middle of its registers and is fed from
+the level-3 net above it, so it takes a tap's place in the path. Each SRAM's
+gate stands at the macro's clock pin. The top's tree must balance the
+block's clock pin against its insertion delay, which the timing models give
+as their clock tree paths (329 to 455 ps at SS without OCV, from
+``fqv_slice_SS.lib``).
 
 The own clock-tree check holds the registers of the stream ports
-(``s_axis_*``, ``verdict_*``) within 30 ps of the mean late arrival of all
-registers. Sign-off also counts the scan ports' registers. Its worst is the
-last flop of chain 6 (``u_slot3.read_data_q[130]``, which drives
-``scan_out[6]``), 32.1 ps early at SS, so that one register lies outside
-30 ps.
+(``s_axis_*``, ``verdict_*``) and the first and last register of each
+core-clock scan chain within 30 ps of the mean late arrival of all
+registers. Its worst of these 570 registers is
+``u_ingest.u_skid.entry_data_q[132]``, 12.2 ps late at SS. Sign-off takes
+its own set of port registers, 571 in ``func``, and reads the same register
+10.9 ps from the mean at SS. Every chain now ends on an ungated
+register, so no chain end lies outside 30 ps as the end of chain 6 did in
+release 1.1.
 
 Port budgets count from the mean clock arrival at the block's registers, and
 inputs are timed with a BUFx2 driver and outputs with a 5 fF load:
@@ -315,7 +351,9 @@ Scan
 ----
 
 Every flop is a mux-D scan flop. The eight chains were stitched by
-placement (release 1.1 layout, ``3_place/fqv_slice.chains``):
+placement (release 1.2 layout, ``3_place/fqv_slice.chains``), and each ends
+on the register nearest its ``scan_out`` pin that is neither a
+synchronizer's first stage nor behind a clock gate:
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +380,7 @@ Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1 and both clocks at
 inverting output and the stitching adds only buffers, so a chain of odd
 length inverts what it shifts (chains 0, 2, 4 and 7). ``fqv_slice.chains``
 gives the order from ``scan_in`` to ``scan_out``. A shift simulation through
-every chain of the final netlist passed in the recorded run of r13. No test
+every chain of the final netlist passed in the recorded run of r14. No test
 patterns have been generated, and the capture mode is not constrained or
 timed.
 
@@ -351,26 +389,27 @@ Timing models
 
 The models were written from the functional constraints without any
 ``set_driving_cell``, because the timer counts a driver, that of the clock
-port included, into every arc. Each model was then timed in a wrapper with
-every port delay at 0 on the port's clock, and compared arc by arc with the
-block timed flat on its own SPEF at the same corner, with the constraints'
-5% OCV on both sides. The table gives the worst figure of each port group
-(the largest setup, hold and late time, the smallest early time). The
-figures come from the views sessions of release 1.1 (record r13).
+port included, into every arc. The model writer leaves out every arc from
+one output of a cell to another, such as a full adder's CON to SN. The
+views flow therefore times the block flat a second time with those arcs
+disabled, and raises each written model, arc by arc and edge by edge, by
+the difference. On release 1.2 this raises the setup of ``s_axis_tvalid``
+alone, by 5.19 ps (rising input) and 1.32 ps (falling) at SS, 3.44 and
+2.46 ps at TT, and 1.54 and 2.41 ps at FF.
 
-One arc of the 1,436 (359 ports at SS and FF) is outside the check's
-tolerance of 1 ps. The SS model asks 3.5 ps less setup at ``s_axis_tvalid``
-than the flat block (-191.7 against -188.2 ps). The block's worst path there
-starts with a falling input and passes a full adder from its CON output into
-its SN output, an arc between two outputs of one cell, which the model
-writer appears to leave out. That was not proved. The check lists this arc
-with a bound of 4 ps (``flow/model_gaps.tsv``) and fails on any other arc
-over the tolerance. A top that times with the SS model must add 4 ps to the
-setup of ``s_axis_tvalid``. In the block the port meets its 377 ps budget
-with more than 100 ps to spare (timing report). Every other arc is at most
-0.01 ps optimistic and at most 1.3 ps pessimistic, and the FF model has no
-arc over the tolerance. The 33 ports without an arc have none in the flat
-timing either.
+Each model was then timed in a wrapper with every port delay at 0 on the
+port's clock, and compared arc by arc, on both edges at the port, with the
+block timed flat on its own SPEF at the same corner, with the constraints'
+5% OCV on both sides. At SS, TT and FF every one of the 1,436 arcs (359
+ports, four arcs each) lies within the check's tolerance of 1 ps, and the
+list of known gaps is empty. No arc is more than 0.01 ps optimistic, and
+none more than 0.84 ps pessimistic. The 33 ports without an arc have none
+in the flat timing either.
+
+The table gives the worst figure of each port group over both edges (the
+largest setup, hold and late time, the smallest early time). The figures
+come from the views sessions of release 1.2 in the clean checkout of the
+recorded run (record r14). TT was compared as well and is left out here.
 
 .. list-table::
    :header-rows: 1
@@ -384,93 +423,97 @@ timing either.
      - FF model
    * - ``s_axis_tdata[255:0]``
      - setup / hold
-     - -80.4 / 419.5
-     - -80.4 / 419.5
-     - -110.0 / 266.8
-     - -110.0 / 266.8
+     - 7.2 / 304.7
+     - 7.2 / 304.7
+     - -70.8 / 219.6
+     - -70.8 / 219.6
    * - ``s_axis_tvalid``
      - setup / hold
-     - -188.2 / 383.4
-     - -191.7 / 383.4
-     - -145.5 / 256.6
-     - -145.5 / 256.6
+     - -101.9 / 276.3
+     - -101.9 / 276.4
+     - -111.0 / 213.5
+     - -111.0 / 213.5
    * - ``s_axis_tlast``
      - setup / hold
-     - -245.3 / 387.6
-     - -245.3 / 387.6
-     - -184.2 / 259.8
-     - -184.2 / 259.8
+     - -122.5 / 242.3
+     - -122.6 / 242.3
+     - -128.6 / 199.6
+     - -128.6 / 199.6
    * - ``verdict_ready``
      - setup / hold
-     - -109.4 / 411.0
-     - -109.4 / 411.0
-     - -86.8 / 258.7
-     - -86.8 / 258.7
+     - 6.3 / 275.2
+     - 6.3 / 275.2
+     - -38.8 / 202.2
+     - -38.8 / 202.2
    * - ``apb_paddr[11:0]``
      - setup / hold
-     - 619.0 / -23.2
-     - 619.0 / -23.2
-     - 285.9 / -4.3
-     - 286.0 / -4.3
+     - 661.2 / -28.9
+     - 661.2 / -28.9
+     - 303.7 / -5.4
+     - 303.7 / -5.4
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[0]``
      - setup / hold
-     - 526.7 / -21.0
-     - 526.7 / -21.0
-     - 248.3 / -2.5
-     - 248.3 / -2.5
+     - 556.3 / -33.1
+     - 556.3 / -33.1
+     - 262.8 / -7.3
+     - 262.8 / -7.2
    * - ``scan_in[7:0]``
      - setup / hold
-     - 56.6 / 394.5
-     - 56.6 / 394.5
-     - 19.9 / 248.9
-     - 19.9 / 248.9
+     - 60.0 / 259.2
+     - 60.0 / 259.2
+     - 19.7 / 203.2
+     - 19.8 / 203.2
    * - ``s_axis_tready``
      - late / early
-     - 769.4 / 661.5
-     - 770.3 / 661.5
-     - 439.1 / 382.2
-     - 439.7 / 382.1
+     - 585.5 / 500.2
+     - 586.2 / 499.8
+     - 353.0 / 306.4
+     - 353.5 / 306.2
    * - ``verdict_valid``
      - late / early
-     - 785.9 / 672.7
-     - 786.7 / 672.6
-     - 454.0 / 396.2
-     - 454.5 / 395.8
+     - 675.9 / 581.8
+     - 676.3 / 581.5
+     - 409.1 / 358.5
+     - 409.5 / 358.4
    * - ``verdict_data[31:0]``
      - late / early
-     - 798.8 / 622.2
-     - 800.1 / 621.7
-     - 462.9 / 368.0
-     - 463.5 / 368.0
+     - 669.9 / 525.9
+     - 670.3 / 525.5
+     - 407.0 / 333.1
+     - 407.2 / 333.1
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - late / early
-     - 273.5 / 181.1
-     - 273.7 / 181.1
-     - 132.5 / 94.4
-     - 132.6 / 94.4
+     - 282.0 / 171.7
+     - 282.5 / 171.7
+     - 136.6 / 91.1
+     - 136.7 / 91.1
    * - ``scan_out[7:0]``
      - late / early
-     - 816.4 / 182.1
-     - 817.1 / 182.0
-     - 490.8 / 94.9
-     - 491.2 / 94.9
+     - 679.7 / 152.3
+     - 680.5 / 152.3
+     - 398.0 / 80.7
+     - 398.4 / 80.7
 
 A negative setup means that data may arrive after the clock edge at the
 ``clk`` pin. The input registers sit at the north edge, close to their pins,
-and the clock reaches them 437 ps or more after the ``clk`` pin, later than
-the data, so the setup of ``s_axis_tlast`` (-245.3 ps at SS) is correct and
-the flat timing gives the same figure. The hold figures are large for the
-same reason. A top whose tree drives the block's ``clk`` pin earlier than the
+and the clock reaches the registers 329 ps or more after the ``clk`` pin
+without OCV (the shortest clock tree path of the SS model), later than the
+data, so the setup of ``s_axis_tlast`` (-122.5 ps at SS) is correct and the
+flat timing gives the same figure. The hold figures are large for the same
+reason. A top whose tree drives the block's ``clk`` pin earlier than the
 sender's registers by the block's insertion delay covers them.
 
 What the models include:
 
-- the setup and hold of every synchronous input against its clock, with the
-  5% OCV already inside, since a top does not derate timing checks;
+- the setup and hold of every synchronous input against its clock, on each
+  edge, with the 5% OCV already inside, since a top does not derate timing
+  checks;
 - the clock to output of every output, early and late, without OCV. The
   top's own cell-delay derate of 5% on the model gives the flat figure (for
-  ``verdict_valid`` at SS, 749.2 ps in the model becomes 786.7 ps, against
-  785.9 ps flat);
+  a rising ``verdict_valid`` at SS, 644.1 ps in the model becomes 676.3 ps,
+  against 675.9 ps flat);
+- the time that the arcs between two outputs of one cell add, through the
+  raise above;
 - the clock tree paths of both clocks, the minimum period and pulse width,
   and the pin capacitances and transition limits.
 
@@ -495,17 +538,19 @@ Timing of the block
 ``make timing-report`` times the final database on its SPEF at SS in both
 modes, and hold at FF, one corner and mode in each session. The record
 "Slow-corner timing of the release layout" keeps its summary, a few paths
-and the comparison with release 1.0 and with sign-off. Every class of path
-meets in both modes. The worst setup at SS in ``func`` is +17.7 ps, from
-the linear layer's middle gate branch into lane 0's operand register, where
-the unshared clock paths take most of the margin. The worst hold at FF is
-+2.5 ps, on a scan hop between two context banks, where the ECO repairs hold
-to 2 ps on the same extraction as sign-off. Sign-off reads +17.8 and
-+2.5 ps on the same paths (record r13). The inputs keep at least +95.3 ps at
-SS and the outputs +82.0 ps (+142.0 ps in sign-off, which takes the port
-budget's reference pin at another register), and the crossings at least
-+367.8 ps. In ``func`` each reset input reaches only its own synchronizer's
-first stage, with +281.7 ps.
+and the comparison with releases 1.0 and 1.1 and with sign-off. Every class
+of path meets in both modes. The worst setup at SS in ``func`` is +40.0 ps,
+from the linear layer's external partial sums into its late sums, two gated
+branches on one level-3 net whose clock paths share the root, four trunk
+levels and a shared delay buffer. The worst hold at FF is +3.1 ps, from a
+write-data register of slot 1 into its SRAM's ``wd_in[37]``, at the ECO's
+3 ps margin. Sign-off reads +40.6 and +3.1 ps on the same paths (record
+r14). The inputs keep at least +127.8 ps at SS and the outputs +118.8 ps
+(+149.6 ps in sign-off, which takes the port budget's reference pin at
+another register), and the crossings at least +386.5 ps. The slot read
+paths keep +144.5 ps of setup at SS and +10.5 ps of hold at FF. In ``func``
+each reset input reaches only its own synchronizer's first stage, with
++274.8 ps.
 
 Seven-layer stack
 -----------------
@@ -526,9 +571,9 @@ What was not run
 
 - The abstract and the models have not been used in a top-level flow, and
   the abstract has not been routed to.
-- The models cover ``func`` only and were compared at SS and FF, not at TT.
-- The cause of the listed gap at ``s_axis_tvalid`` was not proved.
-- The VDD landing currents of release 1.1 were not broken down.
+- The models cover ``func`` only.
+- The self-test of the models' comparison was not run on the views of
+  release 1.2 (section Hand-off views).
 - No crosstalk or noise analysis was run on the block, and the models carry
   none.
 - The SRAM views are typical only, so the figures that rest on them (the
