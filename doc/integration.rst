@@ -101,10 +101,10 @@ The checks that run with ``make views`` are these:
   (section Timing models below). ``make views-ports-selftest`` shows it
   failing on three bad inputs: the FF model judged against the SS block, a
   listed gap whose arc meets the tolerance, and a copy of the SS model that
-  asks 5 ps less setup of a falling ``s_axis_tvalid``. The self-test was not
-  run on the views of release 1.2. When the raise was added (commit
-  73b0858) it ran on the release 1.1 layout and failed on all three, with
-  721 arcs out on the first and the one changed arc on the third.
+  asks 5 ps less setup of a falling ``s_axis_tvalid``. In the clean-clone
+  CI run of commit 13a4a68, whose flow built the same DEF as the recorded
+  run, it failed on all three on the release 1.2 views: 829 arcs out on the
+  first, one on each of the others.
 - ``views-figures`` requires the clock to output of ``verdict_valid`` and the
   setup of ``s_axis_tvalid`` on its worse edge to fall from SS to TT to FF,
   so that no model holds another corner's figures. On release 1.2 the late
@@ -572,8 +572,6 @@ What was not run
 - The abstract and the models have not been used in a top-level flow, and
   the abstract has not been routed to.
 - The models cover ``func`` only.
-- The self-test of the models' comparison was not run on the views of
-  release 1.2 (section Hand-off views).
 - No crosstalk or noise analysis was run on the block, and the models carry
   none.
 - The SRAM views are typical only, so the figures that rest on them (the
