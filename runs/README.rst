@@ -217,3 +217,23 @@ SDC's uncertainty; hold before repair unless stated.
      - 
      - 68,265 die
      - r14_release_1_2.rst
+   * - release 1.2: make signoff on a clean checkout, recorded, SIGNOFF PASS
+     - 9282af3
+     - GDS, sign-off, own checks
+     - +40.6 (sign-off)
+     - 0
+     - +3.1 at FF after repair
+     - 8 gcell edges, one track each; none after detailed routing
+     - none beyond stock rules
+     - 68,265 die
+     - r14_release_1_2.rst
+   * - release 1.2: signoff run --release on the same layout, SIGNOFF PASS
+     - 4f2d110 (layout of 9282af3)
+     - sign-off with the release bars
+     - +40.6 (sign-off)
+     - 0
+     - +3.1 at FF
+     - none after detailed routing
+     - none beyond stock rules
+     - 68,265 die
+     - r14_release_1_2.rst

@@ -307,6 +307,11 @@ FF, and the raise of ``s_axis_tvalid`` setup, for the full adder arcs that
 the model writer leaves out, is 5.19 ps at SS (rising input), 3.44 at TT
 and 1.54 at FF.
 
+The release run, ``signoff run --release`` in the same checkout at commit
+4f2d110 (which adds the run's ``runs/signoff.csv`` and changes no layout
+input), ended in SIGNOFF PASS on the same layout: 29 checks, the record
+among them with 18 of 18 figures within 2%, in 82 minutes.
+
 Figures against releases 1.1 and 1.0
 ------------------------------------
 
