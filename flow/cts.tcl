@@ -263,9 +263,36 @@ proc snap_to_row {inst x y} {
         }
     }
     lassign $best row left
+
+    # Spares are fixed before the tree is built, so the buffer steps along
+    # its row to the nearest site that none of them holds.
+    set site [[$row getSite] getWidth]
+    set row_y [[$row getBBox] yMin]
+    set spans [expr {[dict exists $::fixed_spans $row_y] ? [dict get $::fixed_spans $row_y] : {}}]
+    for {set step 0} {$step < 200} {incr step} {
+        set candidate [expr {$left + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+        set clear 1
+        foreach span $spans {
+            if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} break
+    }
+    if {!$clear} {
+        error "no free site for [$inst getName] in its row"
+    }
     $inst setOrient [$row getOrient]
-    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setLocation $candidate $row_y
     $inst setPlacementStatus FIRM
+    dict lappend ::fixed_spans $row_y [list $candidate [expr {$candidate + $width}]]
+}
+set fixed_spans {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 set split 0

@@ -76,7 +76,7 @@ $(LAYOUT_DIR)/2_pdn/fqv_slice.odb: \
 	$(call layout_stage,2_pdn,pdn.tcl,$(LAYOUT_DIR)/1_floorplan/fqv_slice.odb)
 
 $(LAYOUT_DIR)/3_place/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/2_pdn/fqv_slice.odb) \
+    $(call layout_sum,$(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/2_pdn/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS PLACEMENT)
 	$(call layout_stage,3_place,place.tcl,$(LAYOUT_DIR)/2_pdn/fqv_slice.odb)
 

@@ -19,6 +19,15 @@ if {![llength $lane_cells]} {
 set_placement_padding -instances $lane_cells -left $lane_padding -right $lane_padding
 puts "placement: [llength $lane_cells] lane cells padded"
 
+# The linear layer's full adders fill a column of gcells to the last track
+# at global route, so they get one site of padding too.
+set adder_cells [get_cells -hierarchical -filter "ref_name =~ $linear_adder_masters" $linear_adder_pattern]
+if {![llength $adder_cells]} {
+    error "no $linear_adder_masters cell matches $linear_adder_pattern"
+}
+set_placement_padding -instances $adder_cells -left $linear_padding -right $linear_padding
+puts "placement: [llength $adder_cells] linear layer adders padded"
+
 # NORTH BAND
 # The band between the tall macros and the north core edge carries the
 # east-west buses past the macro groups. A partial blockage over it keeps
@@ -36,8 +45,62 @@ foreach inst [$block getInsts] {
 }
 puts "placement: $band_count band blockages at $band_density%"
 
+# MACRO EDGES
+# Gcells across a macro's edge keep only part of their tracks, and the last
+# overflow of global route sat in such columns. A strip of lower density
+# along every macro edge that faces logic leaves those tracks to the wires
+# that pass the macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set taken_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set strip [expr {round($edge_strip_width * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set strip_count 0
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {left right} [list [expr {$x0 - $halo - $strip}] [expr {$x0 - $halo}] \
+                               [expr {$x1 + $halo}] [expr {$x1 + $halo + $strip}]] {
+        if {$left < [$core xMin] || $right > [$core xMax]} continue
+        # The strip keeps to the part of the edge that no other macro or
+        # blockage faces, such as a tall macro's edge above a short one.
+        set spans [list [list $y0 $y1]]
+        foreach other [concat $macro_boxes $taken_boxes] {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$other ne $box && $left < $ox1 + $halo && $right > $ox0 - $halo} {
+                set kept {}
+                foreach span $spans {
+                    lassign $span low high
+                    if {$oy0 - $halo > $low} { lappend kept [list $low [expr {min($high, $oy0 - $halo)}]] }
+                    if {$oy1 + $halo < $high} { lappend kept [list [expr {max($low, $oy1 + $halo)}] $high] }
+                }
+                set spans $kept
+            }
+        }
+        foreach span $spans {
+            lassign $span low high
+            if {$high - $low < $strip} continue
+            create_blockage -region [lmap value [list $left $low $right $high] {expr {double($value) / $dbu}}] \
+                -max_density $edge_strip_density
+            incr strip_count
+        }
+    }
+}
+puts "placement: $strip_count macro edge strips at $edge_strip_density%"
+
 # FIRST PLACEMENT
 global_placement -density $place_density
+
+# SPARES
+source $::env(FLOW_DIR)/spares.tcl
 
 # SCAN
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -75,8 +75,29 @@ set v6_cut_pitch 0.078                  ;# V6 cuts 46 nm apart, the deck wants 4
 set place_density 0.45
 set lane_pattern u_engine?*u_lane?*
 set lane_padding 2                      ;# sites on each side
+set linear_adder_pattern u_engine?_*    ;# the linear layer's unnamed cells
+set linear_adder_masters FAx1_*
+set linear_padding 1                    ;# sites on each side
 set band_macro_height 60.0              ;# um, macros with a bus band above them
 set band_density 25                     ;# percent
+set edge_strip_width 2.16               ;# um beyond the halo, about four gcells
+set edge_strip_density 40               ;# percent
+set spare_pitch {24.0 28.0}             ;# um, lattice over the core
+set spare_control {u_apb?* u_cdc?* u_ingest?* u_scheduler?* u_compare?* u_fold?*}
+set spare_arrays {u_engine?*}
+set spare_min_cells 40                  ;# control cells in a window that takes a cluster
+set spare_array_ratio 4                 ;# array cells per control cell above which a window takes none
+set spare_dense_cells 300               ;# control cells in a window that takes two clusters
+set spare_reach 30.0                    ;# um, Manhattan, from a control register to its nearest cluster
+set spare_vt R
+set spare_tie TIELOx1
+set spare_flop SDFHx1
+set spare_registers 2                   ;# clk, in every cluster
+set spare_apb_registers 4               ;# pclk, in the APB cluster
+set spare_gates {INVx1 2 AO32x1 2 AND2x2 1 OR2x2 1 NAND2x1 1 NOR2x1 1 OAI22x1 1 AO21x1 1 XOR2x2 1 AND3x1 1}
+set spare_buffers {BUFx2 1 BUFx4 1}
+set spare_pwdata_gate AO32x1
+set spare_pwdata_pin A1
 set scan_chains_clk 7
 set scan_column_width 3.0
 set scan_sync_pattern *meta_q*
