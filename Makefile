@@ -4,6 +4,7 @@ include tools/tools.mk
 -include tools/scan.mk
 -include tools/bench.mk
 -include tb/formal/formal.mk
+-include eco/eco.mk
 
 TOP := fqv_slice
 BUILD := build
@@ -142,7 +143,7 @@ clean::
 
 # SIGN-OFF
 # The sign-off command judges the routed layout in both modes, and the project's own checks run beside it. A miss
-# of an own check passes only while its key (skew, slvt, utilization, gds_layers, scan_shift) stands in
+# of an own check passes only while its key (skew, slvt, utilization, gds_layers, spares, scan_shift) stands in
 # signoff/pending, and the command's verdict must be PASS or OPEN.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
@@ -167,6 +168,7 @@ signoff:
 	own slvt grep -q '^PASS slvt' $(BUILD)/signoff/cells.log; \
 	own utilization grep -q '^PASS utilization' $(BUILD)/signoff/cells.log; \
 	own skew $(MAKE) --no-print-directory -j 2 check-clock-tree; \
+	own spares $(MAKE) --no-print-directory spare-report; \
 	own scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
 	    SCAN_DIR=$(BUILD)/scan_final
 	@if grep -q 'FAIL' $(SIGNOFF_LOG); then echo "signoff: an own check failed"; exit 1; fi

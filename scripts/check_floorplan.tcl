@@ -203,8 +203,11 @@ if {[catch {
                 }
             }
         }
+        # Spare registers serve whatever unit an ECO gives them, so a
+        # cluster may stand among a channel's registers.
         foreach inst [$block getInsts] {
             if {![string match SDF* [[$inst getMaster] getName]] || ![inside [centre $inst] $area]} continue
+            if {[string match spare_* [plain_name $inst]]} continue
             set owned 0
             foreach owner $owners {
                 if {[string match $owner [plain_name $inst]]} {

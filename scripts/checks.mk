@@ -17,7 +17,7 @@ CHECKS_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 CHECKS_PYTHON_NOTE := $(if $(PYTHON_EXE),,echo "PYTHON_EXE is unset, so python3 runs the GDS check";)
 
 .PHONY: check-gds-layers check-gds-layers-selftest check-clock-tree check-clock-tree-selftest check-cells \
-    check-cells-selftest
+    check-cells-selftest spare-report spare-report-selftest
 
 # GDS LAYERS
 check-gds-layers:
@@ -217,3 +217,20 @@ check-cells-selftest:
 	    fi; \
 	done
 	@echo "check-cells-selftest PASS"
+
+# SPARES
+# The spare list and the chains come from the placement stage, which is the last one allowed to place a spare.
+SPARE_MAX_DISTANCE ?= 45                  # um, from a control register to the nearest spare register of its clock
+SPARE_PLACEMENT ?= build/layout/3_place
+SPARE_DIR ?= $(CHECKS_DIR)/spares
+
+SPARE_RUN = python3 scripts/spare_report.py $(1) $(SPARE_PLACEMENT)/spares.tsv $(SPARE_PLACEMENT)/fqv_slice.chains \
+    --lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) --max-distance $(SPARE_MAX_DISTANCE)
+
+spare-report:
+	$(call SPARE_RUN,$(CHECKS_DEF)) --out $(SPARE_DIR)
+
+# Bad copies of the placed DEF, list and chains must each fail, and the placed inputs must pass.
+spare-report-selftest:
+	@rm -rf $(SPARE_DIR)_selftest
+	$(call SPARE_RUN,$(SPARE_PLACEMENT)/fqv_slice.def) --selftest --out $(SPARE_DIR)_selftest

@@ -56,6 +56,7 @@ step xcheck make xcheck
 step unit make unit unit-selftest
 step bench-sram make -j4 bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest
 step bench-lanes make bench-lanes
+step eco-bench make eco-bench eco-bench-selftest
 step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
@@ -68,6 +69,7 @@ step scan-shift make scan-shift
 step xcheck-netlist make xcheck-netlist xcheck-netlist-selftest
 step gds-layers make check-gds-layers
 step cells make check-cells
+step spares make spare-report spare-report-selftest
 step clock-tree-selftest make check-clock-tree-selftest
 step views make views check-abstract-selftest pin-order-selftest views-ports-selftest
 

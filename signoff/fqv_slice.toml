@@ -95,7 +95,7 @@ sources.VSS = [
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the only writable fields are CONTROL bit 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 1 are never read"
+reason = "the only writable fields are CONTROL bit 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 1 are never read; from release 1.3 each ends on an input of a spare gate of the APB cluster, whose output is open, for a later metal-only ECO (plan, section Spare cells)"
 
 # CROSSINGS
 [[crossing]]
