@@ -206,38 +206,9 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
     -max_sink_slew $sink_slew_max
 
 
-# LEAVES TO THEIR REGISTERS
-# Where rows are full, the tree builder leaves a leaf buffer far from its
-# registers, with a slow edge at the far end. Such a leaf moves to the
-# middle of its registers, and the legalizer takes it to the nearest room.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
-    if {abs($x - $buffer_x) + abs($y - $buffer_y) > $leaf_reach * $dbu} {
-        new_location $inst $x $y
-        incr moved
-    }
-}
-detailed_placement
-puts "cts: $moved leaf buffers moved to their registers"
-
-# FAR REGISTERS
-# In the channels between SRAMs the leaf still ends at the channel mouth,
-# with a wire down the whole channel whose slow edge is the wire's own.
-# The registers far from a leaf get a buffer of their own amid them, fed
-# beside the leaf. It is fixed in its row, and the legalizer moves the
-# cells under it.
+# FIXED SITES
+# Buffers that must stand at one place take the nearest free site of any
+# row, fixed there, and the legalizer moves the cells under them.
 proc snap_to_row {inst x y} {
     set width [[$inst getMaster] getWidth]
     set cap [[[ord::get_db] findMaster $::tap_master] getWidth]
@@ -294,6 +265,49 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
+# BUFFERS TO THEIR LOADS
+# Where rows are full, the tree builder leaves a buffer far from its loads,
+# with a slow edge at the far end (slot 3's read gate had its first buffer
+# 70 um from its leaves). Such a buffer moves to the middle of its loads:
+# leaves first, which the legalizer takes to the nearest room, and then the
+# buffers above them, which are fixed on the nearest free site.
+proc load_centre {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set moved 0
+foreach pattern {{^clkbuf_leaf_[0-9]} {^clkbuf_[0-9]}} {
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        lassign [load_centre $inst] x y
+        lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $leaf_reach * $dbu} continue
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            new_location $inst $x $y
+        } else {
+            snap_to_row $inst $x $y
+        }
+        incr moved
+    }
+    detailed_placement
+}
+puts "cts: $moved tree buffers moved to their loads"
+
+# FAR REGISTERS
+# In the channels between SRAMs the leaf still ends at the channel mouth,
+# with a wire down the whole channel whose slow edge is the wire's own.
+# The registers far from a leaf get a buffer of their own amid them, fed
+# beside the leaf. It is fixed in its row, and the legalizer moves the
+# cells under it.
 
 set split 0
 foreach inst [$block getInsts] {
