@@ -16,6 +16,13 @@ change alone: reset, scan, an SRAM written and read in back-to-back cycles,
 the gate's enable timing and the reset pins' reach were worked through
 cycle by cycle. C2 and C3 are what that review found.
 
+Rows E1 onwards review the plan for releases 1.3 and 1.4: spare cells in
+the base, and the stop-on-reject change made later as a metal-only ECO on
+that base. The change's rules were worked through against the positions of
+the registers that it touches (the verdict handshake at the south edge,
+``s_axis_tready``'s register at the north edge, the APB write data), and the
+ECO's rebuild and frozen check against what the base keeps.
+
 Rows D1 onwards review the change of release 1.1, which makes every
 register that takes a macro's read data load only in the cycle in which
 that data is valid. The change's description and the RTL that it touches
@@ -249,3 +256,33 @@ the figures of 1.2.
      - The new gates take the domain's reset like every other gate, and the digest strobe register has a reset.
      - RTL
      - fixed before implementation
+   * - E1
+     - ``s_axis_tready`` comes straight from its register at the north edge, and the verdict handshake is at the south edge, so a rule that drops tready in the cycle of a rejected verdict cannot hold without a path from ``verdict_ready`` across the strip to tready's register.
+     - serious
+     - The change states its rule in ``clk`` edges through registers: STOPPED is set at the edge that takes the rejected verdict and tready falls at the next edge, so no port pin reaches tready's register.
+     - ``make eco-bench`` (directed runs ``stop_edge`` and ``stop_mixed``, in CI on the patched copy); ``make eco-bench-selftest`` fails them with tready one edge early and one edge late
+     - the directed runs pass on the patched RTL; the layout ECO is not yet made, so the path's timing is not yet measured
+   * - E2
+     - Only ``apb_pwdata[0]`` is held on the APB side of the register crossing, so CONTROL[1] needs a ``pclk`` register that no base of release 1.2 has, and a new crossing into ``clk``.
+     - moderate
+     - The base carries four ``pclk`` spare registers in the APB cluster, on the ``pclk`` chain; the patch holds ``apb_pwdata[1]`` beside bit 0 and crosses it by the crossing's own handshake.
+     - ``make spare-report`` (four ``pclk`` spares within 18.4 um of every APB register); the ECO's sign-off configuration lists the crossing
+     - spares in the base; the ECO's crossing entry is not yet written
+   * - E3
+     - An ECO that edits ``rtl/`` and ``tb/`` in place leaves no way to rebuild the base that it starts from.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay frozen; the change is ``eco/stop_on_reject.patch``, which make applies to a copy.
+     - ``make eco-source``, which fails on a patch that applies only with fuzz or offsets; ``tb/`` shows an empty diff against release 1.2
+     - done
+   * - E4
+     - A frozen check against a base rebuilt in the same run proves nothing about the released base unless that base is pinned.
+     - moderate
+     - The SHA-256 of the release 1.3 DEF and GDS is committed, and the ECO stops when the rebuilt base differs.
+     - the base comparison ahead of the ECO, with a self-test on an altered DEF
+     - not yet: release 1.3 is not signed off, so no checksum is committed
+   * - E5
+     - ``apb_pwdata[1]`` ends at an M5 pin with no wire, so an ECO that holds M5 to M7 cannot reach it; and the router moves clock trunks and neighbours on a routed database, so held layers need the changed nets routed alone.
+     - serious
+     - The base brings each of ``apb_pwdata[31:1]`` down to the first input of a spare AO32x1 in the APB cluster; the ECO is to route its changed nets alone, with every other net held.
+     - ``make spare-report`` (each write-data gate's A1 traced to its port); the ECO's frozen check on M5 to M7
+     - the wires are in the base; the ECO and its frozen check are not yet run

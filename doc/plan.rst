@@ -576,6 +576,76 @@ chain 7 on ``pclk``, stitched by placement. Each chain ends on the register
 nearest its ``scan_out`` pin that is neither a synchronizer's first stage
 nor behind a clock gate. ASAP7's SDFH has only QN, so chains invert.
 
+Spare cells
+-----------
+
+From release 1.3 the base carries spare cells, so that a functional change
+after tape-out needs new metal masks only. A late fix of control logic
+takes a few registers and a few tens of gates in one or two units. We keep
+about 1% of the placed cells spare, which allows several such fixes in
+every control unit while it costs about 0.4% of the core area and no
+routing resource worth counting.
+
+The mix follows the control units of the release 1.2 synthesis (APB,
+register crossing, ingest, scheduler, compare and fold), counted by
+``scripts/control_mix.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - share
+     - spares in a cluster
+   * - DFFHQNx1 (scan twin SDFHx1)
+     - 29.2%
+     - 2 on ``clk``, and 4 on ``pclk`` in the APB cluster
+   * - INVx1
+     - 24.7%
+     - 2
+   * - AO32x1
+     - 13.9%
+     - 2, and one for each of 31 write-data bits in the APB cluster
+   * - AND2x2, OAI22x1, OR2x2, AO331x1, XOR2x2, AO21x1, AO221x1, AND3x1, NAND2x1
+     - 4.6% to 1.1%
+     - 1 each
+   * - BUFx2, BUFx4
+     - (repair)
+     - 1 each, for hold and for drive
+   * - TIELOx1
+     - 
+     - 1, holding every spare input of the cluster low
+
+Spares are RVT, as most control cells are. Spare registers are scan
+registers with D tied low. They are stitched into the chains like any
+register, so an ECO that takes one into use keeps the chain, and they
+take their clock ungated from the tree of ``clk`` or ``pclk``. Spare gates
+and buffers have their inputs on the cluster's tie net and their outputs
+open. The write-data inputs ``apb_pwdata[31:1]``, which the RTL does not
+read, each end on the first input (A1) of one AO32x1 of the APB cluster,
+so that an ECO can use a write-data bit with the wire from its M5 pin
+already in the base.
+
+Clusters stand on a lattice of 24 x 28 um windows over the core, placed
+after the first global placement. A window with at least 40 control cells
+takes a cluster at the control cell nearest the middle of its control
+cells, and two (its west and east halves) from 300 control cells. A window
+whose lane or linear layer cells outnumber its control cells four times
+takes none, so the clusters keep out of the engine's arrays, where global
+route is full. Every control register that is then more than 30 um
+(Manhattan) from a cluster gets a cluster of its own, and the APB cluster
+stands among the ``pclk`` registers. In the layout the largest distance
+from a register of a control unit to a spare register of its clock must be
+at most 45 um, because registers still move after the clusters are fixed.
+
+Spares are placed FIRM on legal sites before the timing-driven placement,
+which works round them. Spare gates, ties and tie nets are dont_touch, so
+no repair, sizing or sweep changes them. Spare registers are not, since
+the tree builder refuses a sink that it may not touch, and nothing else
+in the flow changes them. ``make spare-report`` lists every spare with its
+type, clock, chain and place, checks that each still stands as placed with
+its inputs tied and its outputs open, and gives the distance per unit.
+
 Power grid
 ----------
 

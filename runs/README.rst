@@ -237,3 +237,33 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r14_release_1_2.rst
+   * - trial s1: spares and padding on the linear layer's adders, to GDS
+     - 0f17646 without the macro edge strips
+     - final (the stage refused tie nets named like their cells)
+     - +43.2 after detailed routing (flow)
+     - 0
+     - +3.0 at FF after repair (flow)
+     - 10 gcell edges, one track each
+     - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst
+   * - trial s3: s1 and strips at five macro edges, to GDS
+     - 0f17646
+     - GDS; own clock-tree check failed (89.5 ps of skew at SS)
+     - +43.2 after detailed routing (flow)
+     - 0
+     - +3.0 at FF after repair (flow)
+     - 10 gcell edges, one track each
+     - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst
+   * - trial s6: s3 and tree buffers moved to their loads, to GDS
+     - 51a01ab
+     - GDS; sign-off running
+     - +35.1 after detailed routing (flow)
+     - 0
+     - +3.5 at FF after repair (flow)
+     - 4 gcell edges, one track each
+     - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst

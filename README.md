@@ -46,6 +46,36 @@ within 2%), with nothing open.
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (survivors 22, 104, 105, 106, see r13) | met |
 | coverage | 90% of lines and branches | 99.75% lines, 99.40% branches | met |
 
+## Work since release 1.2 (release 1.3, not yet signed off)
+
+The table above is release 1.2's. From commit 0f17646 the flow on main
+builds the base of release 1.3, which carries spare cells so that a later
+functional change needs new metal masks only (plan, section Spare cells;
+record [r15](runs/r15_spare_base.rst)). Release 1.2 itself rebuilds from
+commit b72f957.
+
+- 64 clusters of spares, 1,123 cells (1.2% of the standard cells, 139.4
+  um2): two `clk` scan registers on the chains in each, twelve gates, two
+  buffers and a tie cell, and in the APB cluster four `pclk` registers and
+  31 AO32x1 gates whose first inputs take `apb_pwdata[31:1]`. No control
+  register lies more than 32.1 um from a spare register of its clock.
+  `make spare-report` checks them; equivalence, structure, crossings and
+  the scan shift pass with them in.
+- One site of padding on the linear layer's full adders, and density
+  strips along the macro edges that face logic. The adder column of 1.2's
+  overflow is clear, but 2 to 10 other gcell edges stayed one track over in
+  six trials (4 on the current layout).
+- Every tree buffer moves to the middle of its loads after the tree is
+  built (51a01ab); without that, the spares left slot 3's read gate with
+  its first buffer 70 um away and 89.5 ps of skew at SS.
+- `eco/` holds the functional part of release 1.4 (stop on reject) as a
+  patch that make applies to a copy of the frozen sources; `make eco-bench`
+  runs its ten directed tests there (in CI). The layout ECO is not yet made.
+
+The sign-off of the new layout, its record and release runs, the clock
+study and the views are not yet run, so no figure of release 1.3 is signed
+off.
+
 ## What changed since release 1.1
 
 Release 1.0 is commit d5a1ae4 (layout of fe07b28, record r11). Release 1.1
@@ -88,12 +118,14 @@ and integration notes (`doc/integration.rst`).
 
 Open, and not required by the sign-off:
 
-- Global route ends with 8 gcell edges one track over their adjusted
-  capacity (1.1: 15), all in one column of the linear layer's adder array;
-  the plan asked for none before detailed routing. More congestion rounds,
-  a lower reserve on M2 to M4 and padding around the gcells left 6 to 10
-  (record r14). The detailed router leaves no violation. Listed in
-  `signoff/pending` as a project row.
+- Global route ends with gcell edges one track over their adjusted
+  capacity: 8 on release 1.2, all in one column of the linear layer's adder
+  array, and 4 on the current base of release 1.3, elsewhere; the plan asks
+  for none before detailed routing. More congestion rounds, a lower reserve
+  on M2 to M4, padding around the gcells (record r14), padding on the
+  adders, density strips at the macro edges and cutting M2 to M4 over the
+  macros (record r15) left 2 to 10. The detailed router leaves no
+  violation. Listed in `signoff/pending` as a project row.
 - Mutants 22, 104, 105 and 106 survive sign-off's mutant check. 22 (the
   ring's write enable stuck at 1) shows at no port of the slice and is
   caught by the ring's directed unit test; 104 differs only in data while
