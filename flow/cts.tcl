@@ -271,7 +271,10 @@ foreach inst [$block getInsts] {
 # with a slow edge at the far end (slot 3's read gate had its first buffer
 # 70 um from its leaves). Such a buffer moves to the middle of its loads:
 # leaves first, which the legalizer takes to the nearest room, and then the
-# buffers above them, which are fixed on the nearest free site.
+# buffers above them, which are fixed on the nearest free site. A buffer
+# above the leaves moves only beyond the far reach, since nearer ones stand
+# where the tree builder balanced its branches (moved at the leaf reach,
+# context 0's registers spread over 34 ps).
 proc load_centre {inst} {
     set xs {}
     set ys {}
@@ -290,8 +293,9 @@ foreach pattern {{^clkbuf_leaf_[0-9]} {^clkbuf_[0-9]}} {
         if {![regexp $pattern [$inst getName]]} continue
         lassign [load_centre $inst] x y
         lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
-        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $leaf_reach * $dbu} continue
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
+        set leaf [string match clkbuf_leaf_* [$inst getName]]
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= ($leaf ? $leaf_reach : $far_reach) * $dbu} continue
+        if {$leaf} {
             new_location $inst $x $y
         } else {
             snap_to_row $inst $x $y
