@@ -19,6 +19,7 @@ CLASSES = [
     "hold buffers",
     "repair buffers and remapped gates",
     "port and scan buffers",
+    "spare cells",
     "fill, decap, tap and tie",
     "SRAM macros, Liberty",
     "SRAM macros, added at full access",
@@ -39,6 +40,8 @@ class BreakdownError(Exception):
 def classify(name, cell, macros):
     if cell in macros:
         return "SRAM macros, Liberty"
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith(PHYSICAL_CELLS):
         return "fill, decap, tap and tie"
     if cell.startswith("ICG"):

@@ -86,8 +86,11 @@ def main():
         if index is None or top_cell.begin_shapes_rec(index).at_end():
             fail(f"no shape on {name}: the routing or its vias were lost")
 
+    # No time stamps, so that the same layout streams to the same bytes and
+    # a released base can be pinned by its checksum.
     save = kdb.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     result.write(args.out, save)
     print(f"stream: wrote {args.out}, {len(placed)} cell kinds, {len(empty)} empty")
 
