@@ -98,6 +98,7 @@ set spare_gates {INVx1 2 AO32x1 2 AND2x2 1 OR2x2 1 NAND2x1 1 NOR2x1 1 OAI22x1 1 
 set spare_buffers {BUFx2 1 BUFx4 1}
 set spare_pwdata_gate AO32x1
 set spare_pwdata_pin A1
+set spare_port_buffer BUFx2             ;# at each write-data pin, ahead of its spare gate
 set scan_chains_clk 7
 set scan_column_width 3.0
 set scan_sync_pattern *meta_q*

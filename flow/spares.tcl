@@ -339,6 +339,8 @@ for {set index 0} {$index < [llength $targets]} {incr index} {
 
     # Write-data bits that the RTL leaves unread end on a spare gate's
     # first input, so that an ECO can take them without metal at the pins.
+    # Each meets a buffer at its pin first, as every switching port does;
+    # the port placement's buffers leave these ports alone.
     if {$index == 0} {
         for {set bit 1} {$bit < 32} {incr bit} {
             set port [$block findBTerm "apb_pwdata\[$bit\]"]
@@ -350,7 +352,14 @@ for {set index 0} {$index < [llength $targets]} {incr index} {
                 error "apb_pwdata\[$bit\] is read by the design, so it needs no spare"
             }
             set gate [add_spare $cluster [format "spare_%s_pwdata%02d" $cluster $bit] $spare_pwdata_gate $target $tie]
-            [$gate findITerm $spare_pwdata_pin] connect $net
+            set buffer [odb::dbInst_create $block [spare_master $spare_port_buffer] [format "pwdata_buffer%02d" $bit]]
+            set buffered [odb::dbNet_create $block [format "pwdata_spare%02d" $bit]]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+            [$gate findITerm $spare_pwdata_pin] connect $buffered
+            set pin [$port getBBox]
+            place_spare $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core yMin] + $row_height}]
+            lappend untouched $buffer $net $buffered
             incr spare_count
         }
     }
