@@ -622,7 +622,8 @@ register, so an ECO that takes one into use keeps the chain, and they
 take their clock ungated from the tree of ``clk`` or ``pclk``. Spare gates
 and buffers have their inputs on the cluster's tie net and their outputs
 open. The write-data inputs ``apb_pwdata[31:1]``, which the RTL does not
-read, each end on the first input (A1) of one AO32x1 of the APB cluster,
+read, each meet a BUFx2 at their pin, as every switching port meets a
+buffer, and end on the first input (A1) of one AO32x1 of the APB cluster,
 so that an ECO can use a write-data bit with the wire from its M5 pin
 already in the base.
 

@@ -114,7 +114,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 set layer_adjustments {M2-M4 0.2 M5-M7 0.1}
-set route_setup_margin 0.0
+set route_setup_margin 40.0             ;# ps at SS, on the router's estimate
 set route_hold_margin 5.0               ;# ps, at FF
 set route_threads 8
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2}   ;# ohms a cut, the kit's
