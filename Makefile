@@ -5,6 +5,7 @@ include tools/tools.mk
 -include tools/bench.mk
 -include tb/formal/formal.mk
 -include eco/eco.mk
+-include eco/base.mk
 
 TOP := fqv_slice
 BUILD := build
