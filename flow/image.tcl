@@ -50,6 +50,19 @@ if {[info exists ::env(IMAGE_FILE)]} {
     save_image -area $area -width $width $::env(IMAGE_FILE)
 }
 
+# SPARES
+# The spare cells alone, over the placement, show the lattice of clusters.
+if {[info exists ::env(SPARE_IMAGE)]} {
+    gui::clear_highlights -1
+    set found [select -type Inst -name spare_* -highlight 0]
+    if {!$found} {
+        error "no spare cell in the layout"
+    }
+    puts "image: $found spare cells"
+    gui::clear_selections
+    save_image -area $area -width $width $::env(SPARE_IMAGE)
+}
+
 # CONGESTION
 # With a congestion report, the overflowing gcells of the router are drawn as markers over the placement.
 if {[info exists ::env(CONGESTION_FILE)]} {

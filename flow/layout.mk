@@ -170,8 +170,13 @@ $(LAYOUT_DIR)/fqv_slice_small.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(
 	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/9_final/fqv_slice.def IMAGE_FILE=$@ IMAGE_WIDTH=900 $(LAYOUT_IMAGE) \
 	    > $(LAYOUT_DIR)/9_final/image_small.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/image_small.log; rm -f $@; exit 1; }
 
+$(LAYOUT_DIR)/fqv_slice_spares.png: $(call layout_sum,$(LAYOUT_FLOW)/image.tcl $(LAYOUT_DIR)/9_final/fqv_slice.odb)
+	$(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/9_final/fqv_slice.def SPARE_IMAGE=$@ $(LAYOUT_IMAGE) \
+	    > $(LAYOUT_DIR)/9_final/image_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/9_final/image_spares.log; rm -f $@; exit 1; }
+
 .PHONY: layout-image
-layout-image: $(LAYOUT_DIR)/fqv_slice.png $(LAYOUT_DIR)/fqv_slice_routed.png $(LAYOUT_DIR)/fqv_slice_small.png
+layout-image: $(LAYOUT_DIR)/fqv_slice.png $(LAYOUT_DIR)/fqv_slice_routed.png $(LAYOUT_DIR)/fqv_slice_small.png \
+    $(LAYOUT_DIR)/fqv_slice_spares.png
 
 # GLOBAL ROUTE
 # Outside CI. The congestion picture shows the overflowing gcells over the placement.
