@@ -1,17 +1,17 @@
 name,figure,value
 fqv_slice,bench_lanes,2
 fqv_slice,bench_query_cycles,29318
-fqv_slice,cell_area_um2,14063.8
+fqv_slice,cell_area_um2,14634.9
 fqv_slice,core_area_um2,62401.4
 fqv_slice,die_area_um2,68265.1
 fqv_slice,excepted_endpoints,284
 fqv_slice,exceptions,12
-fqv_slice,hold_slack_ns,0.003066
+fqv_slice,hold_slack_ns,0.00297
 fqv_slice,max_delays_ns,10.943
 fqv_slice,period_ns,0.943
-fqv_slice,power_mw,79.6145
+fqv_slice,power_mw,81.2012
 fqv_slice,query_lane_cycles,58636
-fqv_slice,setup_slack_ns,0.040601
+fqv_slice,setup_slack_ns,0.058152
 fqv_slice,synth_cells,75939
-fqv_slice,timed_endpoints,68244
-fqv_slice,wire_length_um,1.48875e+06
+fqv_slice,timed_endpoints,68508
+fqv_slice,wire_length_um,1.52897e+06
