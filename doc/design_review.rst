@@ -266,7 +266,7 @@ the figures of 1.2.
      - Only ``apb_pwdata[0]`` is held on the APB side of the register crossing, so CONTROL[1] needs a ``pclk`` register that no base of release 1.2 has, and a new crossing into ``clk``.
      - moderate
      - The base carries four ``pclk`` spare registers in the APB cluster, on the ``pclk`` chain; the patch holds ``apb_pwdata[1]`` beside bit 0 and crosses it by the crossing's own handshake.
-     - ``make spare-report`` (four ``pclk`` spares within 18.4 um of every APB register); the ECO's sign-off configuration lists the crossing
+     - ``make spare-report`` (four ``pclk`` spares within 17.7 um of every APB register in release 1.3); the ECO's sign-off configuration lists the crossing
      - spares in the base; the ECO's crossing entry is not yet written
    * - E3
      - An ECO that edits ``rtl/`` and ``tb/`` in place leaves no way to rebuild the base that it starts from.
@@ -279,7 +279,7 @@ the figures of 1.2.
      - moderate
      - The SHA-256 of the release 1.3 DEF and GDS is committed, and the ECO stops when the rebuilt base differs.
      - the base comparison ahead of the ECO, with a self-test on an altered DEF
-     - not yet: release 1.3 is not signed off, so no checksum is committed
+     - the sums of release 1.3's recorded layout are committed (60a6c1b); CI rebuilt that layout and matched them, and the self-test fails on a DEF with one coordinate changed; the ECO itself is not yet run
    * - E5
      - ``apb_pwdata[1]`` ends at an M5 pin with no wire, so an ECO that holds M5 to M7 cannot reach it; and the router moves clock trunks and neighbours on a routed database, so held layers need the changed nets routed alone.
      - serious

@@ -8,11 +8,44 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. They describe release 1.2, the
-layout of commit 9282af3. The figures come from the recorded sign-off run of
-that commit (record r14, SIGNOFF PASS) and from the hand-off views and the
-timing report made from its layout in the same clean checkout. Each table
-names its source.
+These notes are written for the chip team. They describe release 1.3, the
+layout of commit 1ab2b90, the base with spare cells. The figures in the
+section on changes come from the recorded sign-off run of that commit
+(record r15) and from the hand-off views and the timing report made from
+the same layout, whose DEF and GDS carry the SHA-256 in
+``eco/base.sha256``. The sections after it still give release 1.2's
+figures (layout of commit 9282af3, record r14) where they name that
+release; their rules and structure hold for 1.3.
+
+Changes from release 1.2
+------------------------
+
+Release 1.2 was commit b72f957 with the layout of 9282af3 (record r14).
+Release 1.3 keeps the RTL, floorplan, grid, clock plan and testbench and
+adds spare cells for later metal-only changes (plan, section Spare
+cells). For a top that used 1.2:
+
+- The abstract is the same file as release 1.2's, and the pin order is
+  unchanged.
+- ``apb_pwdata[31:1]`` now each drive a BUFx2 at the pin, ahead of a spare
+  gate, so each presents 1.06 fF at SS (0 in 1.2). No register reads them,
+  and their timing arcs stay empty.
+- 1,123 spare cells in 64 clusters (139.4 um2), among them 128 scan
+  registers on ``clk`` and 4 on ``pclk``, stitched into the chains. Chain
+  lengths changed (2,295 or 2,296 per ``clk`` chain, 57 on ``pclk``), so test
+  patterns must be made from this release's ``fqv_slice.chains``.
+- Setup is repaired to a 40 ps margin at global route, and the core
+  clock's paths gain 17.8 ps at SS in the timing report (+57.8 ps). The
+  clock skew at SS grew from 51.2 to 62.1 ps in the own check, and the
+  registers' clock arrivals at SS now span 346.5 to 404.3 ps with a mean
+  of 372.9 ps in the timing report, against which the top's tree must be
+  balanced again.
+- The timing models show no gap over 1 ps against flat timing at SS, TT or
+  FF.
+- The GDS is written without time stamps, so the same layout always
+  streams to the same bytes.
+- The ECO of release 1.4 is to start from this base and change metal only
+  (``eco/``).
 
 Changes from release 1.1
 ------------------------

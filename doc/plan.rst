@@ -638,6 +638,8 @@ route is full. Every control register that is then more than 30 um
 stands among the ``pclk`` registers. In the layout the largest distance
 from a register of a control unit to a spare register of its clock must be
 at most 45 um, because registers still move after the clusters are fixed.
+In the layout of release 1.3 it is 34.4 um, in the compare unit (record
+r15).
 
 Spares are placed FIRM on legal sites before the timing-driven placement,
 which works round them. Spare gates, ties and tie nets are dont_touch, so

@@ -257,13 +257,43 @@ SDC's uncertainty; hold before repair unless stated.
      - none after detailed routing
      - 68,265 die
      - r15_spare_base.rst
-   * - trial s6: s3 and tree buffers moved to their loads, to GDS
+   * - trial s6: s3 and tree buffers moved to their loads, to GDS and sign-off
      - 51a01ab
-     - GDS; sign-off running
+     - sign-off FAIL on electrical (port_buffers), all else passed; own skew 57.1 ps at SS
      - +35.1 after detailed routing (flow)
      - 0
      - +3.5 at FF after repair (flow)
      - 4 gcell edges, one track each
      - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst
+   * - trial s7: only far tree buffers moved, to GDS
+     - 75b7c3b
+     - GDS and own checks; own skew 47.6 ps at SS
+     - +34.6 after detailed routing (flow)
+     - 0
+     - +3.2 at FF after repair (flow)
+     - 6 gcell edges, one track each
+     - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst
+   * - trial s8: a buffer at each write-data pin, to GDS
+     - a26c0ff
+     - GDS; setup too low for the aim, sign-off stopped
+     - +18.4 after detailed routing (flow)
+     - 0
+     - +3.0 at FF after repair (flow)
+     - 12 gcell edges, one track each
+     - none after detailed routing
+     - 68,265 die
+     - r15_spare_base.rst
+   * - release 1.3: recorded run, make signoff --record on a clean checkout, SIGNOFF PASS
+     - 1ab2b90
+     - sign-off and own checks, all passed
+     - +58.2 (sign-off)
+     - 0
+     - +3.0 at FF
+     - 8 gcell edges, one track each; none after detailed routing
+     - none beyond stock rules
      - 68,265 die
      - r15_spare_base.rst

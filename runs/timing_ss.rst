@@ -1,22 +1,24 @@
 Slow-corner timing of the release layout
 ========================================
 
-The final database of release 1.2 (commit 9282af3), built on a clean
-checkout and judged by ``make signoff`` in the recorded run of r14, timed by
-``make timing-report`` on the wires that the final stage extracts
-(``9_final/fqv_slice.spef``, which is also the hand-off SPEF). Each session
-loads one corner and one mode. The four worst paths of every endpoint are
-sorted into classes by their ends, because with a ``group_path`` for each
-class the timer put one path into two groups. The full reports, with the
-five worst paths of each class, stand in ``build/views/timing``. The
-release 1.0 and 1.1 figures further down come from the same target, with
-the same script and constraints, run on the layouts of commits fe07b28 and
-293d044.
+The final database of release 1.3 (commit 1ab2b90, the base with spare
+cells), timed by ``make timing-report`` on the wires that the final stage
+extracts (``9_final/fqv_slice.spef``, which is also the hand-off SPEF).
+The layout is the one that the recorded run of r15 judges; the report was
+made from the same layout built in a scratch checkout of the same flow
+inputs, whose DEF and GDS carry the same SHA-256 (``eco/base.sha256``).
+Each session loads one corner and one mode. The four worst paths of every
+endpoint are sorted into classes by their ends, because with a
+``group_path`` for each class the timer put one path into two groups. The
+full reports, with the five worst paths of each class, stand in
+``build/views/timing``. The figures of releases 1.0 to 1.2 further down
+come from the same target, with the same script and constraints, run on
+the layouts of commits fe07b28, 293d044 and 9282af3.
 
 Summary
 -------
 
-Worst slack in ps, release 1.2. No endpoint fails in any session. An
+Worst slack in ps, release 1.3. No endpoint fails in any session. An
 endpoint is a data, scan or macro input pin, so a scan flop counts twice.
 An endpoint whose four worst paths start both at a slot's read register and
 at other ``clk`` registers counts in both of those classes.
@@ -25,16 +27,16 @@ at other ``clk`` registers counts in both of those classes.
 class                          endpoints  SS func   SS shift  FF func  FF shift
                                (SS func)  setup     setup     hold     hold
 =============================  =========  ========  ========  =======  =======
-clk, register to register         28,975  +40.0     +9,097.0  +5.3     +5.3
-slot read to transport (clk)       1,468  +144.5    +9,201.5  +10.5    +10.5
-pclk, register to register            61  +4,455.2  +9,628.4  +20.2    +20.2
-input to register                    603  +127.8    +5,258.9  +7.6     +7.6
-register to output                    76  +118.8    +4,647.3  +45.4    +45.4
-from a macro                       1,885  +401.5    +9,458.5  +139.9   +139.9
-to a macro                         2,078  +231.2    +9,288.2  +3.1     +3.1
-clk to pclk                           34  +710.4    +9,767.4
-pclk to clk                           37  +386.5    +9,443.5
-from a reset input                     2  +274.8    +5,085.4  +23.9    +23.9
+clk, register to register         29,103  +57.8     +9,114.8  +4.3     +4.3
+slot read to transport (clk)       1,475  +170.0    +9,227.0  +11.5    +11.5
+pclk, register to register            65  +4,479.4  +9,625.5  +19.4    +19.4
+input to register                    604  +110.8    +5,274.9  +12.0    +12.0
+register to output                    76  +132.9    +4,661.9  +44.8    +44.8
+from a macro                       1,885  +407.4    +9,464.4  +147.3   +147.3
+to a macro                         2,078  +246.2    +9,303.2  +3.0     +3.0
+clk to pclk                           34  +677.5    +9,734.5
+pclk to clk                           37  +366.0    +9,423.0
+from a reset input                     2  +261.4    +5,085.5  +28.6    +28.6
 =============================  =========  ========  ========  =======  =======
 
 The slot read class runs from the slots' read registers (``read_data_q``) to
@@ -43,26 +45,34 @@ branch. No path runs from an input straight to an output. In ``func`` each
 reset input reaches only its own synchronizer's first stage (two endpoints).
 In ``shift`` the pins bypass the synchronizers and reach 2,535 endpoints.
 
-Against releases 1.0 and 1.1
-----------------------------
+Against releases 1.0 to 1.2
+---------------------------
 
 Worst slack in ps, in ``func``.
 
-=============================  ========  ========  ========  ========  ========  ========
-class                          SS setup  SS setup  SS setup  FF hold   FF hold   FF hold
-                               1.0       1.1       1.2       1.0       1.1       1.2
-=============================  ========  ========  ========  ========  ========  ========
-clk, register to register      +29.5     +17.7     +40.0     +2.5      +2.5      +5.3
-slot read to transport (clk)   +135.3    +136.4    +144.5    +7.9      +7.8      +10.5
-pclk, register to register     +4,482.5  +4,475.1  +4,455.2  +19.8     +20.1     +20.2
-input to register              +123.9    +95.3     +127.8    +3.1      +2.7      +7.6
-register to output             +116.3    +82.0     +118.8    +41.1     +50.4     +45.4
-from a macro                   +335.9    +345.0    +401.5    +148.9    +130.6    +139.9
-to a macro                     +174.2    +201.4    +231.2    +2.3      +3.2      +3.1
-clk to pclk                    +589.5    +605.6    +710.4
-pclk to clk                    +377.0    +367.8    +386.5
-from a reset input             +267.7    +281.7    +274.8    +10.6     +10.8     +23.9
-=============================  ========  ========  ========  ========  ========  ========
+=============================  ========  ========  ========  ========  ========  ========  ========  ========
+class                          SS setup  SS setup  SS setup  SS setup  FF hold   FF hold   FF hold   FF hold
+                               1.0       1.1       1.2       1.3       1.0       1.1       1.2       1.3
+=============================  ========  ========  ========  ========  ========  ========  ========  ========
+clk, register to register      +29.5     +17.7     +40.0     +57.8     +2.5      +2.5      +5.3      +4.3
+slot read to transport (clk)   +135.3    +136.4    +144.5    +170.0    +7.9      +7.8      +10.5     +11.5
+pclk, register to register     +4,482.5  +4,475.1  +4,455.2  +4,479.4  +19.8     +20.1     +20.2     +19.4
+input to register              +123.9    +95.3     +127.8    +110.8    +3.1      +2.7      +7.6      +12.0
+register to output             +116.3    +82.0     +118.8    +132.9    +41.1     +50.4     +45.4     +44.8
+from a macro                   +335.9    +345.0    +401.5    +407.4    +148.9    +130.6    +139.9    +147.3
+to a macro                     +174.2    +201.4    +231.2    +246.2    +2.3      +3.2      +3.1      +3.0
+clk to pclk                    +589.5    +605.6    +710.4    +677.5
+pclk to clk                    +377.0    +367.8    +386.5    +366.0
+from a reset input             +267.7    +281.7    +274.8    +261.4    +10.6     +10.8     +23.9     +28.6
+=============================  ========  ========  ========  ========  ========  ========  ========  ========
+
+Release 1.3 repairs setup to a 40 ps margin at global route, so the
+register paths gain 17.8 ps over 1.2, although its clock skew at SS grew
+from 51.2 to 62.1 ps (own check). The input class lost 17.0 ps; its paths
+were not taken apart for this release (clock arrivals at SS: 346.5 to
+404.3 ps, mean 372.9 ps, port registers within 16.7 ps of the mean). The
+rest of this report describes release 1.2's worst paths and has not been
+redone for 1.3.
 
 Release 1.1 lost register and port slack to its clock tree; release 1.2's
 tree (record r14) gives it back and more. Its mean insertion delay at SS is
