@@ -188,3 +188,28 @@ What is not covered
   the reset and does not take a verdict inside that window.
 - The bench checks STOPPED's set edge through ``s_axis_tready`` and through
   the meeting test, because APB reads see it only after the crossing.
+
+Layout ECO
+----------
+
+The layout side maps the patched RTL onto the spares of the release 1.3
+base and routes only the changed nets, below M5, with every other wire
+held. ``make eco-map`` synthesizes the patched copy and maps the changed
+registers' cones onto spare cells, nearest first (``eco_map.py``,
+``netlist.py``), and checks the patched base against the new netlist by
+simulation; ``make eco-layout`` applies the connections
+(``eco_layout.tcl``), routes the changed nets in a session where every
+other net is held as special wiring (``eco_route.tcl``), splices their
+wiring into the base (``splice_routes.py``) and writes, checks and times
+the result (``eco_final.tcl``); ``make eco-gds``, ``eco-layer-diff`` and
+``eco-equiv`` stream it, compare it with the base layer by layer, and
+prove it equal to the patched RTL.
+
+A trial on the release 1.3 base (the layout of ``eco/base.sha256``) used
+3 spare registers and 13 spare gates, routed 36 nets (684 um, on M2 to
+M4), left M5 to M7 and V4 to V6 unchanged in the DEF and the GDS, passed
+the router's design-rule check, met setup by +48.1 ps at SS and hold by
++3.0 ps at FF, and was proved equal to the patched RTL. The ECO's own
+sign-off configuration with its ``[frozen]`` table, its full sign-off and
+its record are not yet made, and these targets are not yet part of
+``make signoff``.

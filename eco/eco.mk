@@ -138,3 +138,140 @@ eco-bench-selftest: $(ECO_APPLIED)
 	done; \
 	test $$failed -eq 0 || { echo "eco-bench-selftest FAIL: $$failed runs not caught"; exit 1; }; \
 	echo "eco-bench-selftest PASS"
+
+# LAYOUT ECO
+# The patched RTL is synthesized on its own, its changed registers' cones are mapped onto the spare
+# cells of the frozen layout, and only the changed nets are routed, below M5, with every other wire
+# held. The base is the frozen layout's final stage, which make rebuilds when it is missing.
+ECO_BASE_DIR   ?= build/layout/9_final
+ECO_SPARES     ?= $(dir $(ECO_BASE_DIR))3_place/spares.tsv
+ECO_REGISTERS  := eco/stop_on_reject.tsv
+ECO_SYNTH      := $(ECO_DIR)/synth
+ECO_MAP        := $(ECO_DIR)/map
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_EQUIV      := $(ECO_DIR)/equiv
+ECO_THREADS    ?= 4
+ECO_LAYERS     ?= M2-M4
+ECO_ROUTE_SEED ?= 0
+# On the release 1.3 base, wires that pass over spare_c07_ao32x1_1 leave the router no clean way
+# into its pins (8 to 11 M2 spacing and end-of-line faults for router seeds 0 to 2), so the mapping
+# leaves it out.
+ECO_AVOID      ?= spare_c07_ao32x1_1
+ECO_NETLIST    := $(ECO_LAYOUT)/fqv_slice.v
+ECO_STD_LIBS    = $(filter-out %fakeram_256x128.lib %fakeram7_256x32.lib %fakeram7_64x256.lib,$(LAYOUT_LIBS))
+
+.PHONY: eco-netlist eco-map eco-layout eco-gds eco-layer-diff eco-equiv
+
+eco-netlist: $(ECO_SYNTH)/fqv_slice.v
+eco-map: $(ECO_MAP)/edits.tsv
+eco-layout: $(ECO_LAYOUT)/fqv_slice.odb
+eco-gds: $(ECO_LAYOUT)/fqv_slice.gds
+eco-layer-diff: $(ECO_LAYOUT)/layer_diff.tsv
+eco-equiv: $(ECO_EQUIV)/equivalent
+
+# The copy of the sources is made again on every call, so synthesis follows the sums of its files.
+$(ECO_DIR)/rtl.sha256: $(ECO_APPLIED)
+	@sha256sum $(ECO_SOURCE)/rtl/*.sv $(SDC_FUNC) tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/fqv_slice.v: $(ECO_DIR)/rtl.sha256
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' rtl/files.f > $(ECO_SYNTH)/files.txt
+	$(call SYNTH_RUN,$(ECO_SYNTH)/files.txt,$(SDC_FUNC),$(PLATFORM_DIR),$(ECO_SYNTH)) > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
+	cat $(ECO_SYNTH)/cell_counts.txt
+
+$(ECO_MAP)/edits.tsv: $(ECO_SYNTH)/fqv_slice.v $(ECO_BASE_DIR)/fqv_slice.odb $(ECO_SPARES) $(ECO_REGISTERS) \
+    eco/eco_map.py eco/netlist.py
+	@mkdir -p $(ECO_MAP)
+	python3 eco/eco_map.py --new $(ECO_SYNTH)/fqv_slice.v --base $(ECO_BASE_DIR)/fqv_slice.v \
+	    --def $(ECO_BASE_DIR)/fqv_slice.def --spares $(ECO_SPARES) --registers $(ECO_REGISTERS) \
+	    --lib $(ECO_STD_LIBS) --avoid $(ECO_AVOID) --out $(ECO_MAP) > $(ECO_MAP)/map.out 2>&1 \
+	    || { cat $(ECO_MAP)/map.out; rm -f $@; exit 1; }
+	cat $(ECO_MAP)/map.out
+
+# Connections first, on the frozen database. The changed nets are then routed in a session of their
+# own, read from the DEF, and their wiring is put back into the patched DEF.
+$(ECO_LAYOUT)/patched.def: $(ECO_MAP)/edits.tsv $(ECO_BASE_DIR)/fqv_slice.odb eco/eco_layout.tcl
+	@mkdir -p $(ECO_LAYOUT)
+	STAGE_DIR=$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DIR)/fqv_slice.odb ECO_EDITS=$(ECO_MAP)/edits.tsv \
+	    $(PNR) $(PNR_FLAGS) eco/eco_layout.tcl > $(ECO_LAYOUT)/connect.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/connect.log; rm -f $@; exit 1; }
+	grep '^eco:' $(ECO_LAYOUT)/connect.log
+
+$(ECO_LAYOUT)/scratch.def: $(ECO_LAYOUT)/patched.def eco/eco_route.tcl
+	$(LAYOUT_ENV) STAGE_DIR=$(ECO_LAYOUT) ECO_THREADS=$(ECO_THREADS) ECO_LAYERS=$(ECO_LAYERS) \
+	    ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) $(PNR) $(PNR_FLAGS) eco/eco_route.tcl > $(ECO_LAYOUT)/route.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/route.log; rm -f $@; exit 1; }
+	grep '^eco route:' $(ECO_LAYOUT)/route.log
+	@test ! -s $(ECO_LAYOUT)/route_drc.rpt || { echo "eco route: violations left, see $(ECO_LAYOUT)/route_drc.rpt"; \
+	    rm -f $@; exit 1; }
+
+$(ECO_LAYOUT)/fqv_slice.def: $(ECO_LAYOUT)/scratch.def eco/splice_routes.py
+	python3 eco/splice_routes.py --patched $(ECO_LAYOUT)/patched.def --routed $(ECO_LAYOUT)/scratch.def \
+	    --nets $(ECO_LAYOUT)/changed_nets.tsv --out $@
+
+# The database, netlist and checks of the whole layout, and the timing of the changed paths on
+# extracted wires. The constraints are the design's own, whose queries take in the new registers.
+$(ECO_LAYOUT)/fqv_slice.odb: $(ECO_LAYOUT)/fqv_slice.def eco/eco_final.tcl
+	$(LAYOUT_ENV) STAGE_DIR=$(ECO_LAYOUT) ECO_THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FUNC) \
+	    $(PNR) $(PNR_FLAGS) eco/eco_final.tcl > $(ECO_LAYOUT)/final.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/final.log; rm -f $@; exit 1; }
+	@grep -E '^worst slack|^tns|check_drc:' $(ECO_LAYOUT)/final.log
+	@column -t $(ECO_LAYOUT)/changed_paths.tsv
+	@awk -F'\t' 'NR > 1 && (($$2 != "-" && $$2 < 0) || ($$3 != "-" && $$3 < 0)) { bad++ } \
+	    END { if (bad) { print "eco-layout FAIL: " bad " changed nets on failing paths"; exit 1 } }' \
+	    $(ECO_LAYOUT)/changed_paths.tsv || { rm -f $@; exit 1; }
+	@grep -q 'check_drc: 0 violations' $(ECO_LAYOUT)/final.log \
+	    || { echo "eco-layout FAIL: design rule violations, see $(ECO_LAYOUT)/drc.rpt"; rm -f $@; exit 1; }
+
+$(ECO_NETLIST): $(ECO_LAYOUT)/fqv_slice.odb ;
+
+$(ECO_LAYOUT)/fqv_slice.gds: $(ECO_LAYOUT)/fqv_slice.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_LAYOUT)/fqv_slice.def --top fqv_slice \
+	    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --map $(PLATFORM_DIR)/KLayout/asap7.map \
+	    --lef $(abspath $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
+	    --gds $(wildcard $(PLATFORM_DIR)/gds/*.gds) --empty 'fakeram*' --out $@.new \
+	    > $(ECO_LAYOUT)/stream.log 2>&1 || { tail -20 $(ECO_LAYOUT)/stream.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# Every layer of the DEF and the GDS against the base: M5 to M7 and V4 to V6 must not change.
+$(ECO_LAYOUT)/layer_diff.tsv: $(ECO_LAYOUT)/fqv_slice.gds $(ECO_BASE_DIR)/fqv_slice.gds eco/layer_diff.py
+	$(PYTHON_EXE) eco/layer_diff.py --def-base $(ECO_BASE_DIR)/fqv_slice.def --def-eco $(ECO_LAYOUT)/fqv_slice.def \
+	    --gds-base $(ECO_BASE_DIR)/fqv_slice.gds --gds-eco $(ECO_LAYOUT)/fqv_slice.gds \
+	    --map $(PLATFORM_DIR)/KLayout/asap7.map --out $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The routed ECO netlist against the patched RTL, with scan_en held at 0.
+$(ECO_EQUIV)/equivalent: $(ECO_NETLIST) $(ECO_SYNTH)/fqv_slice.v tools/equiv.tcl
+	rm -f $@
+	$(call EQUIV_RUN,$(ECO_NETLIST),$(ECO_SYNTH)/files.txt,$(ECO_SYNTH)/stages,$(PLATFORM_DIR),$(ECO_EQUIV)) \
+		> $(ECO_EQUIV).log 2>&1 || { tail -20 $(ECO_EQUIV).log; rm -f $@; exit 1; }
+	cat $@
+
+# CHECKS OF THE CHECKS
+# The frozen netlist must fail the simulation against the patched netlist, and a copy of the ECO DEF
+# with one M5 wire moved must fail the layer comparison.
+ECO_LAYOUT_SELFTEST := $(ECO_DIR)/layout_selftest
+
+.PHONY: eco-layout-selftest
+eco-layout-selftest: $(ECO_MAP)/edits.tsv $(ECO_LAYOUT)/fqv_slice.odb
+	@rm -rf $(ECO_LAYOUT_SELFTEST) && mkdir -p $(ECO_LAYOUT_SELFTEST)
+	@if python3 eco/eco_map.py --new $(ECO_SYNTH)/fqv_slice.v --base $(ECO_BASE_DIR)/fqv_slice.v \
+	    --def $(ECO_BASE_DIR)/fqv_slice.def --spares $(ECO_SPARES) --registers $(ECO_REGISTERS) \
+	    --lib $(ECO_STD_LIBS) --out $(ECO_LAYOUT_SELFTEST)/map --verify $(ECO_BASE_DIR)/fqv_slice.v \
+	    > $(ECO_LAYOUT_SELFTEST)/frozen_netlist.log 2>&1; then \
+	    echo "eco-layout-selftest FAIL: the frozen netlist passed the simulation check"; exit 1; fi
+	@grep -E 'columns, [1-9][0-9]* differ' $(ECO_LAYOUT_SELFTEST)/frozen_netlist.log \
+	    || { echo "eco-layout-selftest FAIL: the simulation check stopped before comparing"; exit 1; }
+	@awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets && !moved && / M5 \( [0-9]+ / { sub(/ M5 \( /, " M5 ( 1"); moved = 1 } { print }' \
+	    $(ECO_LAYOUT)/fqv_slice.def > $(ECO_LAYOUT_SELFTEST)/moved.def
+	@if python3 eco/layer_diff.py --def-base $(ECO_BASE_DIR)/fqv_slice.def --def-eco $(ECO_LAYOUT_SELFTEST)/moved.def \
+	    --out $(ECO_LAYOUT_SELFTEST)/moved.tsv > $(ECO_LAYOUT_SELFTEST)/moved.log 2>&1; then \
+	    echo "eco-layout-selftest FAIL: a moved M5 wire passed the layer check"; exit 1; fi
+	@grep -E '^DEF  M5 |^layer_diff FAIL' $(ECO_LAYOUT_SELFTEST)/moved.log
+	@grep -q '^layer_diff FAIL: 1 frozen layers differ' $(ECO_LAYOUT_SELFTEST)/moved.log \
+	    || { echo "eco-layout-selftest FAIL: the layer check stopped for another reason"; exit 1; }
+	@echo "eco-layout-selftest PASS: both bad inputs failed"
