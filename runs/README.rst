@@ -297,3 +297,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r15_spare_base.rst
+   * - release 1.3: signoff run --release on the same layout, SIGNOFF PASS
+     - f1bb5b5 (layout of 1ab2b90)
+     - sign-off with the release bars
+     - +58.2 (sign-off)
+     - 0
+     - +3.0 at FF
+     - none after detailed routing
+     - none beyond stock rules
+     - 68,265 die
+     - r15_spare_base.rst

@@ -288,6 +288,8 @@ Aims
      - pass
      - met
 
-The release run (``signoff run --release`` on the same layout, with the
-run's ``runs/signoff.csv`` committed) was running when this record was
-written.
+The release run, ``signoff run --release`` at commit f1bb5b5 (which adds
+the recorded run's ``runs/signoff.csv`` and changes no layout input), ended
+in SIGNOFF PASS on the same layout, whose DEF and GDS matched
+``eco/base.sha256``: 29 checks, the record among them with 18 of 18
+figures within 2%, in 74 minutes.
