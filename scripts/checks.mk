@@ -220,17 +220,27 @@ check-cells-selftest:
 
 # SPARES
 # The spare list and the chains come from the placement stage, which is the last one allowed to place a spare.
+# A layout after a metal-only ECO is judged with the ECO's list of used spares, its edits (for the renamed
+# registers) and its own chains file.
 SPARE_MAX_DISTANCE ?= 45                  # um, from a control register to the nearest spare register of its clock
 SPARE_PLACEMENT ?= build/layout/3_place
+SPARE_CHAINS ?= $(SPARE_PLACEMENT)/fqv_slice.chains
+SPARE_USED ?=                             # spares_used.tsv of an ECO
+SPARE_EDITS ?=                            # edits.tsv of the same ECO
 SPARE_DIR ?= $(CHECKS_DIR)/spares
 
-SPARE_RUN = python3 scripts/spare_report.py $(1) $(SPARE_PLACEMENT)/spares.tsv $(SPARE_PLACEMENT)/fqv_slice.chains \
-    --lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) --max-distance $(SPARE_MAX_DISTANCE)
+SPARE_RUN = python3 scripts/spare_report.py $(1) $(SPARE_PLACEMENT)/spares.tsv $(SPARE_CHAINS) \
+    --lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) --max-distance $(SPARE_MAX_DISTANCE) \
+    $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_EDITS),--edits $(SPARE_EDITS))
 
 spare-report:
 	$(call SPARE_RUN,$(CHECKS_DEF)) --out $(SPARE_DIR)
 
-# Bad copies of the placed DEF, list and chains must each fail, and the placed inputs must pass.
+# Bad copies of the placed DEF, list and chains must each fail, and the placed inputs must pass. The ECO cases
+# are built from the placed inputs as well, so the self-test takes none of the ECO settings.
+spare-report-selftest: override SPARE_CHAINS := $(SPARE_PLACEMENT)/fqv_slice.chains
+spare-report-selftest: override SPARE_USED :=
+spare-report-selftest: override SPARE_EDITS :=
 spare-report-selftest:
 	@rm -rf $(SPARE_DIR)_selftest
 	$(call SPARE_RUN,$(SPARE_PLACEMENT)/fqv_slice.def) --selftest --out $(SPARE_DIR)_selftest

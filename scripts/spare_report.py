@@ -9,6 +9,8 @@ import tempfile
 SPARE_HEADER = ["cluster", "instance", "master", "clock", "x_um", "y_um", "orient"]
 DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
 CHAIN_HEADER = ["chain", "clock", "scan_in", "scan_out", "position", "instance"]
+USED_HEADER = ["cluster", "instance", "cell", "function", "x_um", "y_um"]
+EDIT_HEADER = ["action", "instance", "pin", "net"]
 CLOCKS = ("clk", "pclk")
 UNITS = [("apb", "u_apb"), ("cdc", "u_cdc"), ("ingest", "u_ingest"), ("scheduler", "u_scheduler"),
          ("compare", "u_compare"), ("fold", "u_fold")]
@@ -116,7 +118,7 @@ def read_spares(path):
         elif clock != "-" or register:
             stop("%s gives %s (%s) the clock %s" % (where, instance, master, clock))
         spares[instance] = {"cluster": cluster, "master": master, "clock": clock, "kind": kind,
-                            "location": location, "orient": DEF_ORIENTS[orient]}
+                            "location": location, "orient": DEF_ORIENTS[orient], "name": instance, "used": None}
     if not spares:
         stop("%s lists no spare" % path)
     return spares
@@ -145,6 +147,69 @@ def read_chains(path):
         if sorted(entry["order"]) != list(range(len(entry["order"]))):
             stop("%s: chain %d positions are not 0 to %d without gaps" % (path, chain, len(entry["order"]) - 1))
     return chains, members
+
+
+# ECO LISTS
+def read_edits(path):
+    renames = {}
+    for number, (action, instance, pin, net) in read_table(path, EDIT_HEADER):
+        where = "%s line %d" % (path, number)
+        if action == "connect":
+            continue
+        if action != "rename" or pin != "-" or not net or net == instance:
+            stop("%s cannot be parsed: %s %s %s %s" % (where, action, instance, pin, net))
+        if instance in renames:
+            stop("%s renames %s a second time" % (where, instance))
+        if net in renames.values():
+            stop("%s gives a second instance the name %s" % (where, net))
+        renames[instance] = net
+    return renames
+
+
+def read_used(report, path, spares, renames):
+    used = {}
+    for number, (cluster, instance, cell, function, x, y) in read_table(path, USED_HEADER):
+        where = "%s line %d" % (path, number)
+        spare = spares.get(instance)
+        if spare is None:
+            report.fail("used", "%s names %s, which is no spare of the spare list" % (where, instance))
+            continue
+        if instance in used:
+            report.fail("used", "%s lists %s a second time" % (where, instance))
+            continue
+        used[instance] = function
+        try:
+            location = (float(x), float(y))
+        except ValueError:
+            stop("%s has no location: %s %s" % (where, x, y))
+        short = spare["master"].split("_ASAP7")[0]
+        if cell == "AO32pw" and PWDATA.match(instance):
+            short = cell
+        if cluster != spare["cluster"] or cell != short or \
+                any(abs(value - base) > 0.0005 for value, base in zip(location, spare["location"])):
+            report.fail("used", "%s gives %s as %s %s at (%s, %s), the spare list has %s %s at (%.3f, %.3f)" % (
+                (where, instance, cluster, cell, x, y, spare["cluster"], short) + spare["location"]))
+
+        # A spare register takes the name of the RTL register that it now holds.
+        register = re.fullmatch(r"register (\S+)", function)
+        if (spare["kind"] == "register") != bool(register):
+            report.fail("used", "%s gives %s (%s) the function %r" % (where, instance, spare["master"], function))
+        elif register:
+            new = renames.get(instance)
+            if new is None:
+                report.fail("rename", "%s takes register %s, but the edits do not rename it" % (
+                    instance, register.group(1)))
+            elif new != register.group(1) and not new.startswith(register.group(1) + "$"):
+                report.fail("rename", "%s takes register %s, but the edits rename it to %s" % (
+                    instance, register.group(1), new))
+
+    for old, new in renames.items():
+        if old in spares and old not in used:
+            report.fail("rename", "%s is renamed to %s in the edits, but it is not in the used list" % (old, new))
+    for instance, spare in spares.items():
+        spare["used"] = used.get(instance)
+        spare["name"] = renames.get(instance, instance) if spare["used"] else instance
+    return used
 
 
 # DEF
@@ -361,12 +426,21 @@ def check_placement(report, spares, design, masters):
     clusters = sorted({spare["cluster"] for spare in spares.values()})
     ties = {"spare_%s_tie" % cluster: cluster for cluster in clusters}
     present = {}
-    for instance, spare in spares.items():
+    for spare_name, spare in spares.items():
+        instance = spare["name"]
+        if instance != spare_name:
+            if spare_name in components:
+                report.fail("rename", "%s is still in the DEF under its old name, the edits rename it to %s" % (
+                    spare_name, instance))
+            if instance not in components:
+                report.fail("missing", "%s (%s), used as %s, is not in the DEF" % (
+                    spare_name, spare["master"], instance))
+                continue
         component = components.get(instance)
         if component is None:
             report.fail("missing", "%s (%s) is not in the DEF" % (instance, spare["master"]))
             continue
-        present[instance] = spare
+        present[spare_name] = spare
         if component["master"] != spare["master"]:
             report.fail("master", "%s is a %s, placed as %s" % (instance, component["master"], spare["master"]))
         if component["location"] is None:
@@ -398,13 +472,14 @@ def check_placement(report, spares, design, masters):
         if component["status"] != "FIXED":
             report.fail("status", "%s is %s, not FIXED" % (tie, component["status"]))
         present[tie] = {"cluster": cluster, "master": component["master"], "clock": "-", "kind": "tie",
-                        "location": None}
+                        "location": None, "name": tie, "used": None}
 
     for name, component in components.items():
         if name.startswith("spare_") and name not in spares and name not in ties:
             report.fail("unlisted", "%s (%s) is not in the spare list" % (name, component["master"]))
 
-    for instance, spare in present.items():
+    for spare in present.values():
+        instance = spare["name"]
         if components[instance]["master"] not in masters:
             report.fail("master", "%s is a %s, which is in no LEF" % (instance, components[instance]["master"]))
             spare["unknown"] = True
@@ -427,9 +502,10 @@ def tie_net_of(netlist, instance):
 
 def check_ties(report, present, netlist):
     tie_nets = {}
-    for instance, spare in present.items():
+    for spare in present.values():
         if spare["kind"] != "tie" or spare.get("unknown"):
             continue
+        instance = spare["name"]
         net = tie_net_of(netlist, instance)
         if net is None:
             report.fail("tie", "%s drives no net" % instance)
@@ -447,17 +523,25 @@ def expected_tie(tie_nets, cluster):
 
 
 def check_gates(report, present, netlist, tie_nets):
-    for instance, spare in present.items():
+    for spare_name, spare in present.items():
         if spare["kind"] not in ("gate", "buffer") or spare.get("unknown"):
             continue
+        instance = spare["name"]
         tie = expected_tie(tie_nets, spare["cluster"])
         master = netlist.masters[netlist.design["components"][instance]["master"]]
         connected = dict(netlist.design["pins"].get(instance, {}))
-        bit = PWDATA.match(instance)
+        bit = PWDATA.match(spare_name)
+        tied = []
         for pin, direction in master["pins"].items():
             net = connected.pop(pin, None)
             if direction != "INPUT":
-                if net is not None:
+                if spare["used"] and net is None:
+                    report.fail("used", "%s %s is open" % (instance, pin))
+                elif spare["used"]:
+                    loads = [terminal for terminal in netlist.design["nets"][net] if terminal[0] != instance]
+                    if not loads and not netlist.design["ports"].get(net):
+                        report.fail("used", "%s %s drives no load on net %s" % (instance, pin, net))
+                elif net is not None:
                     report.fail("output", "%s %s is on net %s" % (instance, pin, net))
                 continue
             if net is None:
@@ -468,23 +552,31 @@ def check_gates(report, present, netlist, tie_nets):
                 if source[:2] != ("port", port):
                     report.fail("pwdata", "%s A1 on net %s reaches %s, not port %s" % (
                         instance, net, describe(source, netlist), port))
-            elif net != tie:
+            elif net == tie:
+                tied.append(pin)
+            elif not spare["used"]:
                 report.fail("input", "%s %s is on net %s, not %s" % (instance, pin, net, tie))
+        if spare["used"] and tied and len(tied) == sum(direction == "INPUT" for pin, direction in
+                                                       master["pins"].items() if not (bit and pin == "A1")):
+            report.fail("used", "%s has every input on tie net %s" % (instance, tie))
         for pin, net in connected.items():
             report.fail("input", "%s pin %s on net %s is not a pin of its cell" % (instance, pin, net))
 
 
 def check_registers(report, present, netlist, tie_nets, chains, members):
-    for instance, spare in present.items():
+    for spare in present.values():
         if spare["kind"] != "register" or spare.get("unknown"):
             continue
+        instance = spare["name"]
         tie = expected_tie(tie_nets, spare["cluster"])
         clock = spare["clock"]
         pins = netlist.design["pins"].get(instance, {})
         for pin in ("D", "CLK", "SE", "SI", "QN"):
             if pin not in pins:
                 report.fail("register", "%s %s is not connected" % (instance, pin))
-        if "D" in pins and pins["D"] != tie:
+        if "D" in pins and spare["used"] and pins["D"] == tie:
+            report.fail("used", "%s D is still on tie net %s" % (instance, tie))
+        elif "D" in pins and not spare["used"] and pins["D"] != tie:
             report.fail("register", "%s D is on net %s, not %s" % (instance, pins["D"], tie))
         if "SE" in pins:
             source = netlist.source(pins["SE"], inverters=True)
@@ -523,7 +615,8 @@ def check_distance(report, present, design, masters, members, limit):
     components = design["components"]
     spare_points = {clock: [] for clock in CLOCKS}
     for instance, spare in present.items():
-        if spare["kind"] == "register" and not spare.get("unknown") and components[instance]["location"]:
+        if spare["kind"] == "register" and not spare.get("unknown") and not spare["used"] \
+                and components[instance]["location"]:
             x, y = centre(components[instance], masters, units)
             spare_points[spare["clock"]].append((x, y, instance, spare["cluster"]))
 
@@ -571,7 +664,7 @@ def check_distance(report, present, design, masters, members, limit):
 
 
 # OUTPUT
-def write_outputs(folder, present, spares, design, masters, results, report, final):
+def write_outputs(folder, present, spares, design, masters, results, report, final, eco):
     units = design["units"]
     components = design["components"]
     records = dict(spares)
@@ -584,7 +677,7 @@ def write_outputs(folder, present, spares, design, masters, results, report, fin
     by_kind = {kind: 0 for kind in KINDS}
     for instance in ordered:
         spare = records[instance]
-        component = components.get(instance)
+        component = components.get(spare["name"]) if instance in present else None
         master = component["master"] if component else spare["master"]
         if component and component["location"]:
             x, y = ("%.3f" % (value / units) for value in component["location"])
@@ -593,6 +686,8 @@ def write_outputs(folder, present, spares, design, masters, results, report, fin
         chain = spare.get("chain", "-")
         position = spare.get("position", "-")
         rows.append([spare["cluster"], instance, master, spare["kind"], spare["clock"], chain, position, x, y])
+        if eco:
+            rows[-1].append(spare["used"] or "-")
         if component:
             by_master[master] = by_master.get(master, 0) + 1
             by_cluster[spare["cluster"]] = by_cluster.get(spare["cluster"], 0) + 1
@@ -603,7 +698,8 @@ def write_outputs(folder, present, spares, design, masters, results, report, fin
 
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "spares.tsv"), "w") as handle:
-        handle.write("cluster\tinstance\tmaster\tkind\tclock\tchain\tposition\tx_um\ty_um\n")
+        handle.write("cluster\tinstance\tmaster\tkind\tclock\tchain\tposition\tx_um\ty_um%s\n" % (
+            "\tused" if eco else ""))
         for row in rows:
             handle.write("\t".join(str(value) for value in row) + "\n")
     with open(os.path.join(folder, "units.tsv"), "w") as handle:
@@ -624,8 +720,53 @@ def write_outputs(folder, present, spares, design, masters, results, report, fin
         handle.write("\ncluster\tcells\n")
         for cluster, count in sorted(by_cluster.items()):
             handle.write("%s\t%d\n" % (cluster, count))
+        if eco:
+            write_left(folder, handle, present, design, masters)
+        elif os.path.exists(os.path.join(folder, "left.tsv")):
+            os.remove(os.path.join(folder, "left.tsv"))
         handle.write("\n" + "\n".join(report.lines + [final]) + "\n")
     return sum(by_kind.values()), len(by_cluster), area
+
+
+def write_left(folder, summary, present, design, masters):
+    units = design["units"]
+    components = design["components"]
+    places = {}
+    groups = {}
+    for spare in present.values():
+        component = components[spare["name"]]
+        if component["location"] and component["master"] in masters:
+            places.setdefault(spare["cluster"], []).append(centre(component, masters, units))
+        group = groups.setdefault((spare["cluster"], component["master"], spare["kind"], spare["clock"]), [0, 0])
+        group[0] += 1
+        group[1] += bool(spare["used"])
+
+    # A cluster stands at the mean centre of its cells.
+    centres = {cluster: tuple(sum(values) / len(points) for values in zip(*points))
+               for cluster, points in places.items()}
+    with open(os.path.join(folder, "left.tsv"), "w") as handle:
+        handle.write("cluster\tx_um\ty_um\tmaster\tkind\tclock\tcells\tused\tleft\n")
+        for (cluster, master, kind, clock), (cells, used) in sorted(groups.items()):
+            x, y = ("%.1f" % value for value in centres[cluster]) if cluster in centres else ("-", "-")
+            handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%d\t%d\t%d\n" % (
+                cluster, x, y, master, kind, clock, cells, used, cells - used))
+
+    cells = sum(group[0] for group in groups.values())
+    used = sum(group[1] for group in groups.values())
+    summary.write("\nused in the ECO: %d of %d spare cells, %d left\n" % (used, cells, cells - used))
+    for title, key in (("cell type", lambda item: item[1]), ("kind", lambda item: item[2]),
+                       ("cluster", lambda item: item[0])):
+        table = {}
+        for group, (count, taken) in groups.items():
+            entry = table.setdefault(key(group), [0, 0])
+            entry[0] += count
+            entry[1] += taken
+        summary.write("\n%s\tcells\tused\tleft\n" % title)
+        for name, (count, taken) in sorted(table.items()):
+            if title != "cluster" or taken:
+                summary.write("%s\t%d\t%d\t%d\n" % (name, count, taken, count - taken))
+    untouched = len({group[0] for group in groups} - {group[0] for group, counts in groups.items() if counts[1]})
+    summary.write("clusters with no spare used: %d\n" % untouched)
 
 
 def check(arguments):
@@ -634,6 +775,8 @@ def check(arguments):
         masters = read_lefs(arguments.lef)
         spares = read_spares(arguments.spares)
         chains, members = read_chains(arguments.chains)
+        if arguments.used:
+            read_used(report, arguments.used, spares, read_edits(arguments.edits))
         design = read_def(arguments.def_file)
         netlist = Netlist(design, masters)
         present = check_placement(report, spares, design, masters)
@@ -649,7 +792,7 @@ def check(arguments):
         # Tables of an earlier run must not stand beside this verdict.
         if arguments.out:
             os.makedirs(arguments.out, exist_ok=True)
-            for name in ("spares.tsv", "units.tsv"):
+            for name in ("spares.tsv", "units.tsv", "left.tsv"):
                 if os.path.exists(os.path.join(arguments.out, name)):
                     os.remove(os.path.join(arguments.out, name))
             with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:
@@ -662,12 +805,17 @@ def check(arguments):
         figure = "worst distance %.1f um (%s %s), limit %.1f um" % (
             worst[1]["worst"], worst[0][0], worst[0][1], arguments.max_distance)
     clusters = len({spare["cluster"] for spare in present.values()})
+    cells = "%d cells in %d clusters" % (len(present), clusters)
+    if arguments.used:
+        used = sum(bool(spare["used"]) for spare in present.values())
+        cells += ", %d used, %d left" % (used, len(present) - used)
     if report.misses:
-        final = "FAIL spares %d misses, %d cells in %d clusters, %s" % (report.misses, len(present), clusters, figure)
+        final = "FAIL spares %d misses, %s, %s" % (report.misses, cells, figure)
     else:
-        final = "PASS spares %d cells in %d clusters, %s" % (len(present), clusters, figure)
+        final = "PASS spares %s, %s" % (cells, figure)
     if arguments.out:
-        count, clusters, area = write_outputs(arguments.out, present, spares, design, masters, results, report, final)
+        count, clusters, area = write_outputs(arguments.out, present, spares, design, masters, results, report, final,
+                                              bool(arguments.used))
         print("spare cells: %d in %d clusters, %.2f um2, report in %s" % (count, clusters, area, arguments.out))
     print(final)
     return 1 if report.misses else 0
@@ -757,7 +905,7 @@ def selftest(arguments):
     registers = [name for name, spare in spares.items()
                  if spare["kind"] == "register" and spare["cluster"] == last and spare["clock"] == "clk"]
     pwdata = [name for name in spares if PWDATA.match(name)]
-    if len(gates) < 2 or not registers or len(pwdata) < 2:
+    if len(gates) < 4 or not registers or len(pwdata) < 2:
         raise Stop("self-test: the spare list holds too few gates, registers or write-data gates")
     gate, removed = gates[0], gates[1]
     register = registers[0]
@@ -853,15 +1001,78 @@ def selftest(arguments):
     def case_cut(lines):
         del lines[len(lines) // 2:]
 
-    chain, clock, position = members[register]
-    dropped = []
-    for line in chain_lines:
-        fields = line.rstrip("\n").split("\t")
-        if fields[-1] == register:
-            continue
-        if fields[0] == str(chain) and int(fields[4]) > position:
-            fields[4] = str(int(fields[4]) - 1)
-        dropped.append("\t".join(fields) + "\n")
+    def without(lines, member):
+        fields = next(line.rstrip("\n").split("\t") for line in lines if line.rstrip("\n").endswith("\t" + member))
+        chain, position = fields[0], int(fields[4])
+        kept = []
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if fields[-1] == member:
+                continue
+            if fields[0] == chain and int(fields[4]) > position:
+                fields[4] = str(int(fields[4]) - 1)
+            kept.append("\t".join(fields) + "\n")
+        return kept
+
+    dropped = without(chain_lines, register)
+
+    # ECO CASES
+    # One spare gate of the last cluster drives the D input of a spare register there, which is renamed
+    # as an ECO names the register that it takes.
+    eco_gate, idle_gate = gates[2], gates[3]
+    eco_name = "eco_selftest_q"
+    eco_net = "eco_selftest_net"
+    eco_pins = masters[spares[eco_gate]["master"]]["pins"]
+    eco_input = next(pin for pin, direction in eco_pins.items() if direction == "INPUT")
+    eco_output = next(pin for pin, direction in eco_pins.items() if direction == "OUTPUT")
+
+    def rename(lines, old, new, moved):
+        for pin, net in design["pins"].get(old, {}).items():
+            if pin in moved:
+                continue
+            terminal = "( %s %s )" % (old, pin)
+            index = next((index for index in source.nets[net] if terminal in lines[index]), None)
+            if index is None:
+                raise Stop("self-test: no terminal %s %s on net %s" % (old, pin, net))
+            lines[index] = lines[index].replace(terminal, "( %s %s )" % (new, pin), 1)
+        index = source.components[old]
+        lines[index] = lines[index].replace("- %s " % old, "- %s " % new, 1)
+
+    def case_eco(lines, data=True):
+        remove_terminal(lines, source, tie, eco_gate, eco_input)
+        add_terminal(lines, source, other, eco_gate, eco_input)
+        if data:
+            remove_terminal(lines, source, register_tie, register, "D")
+        rename(lines, register, eco_name, ["D"] if data else [])
+        loads = "( %s D ) " % eco_name if data else ""
+        index = source.count_line["NETS"]
+        count = int(lines[index].split()[1])
+        lines[index] = "NETS %d ;\n    - %s ( %s %s ) %s+ USE SIGNAL ;\n" % (
+            count + 1, eco_net, eco_gate, eco_output, loads)
+
+    def case_eco_unused(lines):
+        case_eco(lines)
+        case_input(lines)
+
+    def used_row(instance, function):
+        spare = spares[instance]
+        return "%s\t%s\t%s\t%s\t%.3f\t%.3f\n" % (
+            (spare["cluster"], instance, spare["master"].split("_ASAP7")[0], function) + spare["location"])
+
+    def function_of(instance):
+        return spares[instance]["master"].split("x")[0]
+
+    eco_chains = [line.replace("\t%s\n" % register, "\t%s\n" % eco_name) for line in chain_lines]
+    used = ["\t".join(USED_HEADER) + "\n", used_row(eco_gate, function_of(eco_gate)),
+            used_row(register, "register " + eco_name)]
+    edits = ["\t".join(EDIT_HEADER) + "\n", "rename\t%s\t-\t%s\n" % (register, eco_name),
+             "connect\t%s\t%s\t%s\n" % (eco_gate, eco_input, other),
+             "connect\t%s\t%s\t%s\n" % (eco_gate, eco_output, eco_net),
+             "connect\t%s\tD\t%s\n" % (eco_name, eco_net)]
+    eco = (used, edits)
+    stranger = "spare_%s_selftest" % last
+    unknown = (used + [used_row(eco_gate, "AND2").replace("\t%s\t" % eco_gate, "\t%s\t" % stranger)], edits)
+    idle = (used + [used_row(idle_gate, function_of(idle_gate))], edits)
 
     cases = [
         ("good", None, None, None, None),
@@ -882,11 +1093,23 @@ def selftest(arguments):
         ("cut", case_cut, None, None, r"^FAIL read .*(no complete|ends its|unparsed)"),
         ("empty", None, spare_lines[:1], None, r"^FAIL read .* lists no spare"),
     ]
+    cases = [case + (None,) for case in cases] + [
+        ("eco_good", case_eco, None, eco_chains, None, eco),
+        ("eco_old_name", None, None, eco_chains,
+         r"^FAIL rename %s is still in the DEF under its old name" % register, eco),
+        ("eco_unknown", case_eco, None, eco_chains, r"^FAIL used .* names %s, which is no spare" % stranger, unknown),
+        ("eco_chains", case_eco, None, without(eco_chains, eco_name),
+         r"^FAIL chain %s is not in the chains file" % eco_name, eco),
+        ("eco_idle", case_eco, None, eco_chains, r"^FAIL used %s %s is open" % (idle_gate, eco_output), idle),
+        ("eco_data", lambda lines: case_eco(lines, data=False), None, eco_chains,
+         r"^FAIL used %s D is still on tie net" % eco_name, eco),
+        ("eco_unused", case_eco_unused, None, eco_chains, r"^FAIL input %s %s is on net" % (gate, gate_input), eco),
+    ]
 
     failures = 0
     os.makedirs(arguments.out, exist_ok=True)
     with tempfile.TemporaryDirectory(dir=arguments.out) as work:
-        for name, edit, spare_text, chain_text, pattern in cases:
+        for name, edit, spare_text, chain_text, pattern, eco_text in cases:
             def_file, spare_file, chain_file = arguments.def_file, arguments.spares, arguments.chains
             if edit:
                 lines = source.copy()
@@ -902,6 +1125,11 @@ def selftest(arguments):
             command = [sys.executable, os.path.abspath(__file__), def_file, spare_file, chain_file,
                        "--lef"] + arguments.lef + ["--max-distance", str(arguments.max_distance),
                                                    "--out", os.path.join(arguments.out, name)]
+            if eco_text is not None:
+                for option, text in zip(("--used", "--edits"), eco_text):
+                    option_file = os.path.join(work, "%s.%s.tsv" % (name, option[2:]))
+                    open(option_file, "w").writelines(text)
+                    command += [option, option_file]
             result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
             with open(os.path.join(arguments.out, "%s.log" % name), "w") as log:
                 log.write(result.stdout)
@@ -938,9 +1166,15 @@ def main():
     parser.add_argument("--max-distance", type=float, required=True,
                         help="um, Manhattan, from a control register to the nearest spare register of its clock")
     parser.add_argument("--out", help="report folder")
+    parser.add_argument("--used", help="spares_used.tsv of an ECO on this base")
+    parser.add_argument("--edits", help="edits.tsv of the same ECO, for the renamed spares")
     parser.add_argument("--selftest", action="store_true",
                         help="build bad copies of the inputs and require each to fail")
     arguments = parser.parse_args()
+    if bool(arguments.used) != bool(arguments.edits):
+        parser.error("--used and --edits go together")
+    if arguments.selftest and arguments.used:
+        parser.error("the self-test builds its own ECO from the placed inputs, so it takes no --used")
     if arguments.selftest:
         if not arguments.out:
             parser.error("--selftest needs --out")
