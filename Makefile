@@ -143,36 +143,69 @@ clean::
 	rm -rf $(FRONT) $(PLATFORM_DIR) $(PLATFORM_DIR).new $(PLATFORM_DIR).old
 
 # SIGN-OFF
-# The sign-off command judges the routed layout in both modes, and the project's own checks run beside it. A miss
-# of an own check passes only while its key (skew, slvt, utilization, gds_layers, spares, scan_shift) stands in
-# signoff/pending, and the command's verdict must be PASS or OPEN.
+# The base is rebuilt, held to the checksums of release 1.3, and the ECO is made on it. The sign-off command then
+# judges both layouts side by side, each with its own configuration, and the project's own checks run on both. A
+# miss of an own check passes only while its key (skew, slvt, utilization, gds_layers, spares, scan_shift, and
+# eco_gates for the ECO's directed tests on its netlist) stands in signoff/pending, and both verdicts must be
+# PASS or OPEN. The ECO's run starts a minute later, so that two recording runs do not write runs/signoff.csv at
+# the same moment.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
 SIGNOFF_LOG := $(BUILD)/signoff/own_checks.log
 FINAL_DIR := $(BUILD)/layout/9_final
 
-.PHONY: signoff
-signoff:
+# $(call own_checks,TAG,FINAL,CHECKS,SCAN,CHAINS,SPARE_WORDS,MORE) runs every own check on one layout, and the
+# further shell words in MORE, which may call own.
+define own_checks
+	@own() { key=$$1; shift; log=$(BUILD)/signoff/$(1)_$$key.log; \
+	    if "$$@" > $$log 2>&1; then echo "own $(1) $$key PASS" | tee -a $(SIGNOFF_LOG).$(1); \
+	    elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "own $(1) $$key OPEN (listed)" | tee -a $(SIGNOFF_LOG).$(1); \
+	    else echo "own $(1) $$key FAIL, see $$log" | tee -a $(SIGNOFF_LOG).$(1); fi; }; \
+	rm -f $(SIGNOFF_LOG).$(1); \
+	own gds_layers $(MAKE) --no-print-directory check-gds-layers CHECKS_FINAL=$(2) CHECKS_DIR=$(3); \
+	$(MAKE) --no-print-directory check-cells CHECKS_FINAL=$(2) CHECKS_DIR=$(3) > $(BUILD)/signoff/$(1)_cells.log 2>&1; \
+	own slvt grep -q '^PASS slvt' $(BUILD)/signoff/$(1)_cells.log; \
+	own utilization grep -q '^PASS utilization' $(BUILD)/signoff/$(1)_cells.log; \
+	own skew $(MAKE) --no-print-directory -j 2 check-clock-tree CHECKS_FINAL=$(2) CHECKS_DIR=$(3); \
+	own spares $(MAKE) --no-print-directory spare-report CHECKS_FINAL=$(2) CHECKS_DIR=$(3) $(6); \
+	own scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(2)/$(TOP).v SCAN_CHAINS=$(5) SCAN_DIR=$(4)$(7)
+endef
+
+.PHONY: signoff signoff-layouts signoff-own-base signoff-own-eco
+signoff-layouts:
 	$(MAKE) platform
 	$(MAKE) gds
+	$(MAKE) eco-base-check eco-base-check-selftest
+	$(MAKE) eco-signoff-inputs
+	$(MAKE) eco-layout-selftest
+
+signoff-own-base:
+	$(call own_checks,base,$(FINAL_DIR),$(BUILD)/checks,$(BUILD)/scan_final,$(BUILD)/layout/3_place/$(TOP).chains,)
+
+signoff-own-eco:
+	$(call own_checks,eco,$(ECO_LAYOUT),$(BUILD)/checks_eco,$(BUILD)/scan_eco,$(ECO_CHAINS),\
+	    SPARE_USED=$(ECO_MAP)/spares_used.tsv SPARE_EDITS=$(ECO_MAP)/edits.tsv SPARE_CHAINS=$(ECO_CHAINS),\
+	    ; own eco_gates $(MAKE) --no-print-directory eco-bench-gates)
+
+signoff: signoff-layouts
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(SIGNOFF_LOG)
-	@status=0; signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_OUT).log; \
-	echo "sign-off command exit $$status" >> $(SIGNOFF_LOG)
-	@own() { key=$$1; shift; \
-	    if "$$@" > $(BUILD)/signoff/$$key.log 2>&1; then echo "own $$key PASS" | tee -a $(SIGNOFF_LOG); \
-	    elif grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null; then echo "own $$key OPEN (listed)" | tee -a $(SIGNOFF_LOG); \
-	    else echo "own $$key FAIL, see $(BUILD)/signoff/$$key.log" | tee -a $(SIGNOFF_LOG); fi; }; \
-	own gds_layers $(MAKE) --no-print-directory check-gds-layers; \
-	$(MAKE) --no-print-directory check-cells > $(BUILD)/signoff/cells.log 2>&1; \
-	own slvt grep -q '^PASS slvt' $(BUILD)/signoff/cells.log; \
-	own utilization grep -q '^PASS utilization' $(BUILD)/signoff/cells.log; \
-	own skew $(MAKE) --no-print-directory -j 2 check-clock-tree; \
-	own spares $(MAKE) --no-print-directory spare-report; \
-	own scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v \
-	    SCAN_DIR=$(BUILD)/scan_final
+	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_OUT).status $(ECO_SIGNOFF_OUT).status
+	@( signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT).status ) & \
+	( sleep 60; signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) \
+	    > $(ECO_SIGNOFF_OUT).log 2>&1; echo $$? > $(ECO_SIGNOFF_OUT).status ) & \
+	wait
+	@for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	    echo "== $$(basename $$run)"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $$run.log; \
+	    echo "sign-off command $$(basename $$run) exit $$(cat $$run.status 2>/dev/null || echo missing)" >> $(SIGNOFF_LOG); \
+	done
+	@$(MAKE) --no-print-directory -j 2 signoff-own-base signoff-own-eco
+	@cat $(SIGNOFF_LOG).base $(SIGNOFF_LOG).eco >> $(SIGNOFF_LOG)
+	@test "$$(grep -c '^own ' $(SIGNOFF_LOG))" = 13 || { echo "signoff: own checks missing from $(SIGNOFF_LOG)"; exit 1; }
 	@if grep -q 'FAIL' $(SIGNOFF_LOG); then echo "signoff: an own check failed"; exit 1; fi
-	@tail -n 1 $(SIGNOFF_OUT).log | grep -qE '^SIGNOFF (PASS|OPEN)' || \
-	    { tail -n 1 $(SIGNOFF_OUT).log; echo "signoff: the sign-off command did not end in PASS or OPEN"; exit 1; }
-	@tail -n 1 $(SIGNOFF_OUT).log
+	@for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
+	    tail -n 1 $$run.log | grep -qE '^SIGNOFF (PASS|OPEN)' || \
+	        { tail -n 1 $$run.log; echo "signoff: $$(basename $$run) did not end in PASS or OPEN"; exit 1; }; \
+	    echo "$$(basename $$run): $$(tail -n 1 $$run.log)"; \
+	done

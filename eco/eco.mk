@@ -275,3 +275,107 @@ eco-layout-selftest: $(ECO_MAP)/edits.tsv $(ECO_LAYOUT)/fqv_slice.odb
 	@grep -q '^layer_diff FAIL: 1 frozen layers differ' $(ECO_LAYOUT_SELFTEST)/moved.log \
 	    || { echo "eco-layout-selftest FAIL: the layer check stopped for another reason"; exit 1; }
 	@echo "eco-layout-selftest PASS: both bad inputs failed"
+
+# SIGN-OFF INPUTS
+# The ECO's sign-off configuration reads a design description of the patched copy: its RTL, bench and model,
+# with one run of the change added to the bench list (the random mixed stop test), which then holds the 12 runs
+# that sign-off allows. The other directed tests run in eco-bench and eco-bench-gates. The chains file takes the names of the spare
+# registers that the ECO took into use.
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CHAINS := $(ECO_LAYOUT)/fqv_slice.chains
+
+define ECO_DESIGN_WRITE
+import json, sys
+source, out = sys.argv[1], sys.argv[2]
+tests = [words.strip() for words in sys.argv[3].split(";") if words.strip()]
+design = json.load(open("design.json"))
+def moved(path):
+    if not path.startswith(("rtl/", "tb/", "model/")):
+        raise SystemExit("eco-design: no rule for " + path)
+    return source + "/" + path
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["model"] = moved(design["model"])
+runs = design["bench"]["plusargs"]
+runs += [words for words in tests if words not in runs]
+json.dump(design, open(out, "w"), indent=2)
+print("eco-design: %d sources, %d bench runs" % (len(design["files"]), len(runs)))
+endef
+export ECO_DESIGN_WRITE
+
+.PHONY: eco-design eco-chains eco-signoff-inputs
+eco-design: $(ECO_DESIGN)
+eco-chains: $(ECO_CHAINS)
+
+$(ECO_DESIGN): design.json $(ECO_APPLIED)
+	@python3 -c "$$ECO_DESIGN_WRITE" $(ECO_SOURCE) $@.new \
+	    "$(ECO_WORDS_stop_mixed_random)"
+	@for file in $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"], d["model"])' $@.new); do \
+	    test -f $$file || { echo "eco-design FAIL: $$file is missing"; rm -f $@.new; exit 1; }; done
+	@mv $@.new $@
+
+$(ECO_CHAINS): $(dir $(ECO_SPARES))fqv_slice.chains $(ECO_MAP)/edits.tsv
+	@awk -F'\t' 'FNR == NR { if ($$1 == "rename") name[$$2] = $$4; next } \
+	    FNR > 1 && ($$6 in name) { $$6 = name[$$6]; renamed++ } { print } \
+	    END { print "eco-chains: " renamed + 0 " registers renamed" > "/dev/stderr" }' OFS='\t' \
+	    $(ECO_MAP)/edits.tsv $< > $@.new
+	@test "$$(awk -F'\t' '$$1 == "rename"' $(ECO_MAP)/edits.tsv | sort -u | wc -l)" -gt 0 || \
+	    { echo "eco-chains FAIL: no renames in $(ECO_MAP)/edits.tsv"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+eco-signoff-inputs: $(ECO_LAYOUT)/fqv_slice.gds $(ECO_LAYOUT)/layer_diff.tsv $(ECO_EQUIV)/equivalent $(ECO_DESIGN) \
+    $(ECO_CHAINS)
+
+# GATE-LEVEL RUNS
+# Sign-off's bench list holds at most 12 runs, so the ECO's description adds only the mixed stop test. Every
+# directed test of the change also runs here on the routed ECO netlist, and on the base netlist, where each
+# test that the frozen RTL fails must fail too (stop_off and the random mixed run pass there, as they do on it).
+ECO_GATES := $(abspath $(ECO_DIR))/gates
+ECO_GATE_BASE_TESTS := $(filter-out stop_off stop_mixed_random,$(ECO_TESTS))
+
+.PHONY: eco-bench-gates
+$(ECO_GATES)/%/files.f:
+	@mkdir -p $(@D)
+	@$(SCAN_VT_MAP) $(if $(filter eco,$*),$(ECO_NETLIST),$(ECO_BASE_DIR)/fqv_slice.v) > $(@D)/fqv_slice.v
+	@if grep -qE '_ASAP7_75t_(L|SL)\b' $(@D)/fqv_slice.v; then echo "eco-bench-gates FAIL: cells left unmapped"; exit 1; fi
+	@echo $(@D)/fqv_slice.v > $@
+
+# One run of the patched bench per test on the netlist in BENCH_RTL, from inside the copy for its cases.
+ECO_GATE_NETLIST ?= eco
+ECO_GATE_RUNS ?= $(ECO_TESTS)
+.PHONY: eco-gate-runs
+eco-gate-runs:
+	@$(foreach test,$(ECO_GATE_RUNS),( cd $(ECO_SOURCE) && $(call BENCH_SIM_RUN,$(ECO_GATES)/$(ECO_GATE_NETLIST).$(test).log,\
+	    fqv_slice_tb,tb/fqv_slice_tb.sv,$(or $(ECO_WORDS_$(test)),+test=$(test))) ); \
+	    echo $$? > $(ECO_GATES)/$(ECO_GATE_NETLIST).$(test).status;)
+
+eco-bench-gates: $(ECO_APPLIED) $(ECO_NETLIST)
+	@rm -rf $(ECO_GATES)
+	@$(MAKE) --no-print-directory $(ECO_GATES)/eco/files.f $(ECO_GATES)/base/files.f
+	@$(MAKE) --no-print-directory eco-gate-runs ECO_GATE_NETLIST=eco BENCH_RTL=$(ECO_GATES)/eco \
+	    BENCH_CELLS="$(SCAN_CELLS)" BENCH_MACROS="tb/macros/*.v" BENCH_THREADS=4
+	@$(MAKE) --no-print-directory eco-gate-runs ECO_GATE_NETLIST=base BENCH_RTL=$(ECO_GATES)/base \
+	    ECO_GATE_RUNS="$(ECO_GATE_BASE_TESTS)" BENCH_CELLS="$(SCAN_CELLS)" BENCH_MACROS="tb/macros/*.v" BENCH_THREADS=4
+	@failed=0; \
+	for test in $(ECO_TESTS); do \
+	    ( $(call BENCH_JUDGE,$$test on the ECO netlist,$(ECO_GATES)/eco.$$test.log,$(ECO_GATES)/eco.$$test.status) ) \
+	        || failed=$$((failed + 1)); \
+	done; \
+	for test in $(ECO_GATE_BASE_TESTS); do \
+	    log=$(ECO_GATES)/base.$$test.log; \
+	    if grep -q '^BENCH FAIL' $$log; then \
+	        echo "$$test on the base netlist: caught, $$(grep -m1 '^BENCH FAIL' $$log | sed 's/^BENCH FAIL cycle [0-9]* time [0-9]*: //')"; \
+	    else \
+	        echo "$$test on the base netlist: no bench failure, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || { echo "eco-bench-gates FAIL: $$failed runs"; exit 1; }; \
+	echo "eco-bench-gates PASS"
+
+# HAND-OFF VIEWS
+# The views, their checks, the timing report and the pin order of the ECO's layout, in a folder of their own.
+ECO_VIEWS_DIR ?= build/views_eco
+
+.PHONY: eco-handoff
+eco-handoff: eco-signoff-inputs
+	$(MAKE) views timing-report pin-order VIEWS_FINAL=$(ECO_LAYOUT) VIEWS_CHAINS=$(ECO_CHAINS) VIEWS_DIR=$(ECO_VIEWS_DIR)

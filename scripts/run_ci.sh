@@ -57,6 +57,7 @@ step unit make unit unit-selftest
 step bench-sram make -j4 bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest
 step bench-lanes make bench-lanes
 step eco-bench make eco-bench eco-bench-selftest
+step eco-config bash -c 'make eco-design && signoff validate signoff/fqv_slice_eco.toml'
 step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
