@@ -599,6 +599,171 @@ the top metal, and from the KLayout technology and layer map (GDS layers 75,
 names a removed layer, and the script rebuilds the platform only when a
 hash of its inputs changes.
 
+Metal-only ECO on this base
+---------------------------
+
+The layout of release 1.3 is the base for functional changes that need new
+metal masks only. The stop-on-reject change of release 1.4 was the first
+(notes "ECO: stop on reject" in ``eco/``), and a further change is made with
+the same targets and scripts:
+
+- The change is one patch against the frozen ``rtl/``, ``model/``, ``tb/``
+  and ``tests/``, which stay as they are, so make still rebuilds the base.
+  ``make eco-source`` applies it to a copy and fails on fuzz or an offset,
+  ``make eco-bench`` runs the patched bench there, and
+  ``make eco-bench-selftest`` shows each directed test failing on a copy of
+  the RTL with its rule broken.
+- A register list (``eco/stop_on_reject.tsv``) names every new and changed
+  register with its clock. A new register takes the free spare register of
+  its clock nearest to the register in its ``beside`` column, and a changed
+  register keeps its cell. ``make eco-netlist`` synthesizes the patched
+  copy, and ``make eco-map`` builds the next-state cone of each listed
+  register from base nets of the same function and from spare gates,
+  nearest first, then simulates the patched base against the new netlist.
+  Rows are mapped in the order of the list.
+- ``make eco-layout`` connects the edits, routes the changed nets alone on
+  M2 to M4 with the nets around them held, splices that wiring into the
+  base and times the result. ``make eco-gds``, ``eco-layer-diff`` and
+  ``eco-equiv`` stream it, compare every layer with the base and prove it
+  equal to the patched RTL, and ``make eco-layout-selftest`` shows the
+  simulation and layer checks failing on bad inputs.
+- ``make eco-base-check`` runs first. It holds the rebuilt base's DEF and
+  GDS to the SHA-256 sums in ``eco/base.sha256``, so a change of the flow,
+  its settings or its tools that moves the base stops the ECO.
+
+The scripts take one patch and one register list on this base. A change
+after release 1.4 therefore extends both, with its rows after those of
+stop on reject, and the ECO runs again from the release 1.3 base. Because a
+new synthesis can give the old cones other nets, the new ``edits.tsv`` is
+to be compared with that of release 1.4.
+
+The ECO's sign-off configuration has a ``[frozen]`` table against the base's
+final DEF. It holds the ports, the placement, the base layers with their
+fill (the same cells in the same places), the pins, the pin order, the
+outline and the clock tree, and every shape on M5 to M7 and V4 to V6. The
+spare registers that an ECO takes into use are listed as exceptions,
+because they carry the RTL's register names afterwards. They are already
+clock tree sinks and stitched into the chains, so the tree and the chain
+order do not change.
+
+Spares left
+~~~~~~~~~~~
+
+The counts come from the base's spare list (``runs/spares.tsv``, 1,123
+cells in 64 clusters) less the 16 cells that the ECO trial of release 1.4
+used (``build/eco/map/spares_used.tsv``), so 1,107 spares are left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - spare
+     - base
+     - used
+     - left
+     - where
+   * - SDFHx1 on ``clk``
+     - 128
+     - 2
+     - 126
+     - 2 in each cluster, 1 in c08 and c12
+   * - SDFHx1 on ``pclk``
+     - 4
+     - 1
+     - 3
+     - c00 only
+   * - AO32x1 on ``apb_pwdata[31:1]``
+     - 31
+     - 1
+     - 30
+     - c00, bits 2 to 31
+   * - AO32x1
+     - 128
+     - 4
+     - 124
+     - 2 in each cluster, none in c08, 1 in c12, and in c07 only the avoided one
+   * - INVx1
+     - 128
+     - 5
+     - 123
+     - 2 in each cluster, none in c00 and c08, 1 in c12
+   * - AND2x2
+     - 64
+     - 3
+     - 61
+     - 1 in each cluster, none in c08, c12 and c19
+   * - OR2x2, NAND2x1, NOR2x1, OAI22x1, AO21x1, XOR2x2, AND3x1
+     - 64 each
+     - 0
+     - 64 each
+     - 1 in each cluster
+   * - BUFx2, BUFx4
+     - 64 each
+     - 0
+     - 64 each
+     - 1 in each cluster
+   * - TIELOx1
+     - 64
+     - 0
+     - 64
+     - 1 in each cluster, holding its open inputs low
+
+Release 1.4 took its cells from five clusters near the APB, the register
+crossing, the verdict register and ``s_axis_tready``'s register. The other
+59 clusters keep all 17 of their cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - cluster
+     - place (um, about)
+     - left
+     - taken by release 1.4
+   * - c00 (APB)
+     - 321, 5
+     - 48 of 52
+     - ``pclk_reg2``, both INVx1, ``pwdata01``
+   * - c07
+     - 323, 17
+     - 16 of 17
+     - ``ao32x1_0``, with ``ao32x1_1`` avoided
+   * - c08
+     - 332, 17
+     - 11 of 17
+     - ``clk_reg0``, both INVx1, both AO32x1, the AND2x2
+   * - c12
+     - 337, 71
+     - 13 of 17
+     - ``clk_reg1``, ``invx1_1``, ``ao32x1_1``, the AND2x2
+   * - c19
+     - 344, 103
+     - 16 of 17
+     - the AND2x2
+
+``runs/spares.tsv`` gives the place, clock and chain of every spare.
+
+What limits the next ECO:
+
+- ``spare_c07_ao32x1_1`` is left out of every mapping (``ECO_AVOID`` in
+  ``eco/eco.mk``). Base wires over it leave the router no clean way into
+  its pins, and the routes to it ended with 8 to 11 M2 spacing and
+  end-of-line faults at router seeds 0 to 2.
+- Changed nets are routed on M2 to M4 only. M1 to M4 are blocked over the
+  tall macros, so a changed net crosses the macro columns only in the north
+  band, and a spare register whose chain net runs on M5 or above cannot take
+  new loads.
+- Only three ``pclk`` registers are left, all in c00. A new writable field
+  also needs a write-data bit, and each of bits 2 to 31 has a gate in c00
+  that already carries the wire from its pin.
+- The clusters keep out of the lanes and the linear layer, so a change
+  inside the engine's arrays has no spares near it. Every control register
+  stood within 34.4 um of a spare register of its clock in release 1.3
+  (record r15).
+- The scripts repair no timing. ``make eco-layout`` stops on a changed net
+  that lies on a failing path, and one BUFx2 and one BUFx4 per cluster are
+  the only cells for a repair.
+
 What was not run
 ----------------
 

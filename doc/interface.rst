@@ -260,6 +260,14 @@ Where requests meet
      - The access ends with ``apb_pslverr`` = 1 once the core's reset is seen in the ``pclk`` domain, and has no effect. An access that started before the reset either completes normally, if the core acknowledged it first, or ends with ``apb_pslverr``.
    * - Two APB accesses
      - APB is one transfer at a time, so none overlap.
+   * - A write to CONTROL and a rejected verdict taken at the same edge (W = E)
+     - The verdict is judged with STOP_ON_REJECT as it was before the write, and its setting of STOPPED wins over the write's clear. STOPPED is 1 after that edge if STOP_ON_REJECT was 1 before it, whatever the write holds, and ``s_axis_tready`` is low from W + 1. The set wins so that a write never hides a rejection.
+   * - A write to CONTROL and a rejected verdict at different edges
+     - Each takes effect at its own edge, in that order. A rejection taken after W is judged with the written STOP_ON_REJECT.
+   * - A core reset and a rejected verdict
+     - STOPPED is 0 once the core is in reset, whatever verdict was taken before.
+   * - An APB reset and a rejected verdict
+     - A rejection taken before STOP_ON_REJECT has returned to 0 (section Stop on reject) sets STOPPED, and STOPPED stays 1 through the reset.
 
 APB registers
 -------------
@@ -292,12 +300,12 @@ in the same ``clk`` cycle, the clear wins and the event is not counted.
      - CONTROL
      - RW
      - core
-     - [0] INGEST_ENABLE, reset value 1. While it is 0, ``s_axis_tready`` stays low; beats already taken are still processed.
+     - [0] INGEST_ENABLE, reset value 1. While it is 0, ``s_axis_tready`` stays low; beats already taken are still processed. [1] STOP_ON_REJECT, reset value 0 (section Stop on reject).
    * - 0x008
      - STATUS
      - RO
      - core
-     - [3:0] slots busy, [12:4] descriptors in the ring, [13] ingest discarding to the next ``tlast``, [14] engine busy
+     - [3:0] slots busy, [12:4] descriptors in the ring, [13] ingest discarding to the next ``tlast``, [14] engine busy, [15] STOPPED, reset value 0
    * - 0x00C
      - VERDICT_COUNT
      - RO
@@ -323,6 +331,74 @@ Any other offset, a write to a read-only register, or an address with bits
 [1:0] not zero ends with ``apb_pslverr`` = 1 and has no effect. Unused bits
 read as 0. A read that ends with an error returns 0.
 
+Stop on reject
+--------------
+
+With STOP_ON_REJECT set, the first rejected verdict that leaves the slice
+stops the ingest stream, so that the sender can find the failed query before
+more records enter. Queries that were already taken still finish and send
+their verdicts. A write to CONTROL resumes the stream.
+
+Stopping
+~~~~~~~~
+
+Let E be a ``clk`` edge that takes a verdict with ``accept`` = 0 while
+STOP_ON_REJECT is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - ``clk`` edge
+     - effect
+   * - E
+     - STOPPED becomes 1. ``s_axis_tready`` does not change because of the
+       stop at this edge.
+   * - E + 1
+     - ``s_axis_tready`` falls. A beat can still be taken at this edge,
+       because ``s_axis_tready`` is high until the edge.
+   * - E + 2 and later
+     - No beat is taken until STOPPED is cleared.
+
+- Every beat taken up to and including edge E + 1 is processed normally. A
+  record cut by the stop goes on with its next beat once STOPPED is
+  cleared.
+- Every query whose OPENINGS record ended before the stop still runs, and
+  its verdict is sent while the slice is stopped. The verdict stream and APB
+  are not affected.
+- While STOPPED is 1, ``s_axis_tready`` is low just as when INGEST_ENABLE
+  is 0. A further rejected verdict leaves STOPPED at 1.
+- An accepted verdict never sets STOPPED, and neither does a rejected
+  verdict while STOP_ON_REJECT is 0.
+- ``s_axis_tready`` still comes straight from its register.
+  ``verdict_ready`` reaches that register only through the STOPPED
+  register, so the budgets of both ports are unchanged.
+
+A STATUS read returns STOPPED as it is at the edge at which the core takes
+the read, which lies between the start and the end of the APB transfer.
+
+Clearing
+~~~~~~~~
+
+- Every write to CONTROL clears STOPPED, whatever it writes, also one that
+  leaves both bits as they were. The core takes the write at one ``clk``
+  edge W between the start and the end of the APB transfer. INGEST_ENABLE
+  and STOP_ON_REJECT take the written values and STOPPED clears at W, and
+  ``s_axis_tready`` follows at W + 1.
+- A core reset clears STOPPED and returns STOP_ON_REJECT to 0 with the rest
+  of CONTROL.
+- An APB reset returns STOP_ON_REJECT to 0 and INGEST_ENABLE to 1, because
+  it clears the core end of the register crossing. It leaves STOPPED as it
+  is, so a stopped slice stays stopped after an APB reset until the next
+  write to CONTROL or the next core reset. STOP_ON_REJECT reaches 0 at the
+  third ``clk`` edge after the APB logic enters reset (three ``pclk`` edges
+  after ``presetn`` falls), and a rejected verdict taken before then can
+  still set STOPPED.
+
+A master that resumes the stream should read STATUS after its CONTROL write
+has ended and write CONTROL again if STOPPED is 1, because a rejection taken
+at the write's own edge wins over the clear (section Where requests meet).
+
 Resets
 ------
 
@@ -339,10 +415,10 @@ cycles after the pin changes.
      - effect
    * - ``rst_n``
      - 16 ``clk`` cycles and 3 ``pclk`` cycles, whichever is longer
-     - Clears the core: every loaded root, challenge and final value, every descriptor, slot and chain, the counters, and CONTROL to its reset value. ``s_axis_tready`` falls one cycle before the ingest logic enters reset and rises only after it has left, ``verdict_valid`` is low. APB accesses to core registers end with ``apb_pslverr``; CAPABILITY still reads.
+     - Clears the core: every loaded root, challenge and final value, every descriptor, slot and chain, the counters, CONTROL to its reset value and STOPPED to 0. ``s_axis_tready`` falls one cycle before the ingest logic enters reset and rises only after it has left, ``verdict_valid`` is low. APB accesses to core registers end with ``apb_pslverr``; CAPABILITY still reads.
    * - ``presetn``
      - 3 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer
-     - Returns the APB side to idle and clears both ends of the register crossing. CONTROL returns to its reset value in the core, because the crossing's core end is cleared too. Traffic on the streams is not disturbed.
+     - Returns the APB side to idle and clears both ends of the register crossing. CONTROL returns to its reset value in the core, because the crossing's core end is cleared too. STOPPED keeps its value. Traffic on the streams is not disturbed.
 
 ``s_axis_tready`` falls at the third ``clk`` edge after ``rst_n`` falls, one
 edge before the ingest logic's first reset edge, and rises at the fourth edge
@@ -371,3 +447,13 @@ waits for the engine to drain. With ``verdict_ready`` high, each verdict
 leaves within 264,000 / LANES ``clk`` cycles (four query times at the goal)
 after the last beat of its OPENINGS record was taken, also when all four
 slots stay loaded.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 adds STOP_ON_REJECT (CONTROL[1]) and STOPPED (STATUS[15]) with
+the rules of section Stop on reject, and four rows of section Where requests
+meet. ``apb_pwdata[1]`` is now read. Every other port, register and rule is
+that of release 1.3, so a master that writes CONTROL[1] as 0 sees the slice
+as before. A master that wrote ones to the unused bits of CONTROL, which
+release 1.3 ignored, now sets STOP_ON_REJECT with them.

@@ -606,15 +606,25 @@ register crossing, ingest, scheduler, compare and fold), counted by
    * - AO32x1
      - 13.9%
      - 2, and one for each of 31 write-data bits in the APB cluster
-   * - AND2x2, OAI22x1, OR2x2, AO331x1, XOR2x2, AO21x1, AO221x1, AND3x1, NAND2x1
+   * - AND2x2, OAI22x1, OR2x2, XOR2x2, AO21x1, AND3x1, NAND2x1
      - 4.6% to 1.1%
      - 1 each
+   * - NOR2x1
+     - (none)
+     - 1
    * - BUFx2, BUFx4
      - (repair)
      - 1 each, for hold and for drive
    * - TIELOx1
      - 
      - 1, holding every spare input of the cluster low
+
+The wide AND-OR and OR-AND cells of the same band (AO331x1, OA332x1,
+AO221x1, OA331x1, 2.2% to 1.2%) have no spare. A NOR2x1 stands in for
+them, since with NAND2x1 and the inverters it builds any small function
+from a few cells. Release 1.3's table named AO331x1 and AO221x1, which the
+layout never held; the table above gives the layout's mix
+(``flow/settings.tcl``, ``runs/spares.tsv``).
 
 Spares are RVT, as most control cells are. Spare registers are scan
 registers with D tied low. They are stitched into the chains like any
