@@ -55,8 +55,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Spare registers take the names of the RTL's registers once they are wired.
+# Spare registers take the names of the RTL's registers once they are wired. The database holds bus
+# brackets escaped, as the DEF does, and a name with bare brackets leaves its pins out of the parasitics.
 foreach {inst name} $renames {
+    set name [string map {"\[" "\\\[" "\]" "\\\]"} $name]
     if {[$block findInst $name] ne "NULL"} {
         error "eco: an instance is already named $name"
     }
