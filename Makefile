@@ -178,7 +178,7 @@ signoff-layouts:
 	$(MAKE) gds
 	$(MAKE) eco-base-check eco-base-check-selftest
 	$(MAKE) eco-signoff-inputs
-	$(MAKE) eco-layout-selftest
+	$(MAKE) eco-layout-selftest eco-paths
 
 signoff-own-base:
 	$(call own_checks,base,$(FINAL_DIR),$(BUILD)/checks,$(BUILD)/scan_final,$(BUILD)/layout/3_place/$(TOP).chains,)

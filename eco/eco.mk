@@ -250,6 +250,29 @@ $(ECO_EQUIV)/equivalent: $(ECO_NETLIST) $(ECO_SYNTH)/fqv_slice.v tools/equiv.tcl
 		> $(ECO_EQUIV).log 2>&1 || { tail -20 $(ECO_EQUIV).log; rm -f $@; exit 1; }
 	cat $@
 
+# CHANGED PATHS AGAINST THE BASE
+# The base, timed with its own final SPEF, through the nets that the ECO changed, beside the ECO's own table.
+ECO_PATHS := $(ECO_DIR)/paths
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)/compare.tsv
+
+$(ECO_PATHS)/base_paths.tsv: $(ECO_LAYOUT)/fqv_slice.odb eco/base_paths.tcl eco/path_table.tcl
+	@mkdir -p $(ECO_PATHS)
+	$(LAYOUT_ENV) STAGE_DIR=$(ECO_PATHS) ECO_THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_FUNC) \
+	    ECO_BASE_DB=$(ECO_BASE_DIR)/fqv_slice.odb ECO_BASE_SPEF=$(ECO_BASE_DIR)/fqv_slice.spef \
+	    ECO_NETS=$(ECO_LAYOUT)/changed_nets.tsv $(PNR) $(PNR_FLAGS) eco/base_paths.tcl > $(ECO_PATHS)/base.log 2>&1 \
+	    || { tail -20 $(ECO_PATHS)/base.log; rm -f $@; exit 1; }
+
+$(ECO_PATHS)/compare.tsv: $(ECO_PATHS)/base_paths.tsv $(ECO_LAYOUT)/fqv_slice.odb
+	@awk -F'\t' -v OFS='\t' 'FNR == 1 { next } FNR == NR { setup[$$1] = $$2; hold[$$1] = $$3; next } \
+	    !($$1 in setup) { print "eco-paths FAIL: " $$1 " is not in the base table" > "/dev/stderr"; bad = 1 } \
+	    { print $$1, setup[$$1], $$2, hold[$$1], $$3, $$4, $$5 } END { exit bad }' \
+	    $(ECO_PATHS)/base_paths.tsv $(ECO_LAYOUT)/changed_paths.tsv > $@.body || { rm -f $@.body; exit 1; }
+	@printf 'net\tbase_setup_ss_ps\teco_setup_ss_ps\tbase_hold_ff_ps\teco_hold_ff_ps\tsetup_endpoint\thold_endpoint\n' \
+	    | cat - $@.body > $@ && rm $@.body
+	@column -t -s "$$(printf '\t')" $@
+
 # CHECKS OF THE CHECKS
 # The frozen netlist must fail the simulation against the patched netlist, and a copy of the ECO DEF
 # with one M5 wire moved must fail the layer comparison.

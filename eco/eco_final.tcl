@@ -32,29 +32,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # CHANGED PATHS
-# Every path through a changed net, at SS for setup and at FF for hold.
-set nets {}
-set channel [open $out/changed_nets.tsv]
-gets $channel header
-while {[gets $channel line] >= 0} {
-    set name [lindex [split $line \t] 0]
-    if {![string match spare_*_low $name]} {
-        lappend nets [get_nets $name]
-    }
-}
-close $channel
-set table [open $out/changed_paths.tsv w]
-puts $table "net\tsetup_ss_ps\thold_ff_ps"
-foreach net $nets {
-    set setup [lindex [find_timing_paths -through $net -path_delay max -corner ss] 0]
-    set hold [lindex [find_timing_paths -through $net -path_delay min -corner ff] 0]
-    puts $table [format "%s\t%s\t%s" [get_full_name $net] \
-        [expr {$setup eq "" ? "-" : [format %.1f [sta::time_sta_ui [$setup slack]]]}] \
-        [expr {$hold eq "" ? "-" : [format %.1f [sta::time_sta_ui [$hold slack]]]}]]
-}
-close $table
-report_checks -through $nets -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
-report_checks -through $nets -path_delay min -corner ff -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/hold.rpt
+set path_nets $out/changed_nets.tsv
+set path_table $out/changed_paths.tsv
+set path_reports $out
+source [file dirname [info script]]/path_table.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
