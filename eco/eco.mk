@@ -402,3 +402,17 @@ ECO_VIEWS_DIR ?= build/views_eco
 .PHONY: eco-handoff
 eco-handoff: eco-signoff-inputs
 	$(MAKE) views timing-report pin-order VIEWS_FINAL=$(ECO_LAYOUT) VIEWS_CHAINS=$(ECO_CHAINS) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# PICTURE
+# The changed nets and the spares taken, in the part of the strip that holds them.
+ECO_IMAGE_AREA ?= 290 0 380 120.42
+
+.PHONY: eco-image
+eco-image: $(ECO_LAYOUT)/fqv_slice_eco.png
+
+$(ECO_LAYOUT)/fqv_slice_eco.png: $(ECO_LAYOUT)/fqv_slice.def $(ECO_MAP)/spares_used.tsv eco/eco_image.tcl
+	$(LAYOUT_ENV) DEF_FILE=$(ECO_LAYOUT)/fqv_slice.def ECO_NETS=$(ECO_LAYOUT)/changed_nets.tsv \
+	    ECO_SPARES=$(ECO_MAP)/spares_used.tsv IMAGE_AREA="$(ECO_IMAGE_AREA)" IMAGE_FILE=$@ \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui eco/eco_image.tcl > $(ECO_LAYOUT)/image.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/image.log; rm -f $@; exit 1; }
+	@grep '^eco image' $(ECO_LAYOUT)/image.log
