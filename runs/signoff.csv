@@ -15,3 +15,19 @@ fqv_slice,setup_slack_ns,0.058152
 fqv_slice,synth_cells,75939
 fqv_slice,timed_endpoints,68508
 fqv_slice,wire_length_um,1.52897e+06
+fqv_slice_eco,bench_lanes,2
+fqv_slice_eco,bench_query_cycles,29318
+fqv_slice_eco,cell_area_um2,14634.9
+fqv_slice_eco,core_area_um2,62401.4
+fqv_slice_eco,die_area_um2,68265.1
+fqv_slice_eco,excepted_endpoints,292
+fqv_slice_eco,exceptions,12
+fqv_slice_eco,hold_slack_ns,0.00297
+fqv_slice_eco,max_delays_ns,10.943
+fqv_slice_eco,period_ns,0.943
+fqv_slice_eco,power_mw,81.2019
+fqv_slice_eco,query_lane_cycles,58636
+fqv_slice_eco,setup_slack_ns,0.05173
+fqv_slice_eco,synth_cells,76416
+fqv_slice_eco,timed_endpoints,68514
+fqv_slice_eco,wire_length_um,1.52948e+06
