@@ -24,10 +24,12 @@ the registers that it touches (the verdict handshake at the south edge,
 ECO's rebuild and frozen check against what the base keeps. Rows E6 to E12
 hold each rule of the change (interface specification, section Stop on
 reject) to the directed test of the patched bench that covers it, run by
-``make eco-bench``, and to the copy of the RTL on which that test must fail,
+``make eco-bench`` on the patched RTL and by ``make eco-bench-gates`` on the
+routed ECO netlist, and to the copy of the RTL on which that test must fail,
 run by ``make eco-bench-selftest``. The copy named frozen is the release 1.3
 RTL, which never stops, and each other copy is the patched RTL with one rule
-broken. Both targets run in CI.
+broken. The first and last run in CI, the gate-level runs in ``make
+signoff``.
 
 Rows D1 onwards review the change of release 1.1, which makes every
 register that takes a macro's read data load only in the cycle in which
@@ -267,13 +269,13 @@ the figures of 1.2.
      - serious
      - The change states its rule in ``clk`` edges through registers: STOPPED is set at the edge that takes the rejected verdict and tready falls at the next edge, so no port pin reaches tready's register.
      - ``make eco-bench`` (directed runs ``stop_edge`` and ``stop_mixed``, in CI on the patched copy); ``make eco-bench-selftest`` fails them with tready one edge early and one edge late
-     - the directed runs pass on the patched RTL. In the ECO trial every changed net meets setup at SS by at least +48.1 ps, the worst on the path into tready's register through its old enable logic and the new AND2, while the net from ``stopped_q`` across the strip keeps +444.8 ps (``build/eco/layout/changed_paths.tsv``); sign-off of the ECO layout in release 1.4 record r16
+     - the directed runs pass on the patched RTL and on the routed ECO netlist (``make eco-bench-gates``). In the ECO's layout the path into tready's register keeps +48.1 ps at SS in the flow's timer (+51.7 ps at sign-off, the worst path of the layout), and the path from ``stopped_q`` across the strip +444.8 ps (``make eco-paths``, record r16)
    * - E2
      - Only ``apb_pwdata[0]`` is held on the APB side of the register crossing, so CONTROL[1] needs a ``pclk`` register that no base of release 1.2 has, and a new crossing into ``clk``.
      - moderate
      - The base carries four ``pclk`` spare registers in the APB cluster, on the ``pclk`` chain; the patch holds ``apb_pwdata[1]`` beside bit 0 and crosses it by the crossing's own handshake.
      - ``make spare-report`` (four ``pclk`` spares within 17.7 um of every APB register in release 1.3); the ECO's sign-off configuration lists the crossing
-     - the ECO trial takes ``spare_c00_pclk_reg2`` for ``core_wdata_q[1]`` (``build/eco/map/spares_used.tsv``); the crossing entry and the crossings check in release 1.4 record r16
+     - the ECO takes ``spare_c00_pclk_reg2`` for ``core_wdata_q[1]``; the ECO's configuration lists its crossing into ``u_cdc.stop_on_reject_q``, and sign-off's crossings check passes (record r16)
    * - E3
      - An ECO that edits ``rtl/`` and ``tb/`` in place leaves no way to rebuild the base that it starts from.
      - serious
@@ -285,52 +287,52 @@ the figures of 1.2.
      - moderate
      - The SHA-256 of the release 1.3 DEF and GDS is committed, and the ECO stops when the rebuilt base differs.
      - the base comparison ahead of the ECO, with a self-test on an altered DEF
-     - the sums of release 1.3's recorded layout are committed (60a6c1b); CI rebuilt that layout and matched them, and the self-test fails on a DEF with one coordinate changed; the ECO trial started from a base with those sums, and the ECO run of release 1.4 record r16 from one checked by ``make eco-base-check``
+     - the sums of release 1.3's recorded layout are committed (60a6c1b); CI rebuilt that layout and matched them, and the self-test fails on a DEF with one coordinate changed; in the recorded run of release 1.4 ``make signoff`` rebuilt the base, matched the sums and ran the self-test before the ECO (record r16)
    * - E5
      - ``apb_pwdata[1]`` ends at an M5 pin with no wire, so an ECO that holds M5 to M7 cannot reach it; and the router moves clock trunks and neighbours on a routed database, so held layers need the changed nets routed alone.
      - serious
      - The base brings each of ``apb_pwdata[31:1]`` down to the first input of a spare AO32x1 in the APB cluster; the ECO routes its changed nets alone on M2 to M4, with the nets around them held.
      - ``make spare-report`` (each write-data gate's A1 traced to its port); ``make eco-layer-diff`` and ``make eco-layout-selftest``; the frozen check of the ECO's sign-off configuration on M5 to M7 and V4 to V6
-     - the ECO trial uses bit 1's gate (``spare_c00_pwdata01``) on the base's wire, routes 36 nets on M2 to M4, and changes no shape on M5 to M7 or V4 to V6 in the DEF or the GDS (``build/eco/layout/layer_diff.tsv``); the layer check fails on a copy with one M5 wire moved; sign-off's frozen check in release 1.4 record r16
+     - the ECO uses bit 1's gate (``spare_c00_pwdata01``) on the base's wire, routes 36 nets on M2 to M4, and changes no shape on M5 to M7 or V4 to V6 in the DEF or the GDS (``make eco-layer-diff``); the layer check fails on a copy with one M5 wire moved; sign-off's frozen check passes with those layers held (record r16)
    * - E6
      - The frozen APB side holds only ``apb_pwdata[0]``, so a write of CONTROL[1] is lost and reads back 0, and STATUS[15] reads 0 while the stream is stopped.
      - moderate
      - CONTROL[1] STOP_ON_REJECT and STATUS[15] STOPPED, both with reset value 0; ``core_wdata_q`` holds bits 1:0.
      - ``stop_registers`` (reset values, CONTROL[1:0] after seven written values, STATUS exactly 0x8000 while stopped); the crossing's unit bench (CONTROL[1] read-back); frozen copy
-     - passes on the patched RTL; on the frozen copy CONTROL reads 0 after writing 2
+     - passes on the patched RTL and on the routed ECO netlist; on the frozen copy CONTROL reads 0 after writing 2
    * - E7
      - A stop taken on any verdict, or on a rejection while STOP_ON_REJECT is 0, halts a healthy stream until software writes CONTROL.
      - serious
      - STOPPED is set only at an edge that takes a verdict with ``accept`` = 0 while STOP_ON_REJECT is 1.
      - ``stop_off`` on copy any_reject (stops whatever STOP_ON_REJECT holds); ``stop_accept`` on copy accept_stops (stops on accepted verdicts); ``stop_mixed``, also with random ``verdict_ready``
-     - passes on the patched RTL; each copy caught (the stream stopped after a verdict that must not stop it)
+     - passes on the patched RTL and on the routed ECO netlist; each copy caught (the stream stopped after a verdict that must not stop it)
    * - E8
      - A tready that falls at the rejecting edge itself would need ``verdict_ready`` to reach tready's register across the strip in one cycle (E1), and one that falls later lets beats in after the stop.
      - serious
      - ``s_axis_tready`` falls at E + 1; a beat can still be taken at E + 1 and none from E + 2 until STOPPED is cleared.
      - ``stop_edge`` on copies early_tready (tready falls at E) and late_tready (tready falls at E + 2); frozen copy
-     - passes on the patched RTL; early_tready fails for no beat taken at E + 1, late_tready and the frozen copy for tready still high after E + 1
+     - passes on the patched RTL and on the routed ECO netlist; early_tready fails for no beat taken at E + 1, late_tready and the frozen copy for tready still high after E + 1
    * - E9
      - A stop in the middle of a record drops or replays beats that were already taken, or holds back the verdicts of queries already in the slots.
      - serious
      - Every beat taken up to E + 1 is processed, a cut record goes on with its next beat after the clear, and queries whose OPENINGS record ended before the stop send their verdicts while stopped.
      - ``stop_edge`` (a query that finishes while stopped, a stop inside an OPENINGS record whose query completes after the clear); ``stop_mixed`` (three verdicts behind the first rejection, counters at the end); frozen copy
-     - passes on the patched RTL; no copy breaks this rule alone, and the frozen copy fails these tests at the stopping edge first
+     - passes on the patched RTL and on the routed ECO netlist; no copy breaks this rule alone, and the frozen copy fails these tests at the stopping edge first
    * - E10
      - STOPPED that a CONTROL write or a core reset fails to clear leaves the stream stopped for good.
      - serious
      - Every CONTROL write clears STOPPED at its edge W, whatever it writes, and ``s_axis_tready`` follows at W + 1; a core reset clears STOPPED and STOP_ON_REJECT.
      - ``stop_clear`` (six CONTROL values); ``stop_core_reset`` (also a reset on the stopping verdict); frozen copy
-     - passes on the patched RTL; no copy drops either clear, and the frozen copy fails both tests at the stopping edge first
+     - passes on the patched RTL and on the routed ECO netlist; no copy drops either clear, and the frozen copy fails both tests at the stopping edge first
    * - E11
      - An APB reset that also cleared STOPPED would let a stopped stream run again without a CONTROL write, and one that kept STOP_ON_REJECT would not restore the default.
      - moderate
      - An APB reset returns STOP_ON_REJECT to 0 and INGEST_ENABLE to 1 and keeps STOPPED; both resets together clear STOPPED.
      - ``stop_apb_reset`` on copy apb_reset_clears (the APB reset clears STOPPED); the crossing's unit bench (STOP_ON_REJECT 0 after an APB reset); frozen copy
-     - passes on the patched RTL; apb_reset_clears fails for tready high after the APB reset; the window before STOP_ON_REJECT reaches 0 is not timed by the bench
+     - passes on the patched RTL and on the routed ECO netlist; apb_reset_clears fails for tready high after the APB reset; the window before STOP_ON_REJECT reaches 0 is not timed by the bench
    * - E12
      - A rejected verdict at the edge of a CONTROL write that resumes the stream is lost if the write's clear wins, so a write can hide a rejection.
      - moderate
      - The verdict is judged with the STOP_ON_REJECT of before the write, and its set wins over the clear; a master reads STATUS after a resuming write.
      - ``stop_meeting`` (the verdict aimed at the write's edge, up to 24 trials) on copy clear_wins (the clear wins); frozen copy
-     - passes on the patched RTL, where the CI run of e481c22 met the write's edge at its second trial; clear_wins and the frozen copy caught
+     - passes on the patched RTL (the CI run of e481c22 met the write's edge at its second trial) and on the routed ECO netlist, where the test fails unless a trial meets the edge; clear_wins and the frozen copy caught

@@ -8,14 +8,44 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. They describe release 1.3, the
-layout of commit 1ab2b90, the base with spare cells. The figures in the
-section on changes come from the recorded sign-off run of that commit
-(record r15) and from the hand-off views and the timing report made from
-the same layout, whose DEF and GDS carry the SHA-256 in
-``eco/base.sha256``. The sections after it still give release 1.2's
-figures (layout of commit 9282af3, record r14) where they name that
-release; their rules and structure hold for 1.3.
+These notes are written for the chip team. They describe release 1.4, the
+stop-on-reject change made in metal only on the layout of release 1.3
+(record r16). Its hand-off views, timing report and pin order come from
+the ECO's layout (``make eco-handoff``). The sections after the changes
+still give release 1.3's or 1.2's figures where they name that release
+(records r15 and r14); their rules and structure hold for 1.4, since its
+placement, clock tree and power grid are those of release 1.3.
+
+Changes from release 1.3
+------------------------
+
+Release 1.3 was commit 3f02c4d with the layout of 1ab2b90 (record r15).
+Release 1.4 adds STOP_ON_REJECT (CONTROL[1]) and STOPPED (STATUS[15])
+(interface specification, section Stop on reject) in metal only: 16 spare
+cells were taken, 36 nets rerouted on M2 to M4, and M5 to M7 and V4 to V6
+are unchanged. For a top that used 1.3:
+
+- The pins, their shapes and the pin order are unchanged. The abstract
+  holds the same lines as release 1.3's; the writer now lists the supply
+  pins first.
+- ``apb_pwdata[1]`` is read. It gains setup and hold arcs to ``pclk``,
+  and its pin load is the BUFx2 of release 1.3.
+- ``verdict_data[31]`` drives ``stopped_q``'s cone as well, so its
+  clock-to-output at SS rose by up to 117 ps (late fall 608.3 to 725.2 ps,
+  flat timing of the hand-off views) and at FF by up to 45 ps. The
+  ``s_axis_tvalid`` setup at SS rose by up to 59 ps (-73.3 to -13.9 ps),
+  since ``s_axis_tready``'s register now takes ``~stopped_q`` into its next
+  state. Both stay within their budgets, and the models show no gap over
+  1 ps against flat timing.
+- The worst setup slack of the block is +51.7 ps at SS (sign-off), on the
+  path into ``s_axis_tready``'s register; hold is +3.0 ps at FF. The clock
+  tree is that of release 1.3 (skew and insertion within 0.1 ps).
+- Three spare scan registers carry RTL names now, so ``fqv_slice.chains``
+  names ``u_apb.core_wdata_q[1]``, ``u_cdc.stop_on_reject_q`` and
+  ``stopped_q`` where 1.3 had ``spare_c00_pclk_reg2``,
+  ``spare_c08_clk_reg0`` and ``spare_c12_clk_reg1``, and
+  ``u_apb.core_wdata_q`` is ``core_wdata_q[0]``. Chain lengths and order
+  are unchanged.
 
 Changes from release 1.2
 ------------------------
@@ -44,7 +74,7 @@ cells). For a top that used 1.2:
   FF.
 - The GDS is written without time stamps, so the same layout always
   streams to the same bytes.
-- The ECO of release 1.4 is to start from this base and change metal only
+- The ECO of release 1.4 starts from this base and changes metal only
   (``eco/``).
 
 Changes from release 1.1
@@ -560,7 +590,8 @@ What the models leave out:
 - the ``shift`` mode. The models hold ``scan_en`` = ``scan_mode`` = 0, so
   those two pins have no arc, and the scan ports keep their functional arcs.
   The top times shift with the netlist, the SPEF and ``fqv_slice_shift.sdc``;
-- ``apb_pwdata[31:1]``, which no register reads, and so have no arc;
+- ``apb_pwdata[31:2]`` (``[31:1]`` up to release 1.3), which no register
+  reads, and so have no arc;
 - the drivers, port budgets and uncertainty, which the top sets for itself,
   and the typical-only SRAM views, whose 10% derate stays inside the block's
   own paths.
@@ -650,8 +681,9 @@ Spares left
 ~~~~~~~~~~~
 
 The counts come from the base's spare list (``runs/spares.tsv``, 1,123
-cells in 64 clusters) less the 16 cells that the ECO trial of release 1.4
-used (``build/eco/map/spares_used.tsv``), so 1,107 spares are left.
+cells in 64 clusters) less the 16 cells that release 1.4 took, so 1,107
+spares are left. ``make spare-report`` on the ECO's layout writes the same
+counts (``runs/spares_left.tsv``, record r16).
 
 .. list-table::
    :header-rows: 1

@@ -262,15 +262,15 @@ the patched DEF, so every other wire of the base is kept exactly.
 wires over it leave the router no clean way into its pins, and routes to it
 ended with 8 to 11 M2 spacing and end-of-line faults at router seeds 0 to 2.
 
-The ECO trial on the release 1.3 base gave these figures (files of
-``build/eco``):
+The ECO of release 1.4 gave these figures in the recorded run of record
+r16 (files of ``build/eco``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - figure
-     - ECO trial
+     - release 1.4
    * - spares used (``map/spares_used.tsv``)
      - 3 registers and 13 gates in clusters c00, c07, c08, c12 and c19
    * - edits (``map/edits.tsv``)
@@ -298,9 +298,9 @@ The ECO trial on the release 1.3 base gave these figures (files of
 What is not covered
 -------------------
 
-- The trial's timing is the flow's own, at SS for setup and FF for hold in
+- The table's timing is the flow's own, at SS for setup and FF for hold in
   ``func``. Sign-off of the ECO's layout in every mode and corner, with its
-  crossings and frozen check, is in release 1.4 record r16.
+  crossings and frozen check, is in record r16.
 - No broken copy of the self-test drops the clear by a CONTROL write or by a
   core reset, or the processing of beats taken up to edge E + 1. The frozen
   RTL fails those tests at the stopping edge, before they reach the clear,

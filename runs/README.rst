@@ -307,3 +307,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r15_spare_base.rst
+   * - release 1.4: recorded run, make signoff --record on a clean checkout, base and ECO, SIGNOFF PASS on both
+     - 32fae87
+     - base rebuilt to its checksums, ECO on it, sign-off of both and own checks, all passed
+     - +51.7 (sign-off, ECO); base +58.2
+     - 0
+     - +3.0 at FF
+     - 36 nets rerouted on M2 to M4; none after routing
+     - none beyond stock rules
+     - 68,265 die
+     - r16_stop_on_reject_eco.rst

@@ -13,26 +13,30 @@ at M7, at 943 ps, with 14 SRAM macros.
 ![the slice, one colour per unit](runs/figures/slice.png)
 
 The picture is the final layout of release 1.3 (commit 1ab2b90), one colour
-per unit; the routed, placed, congestion and spare-cell pictures are in
-`runs/figures`. The die is 566.892 x 120.420 um (68,265 um2), frozen with
-the RTL.
+per unit, which is also the placement of release 1.4: its stop-on-reject
+change took 16 spare cells and rerouted 36 nets on M2 to M4 only
+(`runs/figures/eco.png` shows them). The routed, placed,
+congestion and spare-cell pictures are in `runs/figures`. The die is
+566.892 x 120.420 um (68,265 um2), frozen with the RTL.
 
 ## Targets and results
 
-**Signed off.** Figures come from the recorded
-sign-off run of commit 1ab2b90 (`make signoff SIGNOFF_FLAGS="--record -j 8"`
-on a clean checkout, SIGNOFF PASS with every applicable check passing,
-[r15](runs/r15_spare_base.rst), `runs/signoff.csv`) and from the project's
-own checks in that run. The release run (`signoff run --release`, commit
-f1bb5b5, same layout) also ended in SIGNOFF PASS: 29 checks, the record
-among them (18 of 18 figures within 2%), with nothing open.
+**Signed off.** Release 1.4's figures come from the recorded sign-off run
+of commit 32fae87 (`make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout, [r16](runs/r16_stop_on_reject_eco.rst), `runs/signoff.csv`): it
+rebuilt the base of release 1.3 to its checksums, made the ECO on it, and
+ended in SIGNOFF PASS on both layouts with every applicable check passing
+(the base 28 checks, the ECO 29 with its frozen check), and all 13 own
+checks passed. The table gives the ECO's layout, which is the release.
+The release run (`signoff run signoff/fqv_slice_eco.toml --release`) on
+the same layout has not ended yet.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +58.2 ps at SS (func); all 36 slack items pass in both modes | met |
+| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +51.7 ps at SS (func; base +58.2), on the path into `s_axis_tready`'s register; all 36 slack items pass in both modes | met |
 | hold | no violation at SS, TT and FF, 8 ps uncertainty | +3.0 ps at FF | met |
 | throughput | query cycles x lanes at most 66,000 | 29,318 x 2 = 58,636 (bench workload) | met |
-| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,939 cells at synthesis, 99,790 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
+| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,939 cells at synthesis of the base (76,416 for the patched RTL), 99,790 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
 | SLVT share | at most 35% of cells | 20.2% | met |
 | utilization | 48% at the start, 56% placed | 47.98% at synthesis, 54.1% placed | met |
 | outline | about 5:1, long edges north and south, fixed at RTL freeze | die 566.9 x 120.4 um (4.7:1), 68,265 um2 against the goal of 68,200 to 68,300 | met |
@@ -43,16 +47,58 @@ among them (18 of 18 figures within 2%), with nothing open.
 | static IR drop | at most 2.5% per rail at SS | VDD 1.88%, VSS 1.72% (81.2 mW on the workload) | met |
 | DRC | no class of error beyond a stock block's | no marker outside the stock rules, on the 149 of 741 windows that sign-off draws | met on the windows drawn |
 | LVS | every pin on its net | passes (black-box SRAMs, no device extraction on ASAP7) | met |
-| gate simulation | every bench run on both netlists from three random starts and all ones | 22 of 22 (eleven runs) | met |
+| gate simulation | every bench run on both netlists from three random starts and all ones | 24 of 24 (twelve runs, the random mixed stop test among them); the ten directed stop tests pass on the routed ECO netlist (`make eco-bench-gates`) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (survivors 22, 104, 105, 106, see r13) | met |
-| coverage | 90% of lines and branches | 99.75% lines, 99.40% branches | met |
-| spare cells (plan, section Spare cells) | about 1% of the placed cells, every control register within 45 um of a spare register of its clock | 1,123 cells (1.1%) in 64 clusters, worst distance 34.4 um; `make spare-report` passes | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.41% branches | met |
+| spare cells (plan, section Spare cells) | about 1% of the placed cells, every control register within 45 um of a spare register of its clock | 1,123 cells (1.1%) in 64 clusters; the ECO took 16, 1,107 are left, worst distance 34.4 um to an unused spare register; `make spare-report` passes | met |
+| metal-only change (release 1.4) | the base's cells, places, pins, clock tree and M5 to M7 with V4 to V6 unchanged; equal to the patched RTL | sign-off's frozen check: 0 changes in every kept item and held layer, 36 nets rerouted on M2 to M4; equivalence and sign-off's equiv and rtl checks pass | met |
+
+## What changed since release 1.3
+
+Release 1.4 adds stop on reject (CONTROL[1] STOP_ON_REJECT, STATUS[15]
+STOPPED; interface specification, section Stop on reject) as a metal-only
+ECO on the layout of release 1.3 (record
+[r16](runs/r16_stop_on_reject_eco.rst)). `rtl/`, `tb/`, `model/`, `flow/`
+and `signoff/fqv_slice.toml` are those of release 1.3, and `make` still
+rebuilds that base from them:
+
+- `make signoff` rebuilds the base, holds its DEF and GDS to
+  `eco/base.sha256` (`make eco-base-check`, with its self-test), and makes
+  the ECO on it. The change is `eco/stop_on_reject.patch` on a copy of the
+  frozen sources; the patched copy is synthesized, and only its changed
+  registers' cones are mapped onto spares (`make eco-map`).
+- 16 spares in five clusters took the change: 3 scan registers (one on
+  `pclk`, two on `clk`, each already on its chain and clock leaf), 5
+  AO32x1 (one of them the write-data gate of `apb_pwdata[1]`), 5 INVx1 and
+  3 AND2x2. 1,107 spares are left (`doc/integration.rst`, section
+  Metal-only ECO on this base).
+- 36 nets were routed alone on M2 to M4 with their neighbours held; M5 to
+  M7 and V4 to V6 are unchanged in the DEF and the GDS (`make
+  eco-layer-diff`), so the change needs the masks of M1 to M4 and V1 to V3.
+- `signoff/fqv_slice_eco.toml` signs the ECO's layout off with the same
+  limits and a `[frozen]` table against the rebuilt base (ports,
+  placement, base layers, pins, pin order, outline and clock tree kept;
+  M5 to M7 and V4 to V6 held), the new `pclk` to `clk` crossing listed,
+  and `apb_pwdata[1]` out of the unread inputs.
+- The directed tests of the change run on the patched RTL (`make
+  eco-bench`, in CI) and on the routed ECO netlist (`make
+  eco-bench-gates`), and fail on the frozen RTL and netlist and on copies
+  with one rule broken (`make eco-bench-selftest`). The ECO netlist is
+  proved equal to the patched RTL (`make eco-equiv`), and the scan shift
+  passes through every chain with the taken spare registers renamed.
+- The changed paths cost `s_axis_tready`'s register 64.7 ps of setup
+  (+48.1 ps at SS in the flow's timer, +51.7 ps at sign-off, the worst of
+  the layout) and the `verdict_data[31]` output 99.6 ps (`make eco-paths`).
+- The plan's spare-gate table now gives the layout's mix (NOR2x1, not
+  AO331x1 and AO221x1, which the layout never held).
 
 ## What changed since release 1.2
 
-Release 1.3 puts spare cells into the base of release 1.2, with the same
-RTL, floorplan, grid, clock plan and testbench, so that a later functional
-change needs new metal masks only (plan, section Spare cells; record
+Release 1.2 is commit b72f957 (layout of 9282af3, record r14), and release
+1.3 is commit 3f02c4d (layout of 1ab2b90). Release 1.3 puts spare cells
+into the base of release 1.2, with the same RTL, floorplan, grid, clock
+plan and testbench, so that a later functional change needs new metal
+masks only (plan, section Spare cells; record
 [r15](runs/r15_spare_base.rst)):
 
 - 64 clusters of spares, 1,123 cells (139.4 um2): two `clk` scan
@@ -75,8 +121,7 @@ change needs new metal masks only (plan, section Spare cells; record
   in CI, where the rebuilt layout matched byte for byte).
 - `eco/` holds the functional part of release 1.4 (stop on reject) as a
   patch that make applies to a copy of the frozen sources; `make eco-bench`
-  runs its ten directed tests there (in CI). The layout ECO is not yet
-  made.
+  runs its ten directed tests there (in CI).
 
 ## What changed since release 1.1
 
@@ -113,31 +158,44 @@ testbench (record r14; plan, section Clocks, resets and modes):
 ## Status
 
 Closed: everything that the specification asks of the block, review row
-C3, the recorded sign-off of release 1.3 with its own checks, and its aims
-for setup, hold, insertion delay, clock slew, port registers, IR drop,
-SLVT share and utilization (record r15, section Aims). Release 1.3 is
-this layout with its hand-off views (`make views`), pin order
-(`doc/pin_order.rst`), slow-corner timing (`runs/timing_ss.rst`) and
-integration notes (`doc/integration.rst`).
+C3, the recorded sign-off of release 1.4 on both layouts with its own
+checks, release 1.3's aims for setup, hold, insertion delay, clock slew,
+port registers, IR drop, SLVT share and utilization (record r15, section
+Aims), which the ECO keeps (record r16, section Aims), and the ECO itself:
+metal only, frozen check passed, equal to the patched RTL, its directed
+tests passing on the RTL and the routed netlist. Release 1.4 is this
+layout with its hand-off views (`make eco-handoff`), pin order
+(`doc/pin_order.rst`, unchanged), the interface change
+(`doc/interface.rst`, section Stop on reject) and integration notes
+(`doc/integration.rst`, with how the next metal-only ECO is made).
 
 Open:
 
-- Release 1.4 (stop on reject as a metal-only ECO on this base): the
-  functional patch and its tests are in `eco/` and pass in CI; the layout
-  ECO, its frozen sign-off configuration, its record and the change in
-  `doc/interface.rst` are not yet made.
-- Three aims of release 1.3 are missed (record r15, sections Aims and
-  Clock tree): the own check's skew at SS is 62.1 ps against the aim of
-  52.6 (47.6 on an earlier layout of the same clock plan; the read gates'
-  trees in the macro channels spread 46 to 52 ps), the layout holds 5,898
-  hold buffers against 1.2's 5,232, and global route ends with 8 gcell
-  edges one track over their adjusted capacity (7 in the column that
-  straddles slot 2's west edge above the descriptor macro). More congestion
+- Three aims of release 1.3 are missed, and the ECO leaves them as they
+  are (record r15, sections Aims and Clock tree): the own check's skew at
+  SS is 62.1 ps against the aim of 52.6 (47.6 on an earlier layout of the
+  same clock plan; the read gates' trees in the macro channels spread 46
+  to 52 ps), the layout holds 5,898 hold buffers against 1.2's 5,232, and
+  global route ends with 8 gcell edges one track over their adjusted
+  capacity (7 in the column that straddles slot 2's west edge above the
+  descriptor macro). More congestion
   rounds, a lower reserve on M2 to M4, padding around the gcells (record
   r14), padding on the linear layer's adders, density strips at the macro
   edges, cutting M2 to M4 over the macros and a lower reserve again (record
   r15) left 2 to 12 edges. The detailed router leaves no violation. The
   overflow is listed in `signoff/pending` as a project row.
+- The ECO costs `s_axis_tready`'s register 64.7 ps of setup (flow's timer)
+  and the `verdict_data[31]` output up to 117 ps of clock-to-output at SS,
+  which the timing models carry (`doc/integration.rst`, section Changes
+  from release 1.3). One spare AO32x1 (`spare_c07_ao32x1_1`) is left out
+  of every mapping, because the router found no clean way into its pins.
+- Sign-off's mutant draw put no mutant into the stop logic, so the change
+  rests on its directed tests and their broken copies. No broken copy drops
+  the clear by a CONTROL write or by a core reset alone (`eco/README.rst`,
+  section What is not covered).
+- The hand-off views and `make eco-image` of release 1.4 were built in a
+  scratch checkout on the same layout (same DEF and GDS sums), not in the
+  recorded checkout.
 - Mutants 22, 104, 105 and 106 survive sign-off's mutant check. 22 (the
   ring's write enable stuck at 1) shows at no port of the slice and is
   caught by the ring's directed unit test; 104 differs only in data while
@@ -145,6 +203,9 @@ Open:
   Mutant 101 is caught only at four lanes. A mutant that holds the digest
   read gate open cannot be caught at two lanes by the slice's bench; the
   directed unit test catches it.
+- `runs/timing_ss.rst` still traces release 1.2's worst paths beside a
+  1.3 column; the timing report of release 1.4 was read only for the
+  changed paths (record r16).
 - The SRAM views are typical only, so their paths and power are estimates.
 - No scan test patterns have been generated.
 - DRC ran on the 149 of 741 windows that sign-off draws.
@@ -166,8 +227,8 @@ Open:
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | stack script, floorplan, grid, scan, placement and routing scripts |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
-| `eco/` | release 1.4's change as a patch on a copy of the frozen sources, its bench targets, and the released base's sums |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | release 1.4's change: the patch on a copy of the frozen sources, its bench targets, the layout ECO's scripts on the base, and the base's sums |
+| `signoff/` | sign-off configurations of the base and of the ECO, locked limits, open items |
 | `scripts/` | the project's own checks, the power and IR breakdowns, the pin order |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table and records |
@@ -196,25 +257,39 @@ stitched netlist, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed DEF, the GDS layer, cell and
 spare checks on the final layout, the comparison of the rebuilt layout
 with the released base's sums (`eco/base.sha256`), the hand-off views with
-their checks, and the ECO's patched bench (`make eco-bench`). It passed
-19 of 19 steps on a clean checkout of commit 60a6c1b.
+their checks, the ECO's patched bench (`make eco-bench`) with its
+self-test, and the ECO configuration's design description and validation.
+It passed 19 of 19 steps on a clean checkout of commit 60a6c1b; the
+eco-config step was added since.
 
-`make signoff` builds the platform and the GDS from a clean checkout, runs
-the full sign-off in both modes, then the own checks (GDS layers, SLVT
-share, utilization, clock tree at every corner and mode, spares, scan shift
-on the final netlist). `make views` writes the hand-off views (GDS, LEF, netlists
-with and without supplies, SPEF and Liberty per corner, each in a session of
-its own, SDC per mode) and checks them; `make timing-report` writes the
+`make signoff` builds the platform and the base's GDS from a clean
+checkout, holds the base to `eco/base.sha256`, makes the ECO on it
+(synthesis of the patched copy, mapping onto spares, connections and
+routing, GDS, layer comparison, equivalence, the layout checks' self-test
+and the changed paths against the base), then runs the full sign-off of
+both layouts side by side (`signoff/fqv_slice.toml` on the base,
+`signoff/fqv_slice_eco.toml` on the ECO, each with `-j 4` unless
+`SIGNOFF_FLAGS` says otherwise) and the own checks on both (GDS layers,
+SLVT share, utilization, clock tree at every corner and mode, spares, scan
+shift on the final netlist, and on the ECO the directed tests on its
+netlist). The release run is `signoff run signoff/fqv_slice_eco.toml
+--release`, with an `--out` of its own.
+
+`make views` writes the hand-off views (GDS, LEF, netlists with and
+without supplies, SPEF and Liberty per corner, each in a session of its
+own, SDC per mode) and checks them; `make timing-report` writes the
 slow-corner timing with parasitics, `make pin-order` the pin order of both
-edges, and `make handoff` all of these. For release 1.3 they were built
-from the layout of commit 1ab2b90, in a scratch checkout whose DEF and GDS
-match `eco/base.sha256` (record r15); the views are not committed.
-`make spare-report` lists every spare and checks it, and `make
-eco-base-check` compares a rebuilt layout with the released base. `make power-breakdown ir-breakdown` take sign-off's
-power and IR tables apart, and `make bench-long` and `make mutant-proofs`
-run the long S4 batches and the mutant proofs outside CI. `make clock-study`
-reports the clock tree and the shared clock of the worst paths, and `make
-port-paths` takes the worst path of every port apart. `make layout-image
-groute` draws the pictures (the spare cells among them) and the congestion
-report. `build/` is a link to a folder outside the
-checkout, made by hand.
+edges, and `make handoff` all of these for the base. `make eco-handoff`
+builds the same from the ECO's layout into `build/views_eco`; for release
+1.4 it ran in the recorded checkout (record r16), and the views are not
+committed. `make spare-report` lists every spare and checks it (with the
+ECO's used list on its layout), and `make eco-base-check` compares a
+rebuilt layout with the released base. `make power-breakdown
+ir-breakdown` take sign-off's power and IR tables apart, and `make
+bench-long` and `make mutant-proofs` run the long S4 batches and the
+mutant proofs outside CI. `make clock-study` reports the clock tree and
+the shared clock of the worst paths, and `make port-paths` takes the worst
+path of every port apart. `make layout-image groute` draws the pictures
+(the spare cells among them) and the congestion report, and `make
+eco-image` the ECO's changed nets. `build/` is a link to a folder outside
+the checkout, made by hand.
