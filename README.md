@@ -259,8 +259,8 @@ spare checks on the final layout, the comparison of the rebuilt layout
 with the released base's sums (`eco/base.sha256`), the hand-off views with
 their checks, the ECO's patched bench (`make eco-bench`) with its
 self-test, and the ECO configuration's design description and validation.
-It passed 19 of 19 steps on a clean checkout of commit 60a6c1b; the
-eco-config step was added since.
+It passed 20 of 20 steps on a clean checkout of commit 2dd183c with an
+empty HOME; the commits after it change documents and records only.
 
 `make signoff` builds the platform and the base's GDS from a clean
 checkout, holds the base to `eco/base.sha256`, makes the ECO on it
