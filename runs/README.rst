@@ -317,3 +317,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r16_stop_on_reject_eco.rst
+   * - release 1.4: signoff run --release on the ECO's layout, SIGNOFF PASS
+     - 2dd183c (layout of 32fae87)
+     - sign-off with the release bars, frozen check and record included
+     - +51.7 (sign-off)
+     - 0
+     - +3.0 at FF
+     - none after routing
+     - none beyond stock rules
+     - 68,265 die
+     - r16_stop_on_reject_eco.rst

@@ -213,8 +213,17 @@ at SS, TT or FF, the abstract check and the GDS layer check pass, and
 eco-image``, same scratch checkout) shows the changed nets and the taken
 spares.
 
-The release run on the same layout had not ended when this record was
-written.
+The release run, ``signoff run signoff/fqv_slice_eco.toml --release`` at
+commit 2dd183c (which adds the recorded run's ``runs/signoff.csv`` and
+changes no layout input), ran in the recorded checkout on the same layout
+and ended in SIGNOFF PASS: 30 checks, the frozen check and the record among
+them with 18 of 18 figures within 2%, in 74 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 452 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fqv_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures against release 1.3
 ---------------------------

@@ -28,8 +28,10 @@ rebuilt the base of release 1.3 to its checksums, made the ECO on it, and
 ended in SIGNOFF PASS on both layouts with every applicable check passing
 (the base 28 checks, the ECO 29 with its frozen check), and all 13 own
 checks passed. The table gives the ECO's layout, which is the release.
-The release run (`signoff run signoff/fqv_slice_eco.toml --release`) on
-the same layout has not ended yet.
+The release run (`signoff run signoff/fqv_slice_eco.toml --release`, commit
+2dd183c, same layout and checkout) also ended in SIGNOFF PASS: 30 checks,
+the frozen check and the record among them (18 of 18 figures within 2%),
+with nothing open, in 74 minutes.
 
 | target | specification | measured | status |
 |---|---|---|---|
