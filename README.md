@@ -57,9 +57,10 @@ with nothing open, in 74 minutes.
 
 ## What changed since release 1.3
 
-Release 1.4 adds stop on reject (CONTROL[1] STOP_ON_REJECT, STATUS[15]
-STOPPED; interface specification, section Stop on reject) as a metal-only
-ECO on the layout of release 1.3 (record
+Release 1.4 is the ECO layout of commit 32fae87, whose release run was
+made at 2dd183c. It adds stop on reject (CONTROL[1] STOP_ON_REJECT,
+STATUS[15] STOPPED; interface specification, section Stop on reject) as a
+metal-only ECO on the layout of release 1.3 (record
 [r16](runs/r16_stop_on_reject_eco.rst)). `rtl/`, `tb/`, `model/`, `flow/`
 and `signoff/fqv_slice.toml` are those of release 1.3, and `make` still
 rebuilds that base from them:
