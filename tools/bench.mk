@@ -163,3 +163,100 @@ RUNS_SELFTEST_EDIT := s/always_ff @(posedge chal_gated_clk) begin/always_ff @(po
 
 bench-runs-selftest:
 	@$(call BENCH_SELFTEST,bench-runs,runs,fqv_fold.sv,$(RUNS_SELFTEST_EDIT),the challenge read register,the challenge register that loads every cycle)
+
+# STOP ON REJECT
+# The directed tests of stop on reject (interface specification, section Stop on reject). The random mixed
+# run is also in the sign-off bench's list; the others run only here, since that list holds at most 12 runs.
+STOP_TESTS := stop_registers stop_edge stop_accept stop_off stop_clear stop_core_reset stop_apb_reset \
+    stop_meeting stop_mixed stop_mixed_random
+STOP_WORDS_stop_mixed_random := +test=stop_mixed +ready=random +seed=3
+stop_words = $(or $(STOP_WORDS_$1),+test=$1)
+
+$(BENCH_DIR)/stop/%.status: FORCE
+	@mkdir -p $(dir $@)
+	@$(call BENCH_SIM_RUN,$(@:.status=.log),fqv_slice_tb,tb/fqv_slice_tb.sv,$(call stop_words,$*)); echo $$? > $@
+
+.PHONY: stop-bench stop-bench-selftest stop-bench-gates
+stop-bench: $(addprefix $(BENCH_DIR)/stop/,$(addsuffix .status,$(STOP_TESTS)))
+	@failed=0; \
+	for test in $(STOP_TESTS); do \
+	    ( $(call BENCH_JUDGE,$$test,$(BENCH_DIR)/stop/$$test.log,$(BENCH_DIR)/stop/$$test.status) ) || failed=$$((failed + 1)); \
+	done; \
+	grep -h '^meeting trial' $(BENCH_DIR)/stop/stop_meeting.log 2>/dev/null; \
+	test $$failed -eq 0 || { echo "stop-bench FAIL: $$failed runs"; exit 1; }; \
+	echo "stop-bench PASS"
+
+# Each copy of the RTL breaks one rule of the change, and the test named with it must fail on a bench verdict.
+# never_stops sets STOPPED at no verdict, as the RTL before the change (stop_accept and stop_off pass there).
+# no_reset_clear keeps STOPPED through rst, and clears only its unknown value at the first reset.
+STOP_SELFTEST := $(addprefix never_stops:,stop_registers stop_edge stop_clear stop_core_reset stop_apb_reset \
+    stop_meeting stop_mixed) \
+    any_reject:stop_off clear_wins:stop_meeting apb_reset_clears:stop_apb_reset early_tready:stop_edge \
+    late_tready:stop_edge accept_stops:stop_accept no_write_clear:stop_clear no_reset_clear:stop_core_reset
+
+STOP_FILE_never_stops      := fqv_slice.sv
+STOP_EDIT_never_stops      := s/stopped_q <= (stopped_q \& ~control_write) | (.*);/stopped_q <= 1'b0;/
+STOP_FILE_any_reject       := fqv_slice.sv
+STOP_EDIT_any_reject       := s/ \& ~verdict_data\[31\] \& stop_on_reject);/ \& ~verdict_data[31]);/
+STOP_FILE_clear_wins       := fqv_slice.sv
+STOP_EDIT_clear_wins       := s/stopped_q <= (stopped_q \& ~control_write) | (\(.*\));/stopped_q <= (stopped_q | (\1)) \& ~control_write;/
+STOP_FILE_apb_reset_clears := fqv_cdc.sv
+STOP_EDIT_apb_reset_clears := s/assign control_write  = control_load;/assign control_write  = control_load | apb_in_reset_clk;/
+STOP_FILE_early_tready     := fqv_slice.sv
+STOP_EDIT_early_tready     := s/assign ingest_run = ingest_enable \& ~stopped_q;/assign ingest_run = ingest_enable \& ~stopped_q \& ~(verdict_valid \& verdict_ready \& ~verdict_data[31] \& stop_on_reject);/
+STOP_FILE_late_tready      := fqv_slice.sv
+STOP_EDIT_late_tready      := s/  assign ingest_run = ingest_enable \& ~stopped_q;/  logic stopped_late_q;\n  always_ff @(posedge clk) stopped_late_q <= stopped_q;\n  assign ingest_run = ingest_enable \& ~stopped_late_q;/
+STOP_FILE_accept_stops     := fqv_slice.sv
+STOP_EDIT_accept_stops     := s/ \& ~verdict_data\[31\] \& stop_on_reject);/ \& stop_on_reject);/
+STOP_FILE_no_write_clear   := fqv_slice.sv
+STOP_EDIT_no_write_clear   := s/stopped_q <= (stopped_q \& ~control_write) | /stopped_q <= stopped_q | /
+STOP_FILE_no_reset_clear   := fqv_slice.sv
+STOP_EDIT_no_reset_clear   := s/^      stopped_q <= 1'b0;/      stopped_q <= (stopped_q === 1'b1);/
+
+STOP_SELFTEST_DIR    := $(BENCH_DIR)/stop_selftest
+STOP_SELFTEST_COPIES := $(sort $(foreach item,$(STOP_SELFTEST),$(firstword $(subst :, ,$(item)))))
+
+stop-bench-selftest:
+	@rm -rf $(STOP_SELFTEST_DIR)
+	@$(foreach copy,$(STOP_SELFTEST_COPIES), \
+	    mkdir -p $(STOP_SELFTEST_DIR)/$(copy) && cp -r $(BENCH_RTL) $(STOP_SELFTEST_DIR)/$(copy)/rtl && \
+	    sed -i "$(STOP_EDIT_$(copy))" $(STOP_SELFTEST_DIR)/$(copy)/rtl/$(STOP_FILE_$(copy)) || exit 1; \
+	    if cmp -s $(BENCH_RTL)/$(STOP_FILE_$(copy)) $(STOP_SELFTEST_DIR)/$(copy)/rtl/$(STOP_FILE_$(copy)); then \
+	        echo "stop-bench-selftest FAIL: the edit $(copy) matches nothing"; exit 1; \
+	    fi;)
+	@failed=0; \
+	for item in $(STOP_SELFTEST); do \
+	    copy=$${item%%:*}; test=$${item#*:}; log=$(STOP_SELFTEST_DIR)/$$copy/stop/$$test.log; \
+	    $(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) $(STOP_SELFTEST_DIR)/$$copy/stop/$$test.status \
+	        BENCH_RTL=$(STOP_SELFTEST_DIR)/$$copy/rtl BENCH_DIR=$(STOP_SELFTEST_DIR)/$$copy > /dev/null 2>&1; \
+	    if grep -q '^BENCH PASS' $$log 2>/dev/null; then \
+	        echo "$$test on $$copy: passed"; failed=$$((failed + 1)); \
+	    elif grep -q '^BENCH FAIL' $$log 2>/dev/null; then \
+	        echo "$$test on $$copy: caught, $$(grep -m1 '^BENCH FAIL' $$log | sed 's/^BENCH FAIL cycle [0-9]* time [0-9]*: //')"; \
+	    else \
+	        echo "$$test on $$copy: no verdict from the bench, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || { echo "stop-bench-selftest FAIL: $$failed runs not caught"; exit 1; }; \
+	echo "stop-bench-selftest PASS"
+
+# The directed tests on a netlist of the layout, its cells mapped to the regular threshold's models.
+STOP_GATE_NETLIST ?= build/layout/9_final/fqv_slice.v
+STOP_GATE_DIR     ?= $(BENCH_DIR)/stop_gates
+
+stop-bench-gates:
+	@rm -rf $(STOP_GATE_DIR) && mkdir -p $(STOP_GATE_DIR)/netlist
+	@test -s $(STOP_GATE_NETLIST) || { echo "stop-bench-gates FAIL: no netlist $(STOP_GATE_NETLIST)"; exit 1; }
+	@$(SCAN_VT_MAP) $(STOP_GATE_NETLIST) > $(STOP_GATE_DIR)/netlist/fqv_slice.v
+	@if grep -qE '_ASAP7_75t_(L|SL)\b' $(STOP_GATE_DIR)/netlist/fqv_slice.v; then \
+	    echo "stop-bench-gates FAIL: cells left unmapped"; exit 1; fi
+	@echo $(STOP_GATE_DIR)/netlist/fqv_slice.v > $(STOP_GATE_DIR)/netlist/files.f
+	@$(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) $(addprefix $(STOP_GATE_DIR)/stop/,$(addsuffix .status,$(STOP_TESTS))) \
+	    BENCH_RTL=$(STOP_GATE_DIR)/netlist BENCH_DIR=$(STOP_GATE_DIR) BENCH_CELLS="$(SCAN_CELLS)" BENCH_THREADS=4
+	@failed=0; \
+	for test in $(STOP_TESTS); do \
+	    ( $(call BENCH_JUDGE,$$test on $(STOP_GATE_NETLIST),$(STOP_GATE_DIR)/stop/$$test.log,$(STOP_GATE_DIR)/stop/$$test.status) ) \
+	        || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "stop-bench-gates FAIL: $$failed runs"; exit 1; }; \
+	echo "stop-bench-gates PASS"
