@@ -143,17 +143,16 @@ clean::
 	rm -rf $(FRONT) $(PLATFORM_DIR) $(PLATFORM_DIR).new $(PLATFORM_DIR).old
 
 # SIGN-OFF
-# The base is rebuilt, held to the checksums of release 1.3, and the ECO is made on it. The sign-off command then
-# judges both layouts side by side, each with its own configuration, and the project's own checks run on both. A
-# miss of an own check passes only while its key (skew, slvt, utilization, gds_layers, spares, scan_shift, and
-# eco_gates for the ECO's directed tests on its netlist) stands in signoff/pending, and both verdicts must be
-# PASS or OPEN. The ECO's run starts a minute later, so that two recording runs do not write runs/signoff.csv at
-# the same moment.
+# The layout is built from the sources, the sign-off command judges it, and the project's own checks run on it.
+# A miss of an own check passes only while its key (gds_layers, slvt, utilization, skew, spares, scan_shift, and
+# stop_gates for the directed stop-on-reject tests on the final netlist) stands in signoff/pending, and the verdict
+# must be PASS or OPEN. The sums of this layout for a later metal-only ECO are written by make eco-base-sums.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_eco
 SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := $(BUILD)/signoff/own_checks.log
 FINAL_DIR := $(BUILD)/layout/9_final
+OWN_CHECK_COUNT := 7
 
 # $(call own_checks,TAG,FINAL,CHECKS,SCAN,CHAINS,SPARE_WORDS,MORE) runs every own check on one layout, and the
 # further shell words in MORE, which may call own.
@@ -172,40 +171,27 @@ define own_checks
 	own scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(2)/$(TOP).v SCAN_CHAINS=$(5) SCAN_DIR=$(4)$(7)
 endef
 
-.PHONY: signoff signoff-layouts signoff-own-base signoff-own-eco
-signoff-layouts:
+.PHONY: signoff signoff-layout signoff-own
+signoff-layout:
 	$(MAKE) platform
 	$(MAKE) gds
-	$(MAKE) eco-base-check eco-base-check-selftest
-	$(MAKE) eco-signoff-inputs
-	$(MAKE) eco-layout-selftest eco-paths
+	$(MAKE) eco-base-check-selftest
 
-signoff-own-base:
-	$(call own_checks,base,$(FINAL_DIR),$(BUILD)/checks,$(BUILD)/scan_final,$(BUILD)/layout/3_place/$(TOP).chains,)
+signoff-own:
+	$(call own_checks,final,$(FINAL_DIR),$(BUILD)/checks,$(BUILD)/scan_final,$(BUILD)/layout/3_place/$(TOP).chains,,\
+	    ; own stop_gates $(MAKE) --no-print-directory stop-bench-gates STOP_GATE_NETLIST=$(FINAL_DIR)/$(TOP).v)
 
-signoff-own-eco:
-	$(call own_checks,eco,$(ECO_LAYOUT),$(BUILD)/checks_eco,$(BUILD)/scan_eco,$(ECO_CHAINS),\
-	    SPARE_USED=$(ECO_MAP)/spares_used.tsv SPARE_EDITS=$(ECO_MAP)/edits.tsv SPARE_CHAINS=$(ECO_CHAINS),\
-	    ; own eco_gates $(MAKE) --no-print-directory eco-bench-gates)
-
-signoff: signoff-layouts
+signoff: signoff-layout
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_OUT).status $(ECO_SIGNOFF_OUT).status
-	@( signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
-	    echo $$? > $(SIGNOFF_OUT).status ) & \
-	( sleep 60; signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) -j 4 $(SIGNOFF_FLAGS) \
-	    > $(ECO_SIGNOFF_OUT).log 2>&1; echo $$? > $(ECO_SIGNOFF_OUT).status ) & \
-	wait
-	@for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	    echo "== $$(basename $$run)"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $$run.log; \
-	    echo "sign-off command $$(basename $$run) exit $$(cat $$run.status 2>/dev/null || echo missing)" >> $(SIGNOFF_LOG); \
-	done
-	@$(MAKE) --no-print-directory -j 2 signoff-own-base signoff-own-eco
-	@cat $(SIGNOFF_LOG).base $(SIGNOFF_LOG).eco >> $(SIGNOFF_LOG)
-	@test "$$(grep -c '^own ' $(SIGNOFF_LOG))" = 13 || { echo "signoff: own checks missing from $(SIGNOFF_LOG)"; exit 1; }
+	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_OUT).status
+	@signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT).status
+	@grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) ' $(SIGNOFF_OUT).log
+	@echo "sign-off command exit $$(cat $(SIGNOFF_OUT).status)" >> $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory signoff-own
+	@cat $(SIGNOFF_LOG).final >> $(SIGNOFF_LOG)
+	@test "$$(grep -c '^own ' $(SIGNOFF_LOG))" = $(OWN_CHECK_COUNT) || { echo "signoff: own checks missing from $(SIGNOFF_LOG)"; exit 1; }
 	@if grep -q 'FAIL' $(SIGNOFF_LOG); then echo "signoff: an own check failed"; exit 1; fi
-	@for run in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	    tail -n 1 $$run.log | grep -qE '^SIGNOFF (PASS|OPEN)' || \
-	        { tail -n 1 $$run.log; echo "signoff: $$(basename $$run) did not end in PASS or OPEN"; exit 1; }; \
-	    echo "$$(basename $$run): $$(tail -n 1 $$run.log)"; \
-	done
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -qE '^SIGNOFF (PASS|OPEN)' || \
+	    { tail -n 1 $(SIGNOFF_OUT).log; echo "signoff: the sign-off command did not end in PASS or OPEN"; exit 1; }
+	@echo "$(TOP): $$(tail -n 1 $(SIGNOFF_OUT).log)"

@@ -79,7 +79,8 @@
       "+test=rewrite",
       "+test=write_traffic",
       "+test=reset_core",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=stop_mixed +ready=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -605,7 +605,8 @@ register crossing, ingest, scheduler, compare and fold), counted by
      - 2
    * - AO32x1
      - 13.9%
-     - 2, and one for each of 31 write-data bits in the APB cluster
+     - 2, and one for each unread write-data bit in the APB cluster (30
+       from release 1.5, 31 before)
    * - AND2x2, OAI22x1, OR2x2, XOR2x2, AO21x1, AND3x1, NAND2x1
      - 4.6% to 1.1%
      - 1 each
@@ -631,11 +632,13 @@ registers with D tied low. They are stitched into the chains like any
 register, so an ECO that takes one into use keeps the chain, and they
 take their clock ungated from the tree of ``clk`` or ``pclk``. Spare gates
 and buffers have their inputs on the cluster's tie net and their outputs
-open. The write-data inputs ``apb_pwdata[31:1]``, which the RTL does not
-read, each meet a BUFx2 at their pin, as every switching port meets a
-buffer, and end on the first input (A1) of one AO32x1 of the APB cluster,
-so that an ECO can use a write-data bit with the wire from its M5 pin
-already in the base.
+open. The write-data inputs that the RTL does not read, ``apb_pwdata[31:2]``
+from release 1.5 (``[31:1]`` in releases 1.3 and 1.4), each meet a BUFx2 at
+their pin, as every switching port meets a buffer, and end on the first
+input (A1) of one AO32x1 of the APB cluster, so that an ECO can use a
+write-data bit with the wire from its M5 pin already in the base. The spare
+stage finds the unread bits on the netlist: a bit whose port net has a load
+takes no spare gate.
 
 Clusters stand on a lattice of 24 x 28 um windows over the core, placed
 after the first global placement. A window with at least 40 control cells

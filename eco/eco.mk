@@ -1,21 +1,25 @@
-# STOP ON REJECT
-# The frozen rtl, model, tb and tests stay as they are. eco-source copies them into ECO_SOURCE and
-# applies the patch there, and eco-bench runs the patched bench on the patched RTL through the
-# bench's own run and judge macros, from inside the copy so that the bench reads the copy's cases.
-ECO_DIR     ?= build/eco
-ECO_PATCH   := eco/stop_on_reject.patch
-ECO_TREES   := rtl model tb tests
-ECO_SOURCE  := $(ECO_DIR)/source
-ECO_APPLIED := $(ECO_SOURCE)/applied
-ECO_LOGS    := $(abspath $(ECO_DIR))/bench
+# METAL-ONLY ECO
+# A change is one unified diff on rtl, model, tb and tests, named with ECO_PATCH, and the table of its new and
+# changed registers, named with ECO_REGISTERS (eco/README.rst). eco-source copies the trees into ECO_SOURCE
+# and applies the patch there; the rest of this file maps the patched copy's changed cones onto the base's
+# spare cells and routes them below M5 with every other wire held.
+ECO_DIR       ?= build/eco
+ECO_PATCH     ?=
+ECO_REGISTERS ?=
+ECO_TREES     := rtl model tb tests
+ECO_SOURCE    := $(ECO_DIR)/source
+ECO_APPLIED   := $(ECO_SOURCE)/applied
 
-.PHONY: eco-source eco-bench eco-bench-selftest FORCE
+.PHONY: eco-source FORCE
 
 eco-source: $(ECO_APPLIED)
 
 # The copy is made again on every call. The patch must apply with no fuzz and no offset, since the
 # sources it was written against are frozen.
 $(ECO_APPLIED): FORCE
+	@test -n "$(ECO_PATCH)" -a -f "$(ECO_PATCH)" || { echo "eco-source FAIL: name the change with ECO_PATCH=FILE"; exit 1; }
+	@test -n "$(ECO_REGISTERS)" -a -f "$(ECO_REGISTERS)" || \
+	    { echo "eco-source FAIL: name its registers with ECO_REGISTERS=FILE"; exit 1; }
 	@mkdir -p $(ECO_DIR)
 	@rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
 	@mkdir -p $(ECO_SOURCE).new
@@ -30,122 +34,12 @@ $(ECO_APPLIED): FORCE
 	@sha256sum $(ECO_PATCH) > $@
 	@echo "eco-source: $(ECO_PATCH) changes $$(grep -c '^patching file' $(ECO_DIR)/patch.log) files in $(ECO_SOURCE)"
 
-# RUNS
-# The directed tests of the change, the sign-off bench's runs from design.json, the crossing's unit
-# bench and the model's unit tests. Paths inside the copy are relative to it.
-ECO_TESTS := stop_registers stop_edge stop_accept stop_off stop_clear stop_core_reset stop_apb_reset \
-    stop_meeting stop_mixed stop_mixed_random
-ECO_WORDS_stop_mixed_random := +test=stop_mixed +ready=random +seed=3
-
-ECO_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-ECO_RUN_INDICES := $(if $(ECO_RUN_COUNT),$(shell seq 1 $(ECO_RUN_COUNT)))
-ECO_RUNS := $(ECO_TESTS) $(addprefix run,$(ECO_RUN_INDICES)) cdc_unit
-
-$(ECO_LOGS)/%.status: BENCH_RTL = rtl
-$(ECO_LOGS)/%.status: BENCH_MACROS = tb/macros/*.v
-
-$(ECO_LOGS)/stop%.status: $(ECO_APPLIED)
-	@mkdir -p $(dir $@)
-	@words="$(or $(ECO_WORDS_stop$*),+test=stop$*)"; echo "$$words" > $(@:.status=.words); \
-	( cd $(ECO_SOURCE) && $(call BENCH_SIM_RUN,$(@:.status=.log),fqv_slice_tb,tb/fqv_slice_tb.sv,$$words) ); \
-	echo $$? > $@
-
-$(ECO_LOGS)/run%.status: $(ECO_APPLIED)
-	@mkdir -p $(dir $@)
-	@words=$$(python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1])' \
-	    $*) || { echo "no run $* in design.json" > $(@:.status=.log); echo 1 > $@; exit 0; }; \
-	echo "$$words" > $(@:.status=.words); \
-	( cd $(ECO_SOURCE) && $(call BENCH_SIM_RUN,$(@:.status=.log),fqv_slice_tb,tb/fqv_slice_tb.sv,$$words) ); \
-	echo $$? > $@
-
-$(ECO_LOGS)/cdc_unit.status: $(ECO_APPLIED)
-	@mkdir -p $(dir $@)
-	@echo "tb/unit/fqv_cdc_tb.sv" > $(@:.status=.words)
-	@( cd $(ECO_SOURCE) && $(call BENCH_SIM_RUN,$(@:.status=.log),fqv_cdc_tb,-I tb/unit tb/unit/fqv_cdc_tb.sv,) ); \
-	echo $$? > $@
-
-$(ECO_DIR)/model.status: $(ECO_APPLIED)
-	@python3 -m unittest discover -s $(ECO_SOURCE)/model > $(@:.status=.log) 2>&1; echo $$? > $@
-
-eco-bench: $(addprefix $(ECO_LOGS)/,$(addsuffix .status,$(ECO_RUNS))) $(ECO_DIR)/model.status
-	@test -n "$(ECO_RUN_INDICES)" || { echo "eco-bench FAIL: no runs in design.json"; exit 1; }
-	@failed=0; \
-	for run in $(ECO_RUNS); do \
-	    log=$(ECO_LOGS)/$$run.log; words="$$(cat $(ECO_LOGS)/$$run.words 2>/dev/null)"; \
-	    ( $(call BENCH_JUDGE,$$run $$words,$$log,$(ECO_LOGS)/$$run.status) ) || failed=$$((failed + 1)); \
-	done; \
-	grep -h '^meeting trial' $(ECO_LOGS)/stop_meeting.log 2>/dev/null; \
-	if [ "$$(cat $(ECO_DIR)/model.status)" = 0 ] && grep -q '^OK' $(ECO_DIR)/model.log; then \
-	    echo "model $$(grep -m1 '^Ran ' $(ECO_DIR)/model.log) PASS"; \
-	else \
-	    echo "model FAIL, see $(ECO_DIR)/model.log"; failed=$$((failed + 1)); \
-	fi; \
-	test $$failed -eq 0 || { echo "eco-bench FAIL: $$failed runs"; exit 1; }; \
-	echo "eco-bench PASS"
-
-# SELF-TEST
-# Each directed test must fail on a bench verdict, not on a build error, when the patched bench runs
-# against the frozen RTL. stop_off passes there, because the frozen RTL never stops, so it runs
-# against a copy of the patched RTL that stops whatever STOP_ON_REJECT holds. Five more copies each
-# break one rule of the change, and the test named with it must fail on that copy. Every copy
-# holds the patched bench and cases beside its own rtl.
-ECO_SELFTEST_DIR := $(abspath $(ECO_DIR))/selftest
-ECO_SELFTEST := $(addprefix frozen:,stop_registers stop_edge stop_accept stop_clear stop_core_reset \
-    stop_apb_reset stop_meeting stop_mixed) \
-    any_reject:stop_off clear_wins:stop_meeting apb_reset_clears:stop_apb_reset \
-    early_tready:stop_edge late_tready:stop_edge accept_stops:stop_accept
-
-ECO_FILE_any_reject       := fqv_slice.sv
-ECO_EDIT_any_reject       := s/ \& ~verdict_data\[31\] \& stop_on_reject);/ \& ~verdict_data[31]);/
-ECO_FILE_clear_wins       := fqv_slice.sv
-ECO_EDIT_clear_wins       := s/stopped_q <= (stopped_q \& ~control_write) | (\(.*\));/stopped_q <= (stopped_q | (\1)) \& ~control_write;/
-ECO_FILE_apb_reset_clears := fqv_cdc.sv
-ECO_EDIT_apb_reset_clears := s/assign control_write  = control_load;/assign control_write  = control_load | apb_in_reset_clk;/
-ECO_FILE_early_tready     := fqv_slice.sv
-ECO_EDIT_early_tready     := s/assign ingest_run = ingest_enable \& ~stopped_q;/assign ingest_run = ingest_enable \& ~stopped_q \& ~(verdict_valid \& verdict_ready \& ~verdict_data[31] \& stop_on_reject);/
-ECO_FILE_late_tready      := fqv_slice.sv
-ECO_EDIT_late_tready      := s/  assign ingest_run = ingest_enable \& ~stopped_q;/  logic stopped_late_q;\n  always_ff @(posedge clk) stopped_late_q <= stopped_q;\n  assign ingest_run = ingest_enable \& ~stopped_late_q;/
-ECO_FILE_accept_stops     := fqv_slice.sv
-ECO_EDIT_accept_stops     := s/ \& ~verdict_data\[31\] \& stop_on_reject);/ \& stop_on_reject);/
-
-ECO_SELFTEST_COPIES := $(sort $(foreach item,$(ECO_SELFTEST),$(firstword $(subst :, ,$(item)))))
-
-eco-bench-selftest: BENCH_RTL = rtl
-eco-bench-selftest: BENCH_MACROS = tb/macros/*.v
-
-eco-bench-selftest: $(ECO_APPLIED)
-	@rm -rf $(ECO_SELFTEST_DIR)
-	@$(foreach copy,$(ECO_SELFTEST_COPIES), \
-	    mkdir -p $(ECO_SELFTEST_DIR)/$(copy) && cp -r $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests $(ECO_SELFTEST_DIR)/$(copy)/ || exit 1;)
-	@cp -r rtl $(ECO_SELFTEST_DIR)/frozen/rtl
-	@$(foreach copy,$(filter-out frozen,$(ECO_SELFTEST_COPIES)), \
-	    cp -r $(ECO_SOURCE)/rtl $(ECO_SELFTEST_DIR)/$(copy)/rtl && \
-	    sed -i "$(ECO_EDIT_$(copy))" $(ECO_SELFTEST_DIR)/$(copy)/rtl/$(ECO_FILE_$(copy)) || exit 1; \
-	    if cmp -s $(ECO_SOURCE)/rtl/$(ECO_FILE_$(copy)) $(ECO_SELFTEST_DIR)/$(copy)/rtl/$(ECO_FILE_$(copy)); then \
-	        echo "eco-bench-selftest FAIL: the edit $(copy) matches nothing"; exit 1; \
-	    fi;)
-	@failed=0; \
-	for item in $(ECO_SELFTEST); do \
-	    copy=$${item%%:*}; test=$${item#*:}; log=$(ECO_SELFTEST_DIR)/$$copy.$$test.log; \
-	    ( cd $(ECO_SELFTEST_DIR)/$$copy && $(call BENCH_SIM_RUN,$$log,fqv_slice_tb,tb/fqv_slice_tb.sv,+test=$$test) ); \
-	    if grep -q '^BENCH PASS' $$log; then \
-	        echo "$$test on $$copy: passed"; failed=$$((failed + 1)); \
-	    elif grep -q '^BENCH FAIL' $$log; then \
-	        echo "$$test on $$copy: caught, $$(grep -m1 '^BENCH FAIL' $$log | sed 's/^BENCH FAIL cycle [0-9]* time [0-9]*: //')"; \
-	    else \
-	        echo "$$test on $$copy: no verdict from the bench, see $$log"; failed=$$((failed + 1)); \
-	    fi; \
-	done; \
-	test $$failed -eq 0 || { echo "eco-bench-selftest FAIL: $$failed runs not caught"; exit 1; }; \
-	echo "eco-bench-selftest PASS"
-
 # LAYOUT ECO
 # The patched RTL is synthesized on its own, its changed registers' cones are mapped onto the spare
 # cells of the frozen layout, and only the changed nets are routed, below M5, with every other wire
 # held. The base is the frozen layout's final stage, which make rebuilds when it is missing.
 ECO_BASE_DIR   ?= build/layout/9_final
 ECO_SPARES     ?= $(dir $(ECO_BASE_DIR))3_place/spares.tsv
-ECO_REGISTERS  := eco/stop_on_reject.tsv
 ECO_SYNTH      := $(ECO_DIR)/synth
 ECO_MAP        := $(ECO_DIR)/map
 ECO_LAYOUT     := $(ECO_DIR)/layout
@@ -153,10 +47,8 @@ ECO_EQUIV      := $(ECO_DIR)/equiv
 ECO_THREADS    ?= 4
 ECO_LAYERS     ?= M2-M4
 ECO_ROUTE_SEED ?= 0
-# On the release 1.3 base, wires that pass over spare_c07_ao32x1_1 leave the router no clean way
-# into its pins (8 to 11 M2 spacing and end-of-line faults for router seeds 0 to 2), so the mapping
-# leaves it out.
-ECO_AVOID      ?= spare_c07_ao32x1_1
+# Spares that the mapping leaves out, where the router found no clean way into their pins.
+ECO_AVOID      ?=
 ECO_NETLIST    := $(ECO_LAYOUT)/fqv_slice.v
 ECO_STD_LIBS    = $(filter-out %fakeram_256x128.lib %fakeram7_256x32.lib %fakeram7_64x256.lib,$(LAYOUT_LIBS))
 
@@ -301,8 +193,8 @@ eco-layout-selftest: $(ECO_MAP)/edits.tsv $(ECO_LAYOUT)/fqv_slice.odb
 
 # SIGN-OFF INPUTS
 # The ECO's sign-off configuration reads a design description of the patched copy: its RTL, bench and model,
-# with one run of the change added to the bench list (the random mixed stop test), which then holds the 12 runs
-# that sign-off allows. The other directed tests run in eco-bench and eco-bench-gates. The chains file takes the names of the spare
+# with the runs in ECO_BENCH_ADD (plusargs, separated by ';') added to the bench list, which holds at most 12
+# runs. Further directed tests run in eco-bench-gates. The chains file takes the names of the spare
 # registers that the ECO took into use.
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CHAINS := $(ECO_LAYOUT)/fqv_slice.chains
@@ -332,7 +224,7 @@ eco-chains: $(ECO_CHAINS)
 
 $(ECO_DESIGN): design.json $(ECO_APPLIED)
 	@python3 -c "$$ECO_DESIGN_WRITE" $(ECO_SOURCE) $@.new \
-	    "$(ECO_WORDS_stop_mixed_random)"
+	    "$(ECO_BENCH_ADD)"
 	@for file in $$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(*d["files"], *d["bench"]["files"], d["model"])' $@.new); do \
 	    test -f $$file || { echo "eco-design FAIL: $$file is missing"; rm -f $@.new; exit 1; }; done
 	@mv $@.new $@
@@ -350,11 +242,13 @@ eco-signoff-inputs: $(ECO_LAYOUT)/fqv_slice.gds $(ECO_LAYOUT)/layer_diff.tsv $(E
     $(ECO_CHAINS)
 
 # GATE-LEVEL RUNS
-# Sign-off's bench list holds at most 12 runs, so the ECO's description adds only the mixed stop test. Every
-# directed test of the change also runs here on the routed ECO netlist, and on the base netlist, where each
-# test that the frozen RTL fails must fail too (stop_off and the random mixed run pass there, as they do on it).
+# The directed tests of the change, ECO_TESTS (plusargs +test=NAME, or ECO_WORDS_NAME), run here on the
+# routed ECO netlist, and those in ECO_GATE_BASE_TESTS on the base netlist, where each must fail as it fails
+# on the frozen RTL.
+ECO_BENCH_ADD       ?=
+ECO_TESTS           ?=
+ECO_GATE_BASE_TESTS ?=
 ECO_GATES := $(abspath $(ECO_DIR))/gates
-ECO_GATE_BASE_TESTS := $(filter-out stop_off stop_mixed_random,$(ECO_TESTS))
 
 .PHONY: eco-bench-gates
 $(ECO_GATES)/%/files.f:
@@ -373,6 +267,7 @@ eco-gate-runs:
 	    echo $$? > $(ECO_GATES)/$(ECO_GATE_NETLIST).$(test).status;)
 
 eco-bench-gates: $(ECO_APPLIED) $(ECO_NETLIST)
+	@test -n "$(ECO_TESTS)" || { echo "eco-bench-gates FAIL: no directed tests in ECO_TESTS"; exit 1; }
 	@rm -rf $(ECO_GATES)
 	@$(MAKE) --no-print-directory $(ECO_GATES)/eco/files.f $(ECO_GATES)/base/files.f
 	@$(MAKE) --no-print-directory eco-gate-runs ECO_GATE_NETLIST=eco BENCH_RTL=$(ECO_GATES)/eco \

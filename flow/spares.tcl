@@ -341,15 +341,21 @@ for {set index 0} {$index < [llength $targets]} {incr index} {
     # first input, so that an ECO can take them without metal at the pins.
     # Each meets a buffer at its pin first, as every switching port does;
     # the port placement's buffers leave these ports alone.
+    # The bits that the RTL reads are found on the netlist, not listed here.
     if {$index == 0} {
-        for {set bit 1} {$bit < 32} {incr bit} {
+        set read_bits {}
+        for {set bit 0} {$bit < 32} {incr bit} {
             set port [$block findBTerm "apb_pwdata\[$bit\]"]
+            if {$port eq "NULL"} {
+                error "no port apb_pwdata\[$bit\]"
+            }
             set net [$port getNet]
             if {$net eq "NULL"} {
                 set net [odb::dbNet_create $block "apb_pwdata\[$bit\]"]
                 $port connect $net
             } elseif {[llength [$net getITerms]]} {
-                error "apb_pwdata\[$bit\] is read by the design, so it needs no spare"
+                lappend read_bits $bit
+                continue
             }
             set gate [add_spare $cluster [format "spare_%s_pwdata%02d" $cluster $bit] $spare_pwdata_gate $target $tie]
             set buffer [odb::dbInst_create $block [spare_master $spare_port_buffer] [format "pwdata_buffer%02d" $bit]]
@@ -362,6 +368,7 @@ for {set index 0} {$index < [llength $targets]} {incr index} {
             lappend untouched $buffer $net $buffered
             incr spare_count
         }
+        puts "spares: apb_pwdata bits [join $read_bits {, }] are read by the design and take no spare gate"
     }
     incr spare_count
 }

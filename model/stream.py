@@ -27,8 +27,15 @@ RING_ENTRIES = 256
 SLOTS = 4
 DESCRIPTORS_AHEAD = RING_ENTRIES - SLOTS
 
+CONTROL_INGEST_ENABLE = 0x1
+CONTROL_STOP_ON_REJECT = 0x2
+
 
 class SenderRuleError(Exception):
+    pass
+
+
+class NotReadyError(Exception):
     pass
 
 
@@ -151,6 +158,37 @@ class SliceModel:
         self.beats = 0
         self.record = None
         self.discarding = True  # a core reset discards through the next tlast
+        self.sent = 0  # verdicts taken at the port
+        self.ingest_enable = True
+        self.stop_on_reject = False
+        self.stopped = False
+
+    def apb_reset(self):
+        self.ingest_enable = True
+        self.stop_on_reject = False
+
+    @property
+    def ready(self):
+        return self.ingest_enable and not self.stopped
+
+    def write_control(self, value):
+        self.ingest_enable = bool(value & CONTROL_INGEST_ENABLE)
+        self.stop_on_reject = bool(value & CONTROL_STOP_ON_REJECT)
+        self.stopped = False
+
+    # Takes the next verdict at the port. control is a CONTROL write that the core takes at the same edge.
+    def take_verdict(self, control=None):
+        if self.sent >= len(self.verdicts):
+            raise IndexError("no verdict waits at the port")
+        word = self.verdicts[self.sent]
+        self.sent += 1
+        # The verdict is judged with STOP_ON_REJECT as it was before the write, and its set wins over the clear.
+        stop = self.stop_on_reject and not word >> fri.ACCEPT_BIT
+        if control is not None:
+            self.write_control(control)
+        if stop:
+            self.stopped = True
+        return word
 
     @property
     def accepted(self):
@@ -165,6 +203,8 @@ class SliceModel:
         return self
 
     def beat(self, tdata, tlast):
+        if not self.ready:
+            raise NotReadyError("beat offered while s_axis_tready is low")
         self.beats += 1
         if self.discarding:
             self.discarding = not tlast

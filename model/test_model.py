@@ -445,6 +445,101 @@ class StreamTest(unittest.TestCase):
             stream.parse_beat_line("0" * 64)
 
 
+class StopOnRejectTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.proof, cls.query = one_query_case()
+        cls.load = stream.null_record() + cls.proof.load_records()
+        # A descriptor and a one-beat OPENINGS record: malformed, so its verdict is 0.
+        cls.reject = stream.descriptor_record(4, cls.query.index) + stream.frame([stream.header(stream.KIND_OPENINGS)])
+
+    def armed(self):
+        model = stream.SliceModel().run(self.load)
+        model.write_control(stream.CONTROL_INGEST_ENABLE | stream.CONTROL_STOP_ON_REJECT)
+        return model
+
+    def test_reset_values(self):
+        model = stream.SliceModel()
+        self.assertTrue(model.ingest_enable)
+        self.assertFalse(model.stop_on_reject)
+        self.assertFalse(model.stopped)
+        self.assertTrue(model.ready)
+
+    def test_rejected_verdict_stops(self):
+        model = self.armed().run(self.reject)
+        self.assertFalse(model.stopped)
+        self.assertEqual(model.take_verdict(), 0)
+        self.assertTrue(model.stopped)
+        self.assertFalse(model.ready)
+        with self.assertRaises(stream.NotReadyError):
+            model.run(stream.null_record())
+
+    def test_accepted_verdict_does_not_stop(self):
+        model = self.armed().run(gen_cases.query_records(self.query))
+        self.assertEqual(model.take_verdict(), 0xFFFFFFFF)
+        self.assertFalse(model.stopped)
+
+    def test_disabled_does_not_stop(self):
+        model = stream.SliceModel().run(self.load + self.reject)
+        self.assertEqual(model.take_verdict(), 0)
+        self.assertFalse(model.stopped)
+        model.run(stream.null_record())
+
+    def test_any_control_write_clears(self):
+        for value in (0x0, 0x1, 0x2, 0x3, 0xFFFFFFFF):
+            with self.subTest(value=value):
+                model = self.armed().run(self.reject)
+                model.take_verdict()
+                model.write_control(value)
+                self.assertFalse(model.stopped)
+                self.assertEqual(model.stop_on_reject, bool(value & 2))
+                self.assertEqual(model.ready, bool(value & 1))
+
+    def test_write_and_rejection_at_one_edge(self):
+        model = self.armed().run(self.reject)
+        self.assertEqual(model.take_verdict(control=stream.CONTROL_INGEST_ENABLE), 0)
+        self.assertTrue(model.stopped)
+        self.assertFalse(model.stop_on_reject)
+
+        # With STOP_ON_REJECT at 0 before the write, a write that sets it does not stop on this verdict.
+        model = stream.SliceModel().run(self.load + self.reject)
+        model.take_verdict(control=stream.CONTROL_INGEST_ENABLE | stream.CONTROL_STOP_ON_REJECT)
+        self.assertFalse(model.stopped)
+        self.assertTrue(model.stop_on_reject)
+
+    def test_apb_reset_keeps_stopped(self):
+        model = self.armed().run(self.reject)
+        model.take_verdict()
+        model.apb_reset()
+        self.assertTrue(model.stopped)
+        self.assertFalse(model.stop_on_reject)
+        self.assertTrue(model.ingest_enable)
+        self.assertFalse(model.ready)
+
+    def test_core_reset_clears(self):
+        model = self.armed().run(self.reject)
+        model.take_verdict()
+        model.reset()
+        self.assertFalse(model.stopped)
+        self.assertFalse(model.stop_on_reject)
+
+    def test_stopped_run_gives_the_case_verdicts(self):
+        # Each verdict is taken as soon as its record ends, and a CONTROL write resumes the stream after a stop.
+        beats = stream.read_stream(CASE_DIR / "mixed.stream.hex")
+        model = stream.SliceModel()
+        model.write_control(stream.CONTROL_INGEST_ENABLE | stream.CONTROL_STOP_ON_REJECT)
+        stops = 0
+        for tdata, tlast in beats:
+            if not model.ready:
+                stops += 1
+                model.write_control(stream.CONTROL_INGEST_ENABLE | stream.CONTROL_STOP_ON_REJECT)
+            model.beat(tdata, tlast)
+            while model.sent < len(model.verdicts):
+                model.take_verdict()
+        self.assertEqual(stops, 2)
+        self.assertEqual(model.verdicts, read_words(CASE_DIR / "mixed.verdicts.hex"))
+
+
 # GENERATED FILES
 
 def read_words(path):

@@ -11,7 +11,7 @@ module fqv_apb_regs #(
   input  logic        apb_penable,
   input  logic        apb_pwrite,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] apb_pwdata,   // writable fields are one bit wide
+  input  logic [31:0] apb_pwdata,   // writable fields use bits 1:0
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
@@ -49,7 +49,7 @@ module fqv_apb_regs #(
   logic        core_request_q;
   logic        core_write_q;
   logic [4:0]  core_address_q;
-  logic        core_wdata_q;     // no core register has a wider field
+  logic [1:0]  core_wdata_q;     // CONTROL holds the widest field
 
   // The access phase starts a transfer once. pready_q covers the cycle that
   // ends it and core_request_q the wait on the crossing.
@@ -92,7 +92,7 @@ module fqv_apb_regs #(
     if (access_start && core_access) begin
       core_write_q   <= apb_pwrite;
       core_address_q <= word[4:0];
-      core_wdata_q   <= apb_pwdata[0];
+      core_wdata_q   <= apb_pwdata[1:0];
     end
   end
 
@@ -102,7 +102,7 @@ module fqv_apb_regs #(
   assign core_request = core_request_q;
   assign core_write   = core_write_q;
   assign core_address = core_address_q;
-  assign core_wdata   = {31'd0, core_wdata_q};
+  assign core_wdata   = {30'd0, core_wdata_q};
 
   // CHECKS
   always_ff @(posedge pclk) begin

@@ -9,13 +9,15 @@ module fqv_cdc (
   input  logic        core_write,
   input  logic [4:0]  core_address,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] core_wdata,   // only bit 0 is held
+  input  logic [31:0] core_wdata,   // only bits 1:0 are held
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        core_done,
   output logic [31:0] core_rdata,
   output logic        core_error,
 
   output logic        ingest_enable,
+  output logic        stop_on_reject,
+  output logic        control_write,
   output logic        counter_clear,
   input  logic [31:0] verdict_count,
   input  logic [31:0] accept_count,
@@ -138,6 +140,8 @@ module fqv_cdc (
   logic        request_sync;
   logic        request_event;
   logic        ingest_enable_q;
+  logic        stop_on_reject_q;
+  logic        control_load;
   logic        counter_clear_q;
   logic [31:0] read_value;
   logic [31:0] rdata_q;
@@ -150,10 +154,11 @@ module fqv_cdc (
   );
 
   assign request_event = (request_sync != ack_toggle_q) & ~core_blocked;
+  assign control_load  = request_event & core_write & (core_address == ADDRESS_CONTROL);
 
   always_comb begin
     case (core_address)
-      ADDRESS_CONTROL:         read_value = {31'd0, ingest_enable_q};
+      ADDRESS_CONTROL:         read_value = {30'd0, stop_on_reject_q, ingest_enable_q};
       ADDRESS_STATUS:          read_value = status;
       ADDRESS_VERDICT_COUNT:   read_value = verdict_count;
       ADDRESS_ACCEPT_COUNT:    read_value = accept_count;
@@ -189,14 +194,18 @@ module fqv_cdc (
 
   always_ff @(posedge clk) begin
     if (config_reset) begin
-      ingest_enable_q <= 1'b1;
-    end else if (request_event && core_write && (core_address == ADDRESS_CONTROL)) begin
-      ingest_enable_q <= core_wdata[0];
+      ingest_enable_q  <= 1'b1;
+      stop_on_reject_q <= 1'b0;
+    end else if (control_load) begin
+      ingest_enable_q  <= core_wdata[0];
+      stop_on_reject_q <= core_wdata[1];
     end
   end
 
-  assign core_rdata    = rdata_q;
-  assign ingest_enable = ingest_enable_q;
-  assign counter_clear = counter_clear_q;
+  assign core_rdata     = rdata_q;
+  assign ingest_enable  = ingest_enable_q;
+  assign stop_on_reject = stop_on_reject_q;
+  assign control_write  = control_load;
+  assign counter_clear  = counter_clear_q;
 
 endmodule

@@ -69,6 +69,8 @@ module fqv_slice #(
   logic [31:0] core_rdata;
   logic        core_error;
   logic        ingest_enable;
+  logic        stop_on_reject;
+  logic        control_write;
   logic        counter_clear;
   logic [31:0] verdict_count;
   logic [31:0] accept_count;
@@ -77,6 +79,7 @@ module fqv_slice #(
   logic [8:0]  ring_count;
   logic        discarding;
   logic        engine_busy;
+  logic        stopped_q;
 
   fqv_apb_regs #(
     .LANES    (LANES),
@@ -115,15 +118,33 @@ module fqv_slice #(
     .core_rdata         (core_rdata),
     .core_error         (core_error),
     .ingest_enable      (ingest_enable),
+    .stop_on_reject     (stop_on_reject),
+    .control_write      (control_write),
     .counter_clear      (counter_clear),
     .verdict_count      (verdict_count),
     .accept_count       (accept_count),
     .malformed_count    (malformed_count),
-    .status             ({17'd0, engine_busy, discarding, ring_count, slot_busy}),
+    .status             ({16'd0, stopped_q, engine_busy, discarding, ring_count, slot_busy}),
     .core_in_reset_pclk (),
     .apb_in_reset_clk   ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // STOP ON REJECT
+  // A rejected verdict taken at the edge of a CONTROL write still sets
+  // STOPPED, so that the write's clear never hides a rejection. The register
+  // sits beside the verdict port, and s_axis_tready follows it one edge later.
+  logic ingest_run;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stopped_q <= 1'b0;
+    end else begin
+      stopped_q <= (stopped_q & ~control_write) | (verdict_valid & verdict_ready & ~verdict_data[31] & stop_on_reject);
+    end
+  end
+
+  assign ingest_run = ingest_enable & ~stopped_q;
 
   // INGEST
   logic         root_wr_valid;
@@ -160,7 +181,7 @@ module fqv_slice #(
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
     .s_axis_tready   (s_axis_tready),
-    .ingest_enable   (ingest_enable),
+    .ingest_enable   (ingest_run),
     .root_wr_valid   (root_wr_valid),
     .root_wr_ready   (root_wr_ready),
     .root_wr_proof   (root_wr_proof),

@@ -56,8 +56,7 @@ step xcheck make xcheck
 step unit make unit unit-selftest
 step bench-sram make -j4 bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest
 step bench-lanes make bench-lanes
-step eco-bench make eco-bench eco-bench-selftest
-step eco-config bash -c 'make eco-design && signoff validate signoff/fqv_slice_eco.toml'
+step stop-bench make -j4 stop-bench stop-bench-selftest
 step check-selftests make check-gds-layers-selftest check-cells-selftest breakdown-selftest
 rm -f build/ci/signoff-function.status
 background signoff-function signoff run signoff/fqv_slice.toml --only lock,design,bench,coverage,mutants \
@@ -71,7 +70,7 @@ step xcheck-netlist make xcheck-netlist xcheck-netlist-selftest
 step gds-layers make check-gds-layers
 step cells make check-cells
 step spares make spare-report spare-report-selftest
-step eco-base make eco-base-check eco-base-check-selftest
+step eco-base make eco-base-check-selftest
 step clock-tree-selftest make check-clock-tree-selftest
 step views make views check-abstract-selftest pin-order-selftest views-ports-selftest
 

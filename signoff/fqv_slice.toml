@@ -94,8 +94,8 @@ sources.VSS = [
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "the only writable fields are CONTROL bit 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 1 are never read; from release 1.3 each ends on an input of a spare gate of the APB cluster, whose output is open, for a later metal-only ECO (plan, section Spare cells)"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable fields are CONTROL bits 1 and 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 2 are never read; each ends on an input of a spare gate of the APB cluster, whose output is open, for a later metal-only ECO (plan, section Spare cells)"
 
 # CROSSINGS
 [[crossing]]
@@ -107,6 +107,13 @@ reason = "request and acknowledge toggles of the APB to core handshake, each int
 scheme = "reset"
 from = ["u_reset_core.reset_q", "u_reset_apb.reset_q", "u_cdc.u_core_reset_sync.sync_q"]
 reason = "each domain's synchronized reset is synchronized again into the other domain, so that either reset clears both ends of the handshake"
+
+# The first matching entry takes a crossing, so STOP_ON_REJECT's bit comes ahead of its bus.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_wdata_q[1]"]
+to = ["u_cdc.stop_on_reject_q"]
+reason = "STOP_ON_REJECT's write data, held like bit 0 from the request toggle until the acknowledge returns; the core loads it only on the CONTROL write strobe, which follows the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"

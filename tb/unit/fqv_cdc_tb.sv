@@ -61,6 +61,8 @@ module fqv_cdc_tb;
   logic [31:0] core_rdata;
   logic        core_error;
   logic        ingest_enable;
+  logic        stop_on_reject;
+  logic        control_write;
   logic        counter_clear;
   logic [31:0] verdict_count;
   logic [31:0] accept_count;
@@ -123,6 +125,8 @@ module fqv_cdc_tb;
     .core_rdata         (core_rdata),
     .core_error         (core_error),
     .ingest_enable      (ingest_enable),
+    .stop_on_reject     (stop_on_reject),
+    .control_write      (control_write),
     .counter_clear      (counter_clear),
     .verdict_count      (verdict_count),
     .accept_count       (accept_count),
@@ -134,6 +138,7 @@ module fqv_cdc_tb;
 
   // BENCH STATE
   int clear_pulses;
+  int control_pulses;
   int accesses;
   int min_waits;
   int max_waits;
@@ -173,6 +178,9 @@ module fqv_cdc_tb;
     end
     if (counter_clear) begin
       clear_pulses++;
+    end
+    if (control_write) begin
+      control_pulses++;
     end
   end
 
@@ -268,12 +276,15 @@ module fqv_cdc_tb;
     verdict_count   = $urandom;
     accept_count    = $urandom;
     malformed_count = $urandom;
-    status          = {17'd0, 15'($urandom)};
+    status          = {16'd0, 16'($urandom)};
   endtask
 
-  task automatic check_core_state(string phase, logic enable);
+  task automatic check_core_state(string phase, logic enable, logic stop = 1'b0);
     if (ingest_enable !== enable) begin
       fail($sformatf("%s: ingest_enable %b, expected %b", phase, ingest_enable, enable));
+    end
+    if (stop_on_reject !== stop) begin
+      fail($sformatf("%s: stop_on_reject %b, expected %b", phase, stop_on_reject, stop));
     end
   endtask
 
@@ -322,6 +333,7 @@ module fqv_cdc_tb;
   // REGISTER MAP
   task automatic register_map();
     int clears;
+    int controls;
     apb_expect(1'b0, 12'h000, 0, CAPABILITY, 1'b0);
     apb_expect(1'b0, 12'h004, 0, 32'd1, 1'b0);
     core_values();
@@ -330,11 +342,16 @@ module fqv_cdc_tb;
     apb_expect(1'b0, 12'h010, 0, accept_count, 1'b0);
     apb_expect(1'b0, 12'h014, 0, malformed_count, 1'b0);
     apb_expect(1'b0, 12'h018, 0, 32'd0, 1'b0);
+    controls = control_pulses;
     apb_expect(1'b1, 12'h004, 32'hfffffffe, 0, 1'b0);
-    check_core_state("control write 0", 1'b0);
-    apb_expect(1'b0, 12'h004, 0, 32'd0, 1'b0);
+    check_core_state("control write 0", 1'b0, 1'b1);
+    apb_expect(1'b0, 12'h004, 0, 32'd2, 1'b0);
     apb_expect(1'b1, 12'h004, 32'h00000001, 0, 1'b0);
     check_core_state("control write 1", 1'b1);
+    if (control_pulses != controls + 2) begin
+      fail($sformatf("%0d control write pulses for two writes", control_pulses - controls));
+    end
+    controls = control_pulses;
     clears = clear_pulses;
     apb_expect(1'b1, 12'h018, 32'h00000001, 0, 1'b0);
     wait_pclk(1);
@@ -364,6 +381,9 @@ module fqv_cdc_tb;
     wait_pclk(2);
     if (clear_pulses != clears + 1) begin
       fail("a refused write cleared the counters");
+    end
+    if (control_pulses != controls) begin
+      fail("a write to another register or a refused write pulsed control_write");
     end
     check_core_state("refused writes", 1'b1);
   endtask
@@ -484,7 +504,7 @@ module fqv_cdc_tb;
     for (offset = 0; offset < 48; offset++) begin
       int clears;
       core_values();
-      apb_expect(1'b1, 12'h004, 32'd0, 0, 1'b0);
+      apb_expect(1'b1, 12'h004, 32'd2, 0, 1'b0);
       fork
         begin
           case (offset % 2)
