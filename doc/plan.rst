@@ -713,3 +713,92 @@ Timing budgets
      - 50 ps at every corner, room for about five hold buffers per input in each channel
 
 LVT and RVT cells come first, and SLVT is kept to at most 35% of the cells.
+
+Tests of stop on reject
+-----------------------
+
+Stop on reject (interface specification, section Stop on reject) came in
+release 1.4. The slice bench has a directed test for each of its rules,
+run as ``+test=NAME``. The random mixed run (``+test=stop_mixed
++ready=random +seed=3``) is also in the sign-off bench's list; the others
+run in ``make stop-bench`` on the RTL and in ``make stop-bench-gates`` on
+the final netlist, since sign-off's list holds at most 12 runs. ``make
+stop-bench-selftest`` runs them against eight copies of the RTL that each
+break one rule, and each listed test must fail on a bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - test
+     - checks
+   * - ``stop_registers``
+     - reset values, CONTROL[1:0] read-back for seven written values, STATUS
+       exactly 0x8000 while stopped, CONTROL after each reset
+   * - ``stop_edge``
+     - a beat taken in the sample after the stopping verdict and none from the
+       next, no beat for 1,000 cycles, a query that entered before the stop
+       gives its verdict while stopped, a stop inside an OPENINGS record whose
+       query completes after the clear
+   * - ``stop_accept``
+     - accepted verdicts with STOP_ON_REJECT at 1 do not stop the stream
+   * - ``stop_off``
+     - rejected verdicts with STOP_ON_REJECT at its reset value and written 0
+       do not stop the stream
+   * - ``stop_clear``
+     - six CONTROL values each clear STOPPED, with INGEST_ENABLE taking effect
+   * - ``stop_core_reset``
+     - a core reset clears STOPPED and STOP_ON_REJECT, also one that falls on
+       the stopping verdict
+   * - ``stop_apb_reset``
+     - an APB reset keeps STOPPED and clears STOP_ON_REJECT, both resets
+       together clear STOPPED
+   * - ``stop_meeting``
+     - a rejected verdict pulsed onto the edge of a CONTROL write that turns
+       STOP_ON_REJECT off still sets STOPPED; each trial that misses shows the
+       write's edge through the rise of ``s_axis_tready``, and the next aims
+       there, for up to 24 trials
+   * - ``stop_mixed``
+     - the mixed case with real rejections, the three verdicts behind the
+       first rejection sent while stopped, the counters at the end; also run
+       with random ``verdict_ready`` (``stop_mixed_random``)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - broken copy
+     - rule broken
+     - test that fails
+   * - ``never_stops``
+     - STOPPED is never set, as before the change
+     - ``stop_registers``, ``stop_edge``, ``stop_clear``,
+       ``stop_core_reset``, ``stop_apb_reset``, ``stop_meeting``,
+       ``stop_mixed``
+   * - ``any_reject``
+     - a rejection stops whatever STOP_ON_REJECT holds
+     - ``stop_off``
+   * - ``accept_stops``
+     - an accepted verdict stops
+     - ``stop_accept``
+   * - ``clear_wins``
+     - a CONTROL write at the stopping edge clears the stop
+     - ``stop_meeting``
+   * - ``apb_reset_clears``
+     - an APB reset clears STOPPED
+     - ``stop_apb_reset``
+   * - ``early_tready``, ``late_tready``
+     - ``s_axis_tready`` falls one sample early or late
+     - ``stop_edge``
+   * - ``no_write_clear``
+     - a CONTROL write does not clear STOPPED
+     - ``stop_clear``
+   * - ``no_reset_clear``
+     - a core reset does not clear STOPPED
+     - ``stop_core_reset``
+
+Not covered: no copy breaks the processing of beats taken up to the
+stopping edge plus one; the bench checks that an APB reset returns
+STOP_ON_REJECT to 0 only some cycles after the reset, and sees STOPPED's
+set edge through ``s_axis_tready`` and the meeting test, since APB reads
+see it only after the crossing.

@@ -21,6 +21,11 @@ congestion and spare-cell pictures are in `runs/figures`. The die is
 
 ## Targets and results
 
+Main holds the sources of release 1.5, in progress: stop on reject is
+now in the mainline RTL, model and bench (see Release 1.5 below), and
+main's layout is not yet signed off. The signed-off release is 1.4
+(commit 493914b), which that commit still builds.
+
 **Signed off.** Release 1.4's figures come from the recorded sign-off run
 of commit 32fae87 (`make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout, [r16](runs/r16_stop_on_reject_eco.rst), `runs/signoff.csv`): it
@@ -54,6 +59,35 @@ with nothing open, in 74 minutes.
 | coverage | 90% of lines and branches | 99.76% lines, 99.41% branches | met |
 | spare cells (plan, section Spare cells) | about 1% of the placed cells, every control register within 45 um of a spare register of its clock | 1,123 cells (1.1%) in 64 clusters; the ECO took 16, 1,107 are left, worst distance 34.4 um to an unused spare register; `make spare-report` passes | met |
 | metal-only change (release 1.4) | the base's cells, places, pins, clock tree and M5 to M7 with V4 to V6 unchanged; equal to the patched RTL | sign-off's frozen check: 0 changes in every kept item and held layer, 36 nets rerouted on M2 to M4; equivalence and sign-off's equiv and rtl checks pass | met |
+
+## Release 1.5, in progress
+
+Release 1.5 is the next full-mask revision: stop on reject in the
+mainline, and the power and area that the layout spends without need
+recovered at their causes, with the function, ports, pins, pin order,
+outline and port budgets of release 1.4. Landed so far:
+
+- `rtl/`, `model/` and `tb/` hold stop on reject (interface
+  specification, section Stop on reject); `tb/` is the locked bench.
+- The spare stage finds the write-data bits that the RTL reads on the
+  netlist (now bits 0 and 1) and gives spare gates to bits 31 to 2 only;
+  the sign-off configuration's unread inputs and its crossing entry for
+  `u_apb.core_wdata_q[1]` follow.
+- The random mixed stop test is the twelfth run of the sign-off bench's
+  list. The ten directed tests run on the RTL in `make stop-bench` and on
+  the final netlist in `make stop-bench-gates`, and `make
+  stop-bench-selftest` runs them against eight broken copies of the RTL,
+  two of which (a CONTROL write or a core reset no longer clears STOPPED)
+  release 1.4 lacked (plan, section Tests of stop on reject).
+- Release 1.4's patch, register table, base sums and ECO configuration
+  left main; `eco/` keeps the scripts as the kit for the next metal-only
+  ECO (`eco/README.rst`). `make eco-base-check` does not run until the
+  sums of release 1.5's layout are committed, since there is no released
+  base of these sources yet; its self-test runs in CI on the layout that
+  CI builds.
+- `make signoff` now judges one layout: the sign-off command on it and
+  seven own checks (the six of before and the directed tests on the final
+  netlist).
 
 ## What changed since release 1.3
 
@@ -193,9 +227,8 @@ Open:
   from release 1.3). One spare AO32x1 (`spare_c07_ao32x1_1`) is left out
   of every mapping, because the router found no clean way into its pins.
 - Sign-off's mutant draw put no mutant into the stop logic, so the change
-  rests on its directed tests and their broken copies. No broken copy drops
-  the clear by a CONTROL write or by a core reset alone (`eco/README.rst`,
-  section What is not covered).
+  rests on its directed tests and their broken copies (plan, section Tests
+  of stop on reject, which lists what no copy breaks).
 - The hand-off views and `make eco-image` of release 1.4 were built in a
   scratch checkout on the same layout (same DEF and GDS sums), not in the
   recorded checkout.
@@ -230,8 +263,8 @@ Open:
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | stack script, floorplan, grid, scan, placement and routing scripts |
 | `tools/` | everything that names the team's tools; see `tools/README.rst` |
-| `eco/` | release 1.4's change: the patch on a copy of the frozen sources, its bench targets, the layout ECO's scripts on the base, and the base's sums |
-| `signoff/` | sign-off configurations of the base and of the ECO, locked limits, open items |
+| `eco/` | the metal-only ECO kit: patched copy, mapping onto spares, routing with held wires, layer comparison, base sums check |
+| `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | the project's own checks, the power and IR breakdowns, the pin order |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run table and records |
@@ -258,41 +291,34 @@ tree, routing and ECO to the GDS, the floorplan check and its self-test, the
 feed-lattice check, the scan shift simulation through every chain of the
 stitched netlist, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed DEF, the GDS layer, cell and
-spare checks on the final layout, the comparison of the rebuilt layout
-with the released base's sums (`eco/base.sha256`), the hand-off views with
-their checks, the ECO's patched bench (`make eco-bench`) with its
-self-test, and the ECO configuration's design description and validation.
-It passed 20 of 20 steps on a clean checkout of commit 2dd183c with an
-empty HOME; the commits after it change documents and records only.
+spare checks on the final layout, the self-test of the base-sum
+comparison, the hand-off views with their checks, and the directed
+stop-on-reject tests with their broken copies (`make stop-bench
+stop-bench-selftest`).
 
-`make signoff` builds the platform and the base's GDS from a clean
-checkout, holds the base to `eco/base.sha256`, makes the ECO on it
-(synthesis of the patched copy, mapping onto spares, connections and
-routing, GDS, layer comparison, equivalence, the layout checks' self-test
-and the changed paths against the base), then runs the full sign-off of
-both layouts side by side (`signoff/fqv_slice.toml` on the base,
-`signoff/fqv_slice_eco.toml` on the ECO, each with `-j 4` unless
-`SIGNOFF_FLAGS` says otherwise) and the own checks on both (GDS layers,
-SLVT share, utilization, clock tree at every corner and mode, spares, scan
-shift on the final netlist, and on the ECO the directed tests on its
-netlist). The release run is `signoff run signoff/fqv_slice_eco.toml
---release`, with an `--out` of its own.
+`make signoff` builds the platform and the GDS from a clean checkout, runs
+the base-sum comparison's self-test, then the full sign-off
+(`signoff/fqv_slice.toml`, `-j 8` unless `SIGNOFF_JOBS` says otherwise,
+`SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) and the own checks
+(GDS layers, SLVT share, utilization, clock tree at every corner and mode,
+spares, scan shift on the final netlist, and the directed stop-on-reject
+tests on it). The release run is `signoff run signoff/fqv_slice.toml
+--release`, with an `--out` of its own. Release 1.4's `make signoff`, which
+also made and judged the ECO, is that of commit 493914b.
 
 `make views` writes the hand-off views (GDS, LEF, netlists with and
 without supplies, SPEF and Liberty per corner, each in a session of its
 own, SDC per mode) and checks them; `make timing-report` writes the
 slow-corner timing with parasitics, `make pin-order` the pin order of both
-edges, and `make handoff` all of these for the base. `make eco-handoff`
-builds the same from the ECO's layout into `build/views_eco`; for release
-1.4 it ran in the recorded checkout (record r16), and the views are not
-committed. `make spare-report` lists every spare and checks it (with the
-ECO's used list on its layout), and `make eco-base-check` compares a
-rebuilt layout with the released base. `make power-breakdown
+edges, and `make handoff` all of these. The views are not committed.
+`make spare-report` lists every spare and checks it, and `make
+eco-base-check` compares a rebuilt layout with the released base's sums
+(none are committed for release 1.5 yet). `make power-breakdown
 ir-breakdown` take sign-off's power and IR tables apart, and `make
 bench-long` and `make mutant-proofs` run the long S4 batches and the
 mutant proofs outside CI. `make clock-study` reports the clock tree and
 the shared clock of the worst paths, and `make port-paths` takes the worst
 path of every port apart. `make layout-image groute` draws the pictures
-(the spare cells among them) and the congestion report, and `make
-eco-image` the ECO's changed nets. `build/` is a link to a folder outside
+(the spare cells among them) and the congestion report; the ECO kit's
+targets are in `eco/README.rst`. `build/` is a link to a folder outside
 the checkout, made by hand.
