@@ -3,6 +3,7 @@ include tools/tools.mk
 -include tools/unit.mk
 -include tools/scan.mk
 -include tools/bench.mk
+-include tools/activity.mk
 -include tb/formal/formal.mk
 -include eco/eco.mk
 -include eco/base.mk
@@ -45,6 +46,9 @@ endef
 include scripts/checks.mk
 include scripts/breakdown.mk
 include flow/study.mk
+include flow/cell_study.mk
+include scripts/power_study.mk
+include scripts/clock_idle.mk
 
 ifneq ($(wildcard flow/layout.mk),)
 EQUIV_NETLIST ?= $(PLACED_NETLIST)

@@ -31,6 +31,18 @@ RTL, which never stops, and each other copy is the patched RTL with one rule
 broken. The first and last run in CI, the gate-level runs in ``make
 signoff``.
 
+Rows F1 to F5 review the plan of release 1.5 before its work began: the
+fold of stop on reject into the mainline and the plan for the power and
+area that the layout spends without need. Rows G1 onwards come from the
+review of the plan's section Power and area (release 1.5) by reviewers
+who were given only the requirements and the plan, and who worked the
+lockup latches, the new clock gates' enables and resets, the SRAM clock
+lead, the threshold swap's margin and the cell, area and power sums
+through it with numbers. The rows E6 to E12 now run on the mainline RTL
+(``make stop-bench`` and ``make stop-bench-selftest`` in CI, ``make
+stop-bench-gates`` on the final netlist in ``make signoff``); their broken
+copies are listed in the plan, section Tests of stop on reject.
+
 Rows D1 onwards review the change of release 1.1, which makes every
 register that takes a macro's read data load only in the cycle in which
 that data is valid. The change's description and the RTL that it touches
@@ -336,3 +348,93 @@ the figures of 1.2.
      - The verdict is judged with the STOP_ON_REJECT of before the write, and its set wins over the clear; a master reads STATUS after a resuming write.
      - ``stop_meeting`` (the verdict aimed at the write's edge, up to 24 trials) on copy clear_wins (the clear wins); frozen copy
      - passes on the patched RTL (the CI run of e481c22 met the write's edge at its second trial) and on the routed ECO netlist, where the test fails unless a trial meets the edge; clear_wins and the frozen copy caught
+   * - F1
+     - With ``apb_pwdata[1]`` read, the spare stage stopped on bit 1, and the configuration's unread-input list named an input that is read.
+     - serious
+     - The spare stage finds the unread write-data bits on the netlist (a port net with a load takes no spare gate); the unread-input list holds bits 31 to 2, and the qualified crossing of ``u_apb.core_wdata_q[1]`` stands ahead of the bus entry in ``signoff/fqv_slice.toml``.
+     - CI's flow through the GDS and ``make spare-report``; sign-off's structure and crossings checks
+     - the CI run of b8fcd8c passed (flow, spares); sign-off's structure and crossings on the 1.5 layout not yet run
+   * - F2
+     - Folding the change broke three CI steps (the 1.3 sums, the patched-copy bench, the ECO configuration), so no landing could pass between the fold and the release.
+     - serious
+     - CI changes with the fold: ``make stop-bench stop-bench-selftest`` in place of the patched-copy steps, the base-sum comparison's self-test alone, with its own sums; the ECO configuration, the patch and the 1.3 sums leave main.
+     - CI
+     - the CI run of b8fcd8c passed 19 of 19 steps
+   * - F3
+     - Registers hung under an SRAM's gated clock would be clocked only while the macro is enabled.
+     - serious
+     - No register moves under a macro's gate; the plan places the macro's clock in the tree instead (plan, section Power and area (release 1.5), SRAM clock ahead of its registers).
+     - the trial with the lead (record r17)
+     - not yet run
+   * - F4
+     - A bench edit, or a new port on a module that a locked bench instantiates, fails the lock and so the release.
+     - serious
+     - No change touches ``tb/``; new clock gates stand only in modules that have ``scan_en``; the chains are described to the shift bench through ``scripts/scan_chains.py``.
+     - sign-off's lock check in CI
+     - passes on b8fcd8c
+   * - F5
+     - The remedies change the architecture after RTL freeze, which needs the same review as the first plan.
+     - moderate
+     - The plan's section Power and area (release 1.5) was reviewed before the first trial; rows G1 onwards.
+     - this table
+     - done
+   * - G1
+     - The changes spend one setup budget; judged one at a time, their sum can miss +37.6 ps, and setup repair that reaches LVT first adds cells that the threshold swap makes needless.
+     - serious
+     - An order with a floor for each step, one routed trial of all together; LVT-first only if the swap leaves the leakage aim missed.
+     - the combined routed trial with sign-off's timing and power (record r17)
+     - not yet run
+   * - G2
+     - Every change had to keep a skew of 52.6 ps that releases 1.3 and 1.4 already miss (62.1 ps), and macro clock pins count in the own check, so an SRAM lead widens it.
+     - serious
+     - Each change keeps skew no worse than 62.1 ps; 52.6 ps stays the aim; the lead is tried last and kept only within the aim.
+     - the own clock-tree check on every routed trial
+     - not yet run
+   * - G3
+     - Gating the slots' write data parts their clock from the macro's above the tap, which can cost the write data its hold at the macro and add hold buffers.
+     - serious
+     - The trial reads the SRAM-input hold buffers; where they rise, the slots' write data stay ungated.
+     - the RTL gating trial (record r17)
+     - not yet run
+   * - G4
+     - A new gate's clock leads its registers by its own tree (100 to 150 ps), so an enable that met timing as a load select can miss setup at the gate.
+     - serious
+     - Each enable's setup at the gate is read on the trial; a short one gets a registered copy or its group stays ungated.
+     - the RTL gating trial, then sign-off's setup
+     - not yet run
+   * - G5
+     - The wrapper opens its gate during reset, so a register without a reset would load its data at reset edges and differ from the RTL before the change.
+     - moderate
+     - The gate's reset input is held low for registers without a reset.
+     - equivalence of the gated RTL's netlist with the RTL before the change; the four-state reset check
+     - not yet run
+   * - G6
+     - The threshold swap's floor could leave hold-buffered paths nearer than 50 ps to their setup limit, the router's timer may read paths better than sign-off, and a weaker cell can break the slew or capacitance limits.
+     - moderate
+     - The floor is 50 ps for every path; the stage fails if setup, hold or the limits end worse; sign-off's timing on the swapped layout decides.
+     - the routed trial's sign-off timing
+     - not yet run
+   * - G7
+     - A lockup latch on the capture side holds nothing, and a zero-delay shift simulation passes with it, or with none.
+     - moderate
+     - ``scripts/scan_chains.py`` checks that every latch is a DLL on the launching register's clock net, and is seen to fail on a latch on the capture clock.
+     - the chains check and its self-test; sign-off's shift-mode hold
+     - not yet run
+   * - G8
+     - Tap regions are fixed before the tree, which may hang a register near a boundary on the next tap, so a link could join two heads without a latch.
+     - minor
+     - The trial counts scan-link hold buffers by head after the tree (``make cell-study``).
+     - the scan trial
+     - not yet run
+   * - G9
+     - The cell, area and power aims did not add up from the per-change aims, and the first issue of the plan's grid estimate gave 78 mA where 69 mW at 0.63 V is 110 mA.
+     - moderate
+     - A table of expected cells and area for each change, per-bit clock power from the study; the grid estimate corrected (the measured drop governs).
+     - the plan; the routed trial's figures
+     - plan corrected; figures not yet run
+   * - G10
+     - The scan order, chain lengths and new latches change what the chip's test patterns assume.
+     - moderate
+     - The integration notes give the new chain table with the latches; release 1.4's patterns do not serve 1.5.
+     - the integration notes of the release
+     - not yet written

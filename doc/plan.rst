@@ -633,7 +633,8 @@ register, so an ECO that takes one into use keeps the chain, and they
 take their clock ungated from the tree of ``clk`` or ``pclk``. Spare gates
 and buffers have their inputs on the cluster's tie net and their outputs
 open. The write-data inputs that the RTL does not read, ``apb_pwdata[31:2]``
-from release 1.5 (``[31:1]`` in releases 1.3 and 1.4), each meet a BUFx2 at
+from release 1.5 (in releases 1.3 and 1.4 the layout held ``[31:1]``, and
+the ECO of release 1.4 took bit 1's gate for STOP_ON_REJECT), each meet a BUFx2 at
 their pin, as every switching port meets a buffer, and end on the first
 input (A1) of one AO32x1 of the APB cluster, so that an ECO can use a
 write-data bit with the wire from its M5 pin already in the base. The spare
@@ -677,8 +678,10 @@ between the lattice columns.
 Static IR drop is at most 2.5% of 0.63 V per rail at SS, 15.75 mV. We split
 it as 1.5% (9.45 mV) on M7 and M6, 0.5% (3.15 mV) from M5 down to the rails
 and 0.5% margin. Power is estimated at 49 mW for the 14 macros at 3.5 mW each
-plus 20 mW of logic, 78 mA at 0.63 V. A 525 x 105 um die has 13 x 3 = 39
-lattice sites, 20 of them VDD, so each VDD site feeds about 3.9 mA. A
+plus 20 mW of logic, 110 mA at 0.63 V. A 525 x 105 um die has 13 x 3 = 39
+lattice sites, 20 of them VDD, so each VDD site feeds about 5.5 mA (the
+first issue of this plan gave 78 mA and 3.9 mA, an arithmetic slip that
+the review of release 1.5 found; the measured drop is in the records). A
 resistor-mesh estimate needs about 40% of M6 and M7 for the grid with this
 lattice, which the track count above allows for.
 
@@ -713,6 +716,208 @@ Timing budgets
      - 50 ps at every corner, room for about five hold buffers per input in each channel
 
 LVT and RVT cells come first, and SLVT is kept to at most 35% of the cells.
+
+Power and area (release 1.5)
+----------------------------
+
+Release 1.5 keeps the function, ports, pins, pin order, outline and port
+budgets of release 1.4 and takes back the power and area that its layout
+spends without need. Record r17 takes the 1.4 layout and its recorded
+sign-off run apart (``make cell-study``, ``make power-study``, ``make
+clock-idle``); each change below names the finding that calls for it and
+the figure that it aims at. Figures are at SS on the workload, as sign-off
+reads them.
+
+What the study found
+~~~~~~~~~~~~~~~~~~~~
+
+- Of the 30.24 mW that the standard cells draw, the registers' clock pins
+  take 8.82 mW and the clock tree 7.10 mW (its leaves 4.65). The 7,649
+  register bits on the ungated tree take 86% of the register clock edges,
+  about 1.0 uW of clock pin and 0.3 uW of leaf each. 86.5% of all
+  register clock edges leave the register's value unchanged, and 6,001
+  register bits on the ungated clock keep their value at more than 80% of
+  the edges. Among them, registers already written only under one load
+  enable hold about 2,200 bits: each query slot's SRAM write data
+  (``write_data_q``, 256 bits, open 0.17% of edges), the scheduler's
+  absorb state (496 bits, 0.66%) and index table (152 bits), the ingest
+  write data (256 bits) and the fold's accumulator and challenge write
+  data (248 bits).
+- Leakage is 3.92 mW, of which the macros' own 1.80 mW. Of the standard
+  cells' 2.12 mW, the 19,003 SLVT cells that setup repair chose draw 1.49
+  mW and the clock tree's SLVT buffers 0.31 mW; the 39,224 RVT cells of
+  synthesis draw 0.07 mW.
+- Of 99,790 placed standard cells, 45,998 come from synthesis as
+  synthesized, 26,448 are synthesis cells that repair resized (19,703 by
+  threshold alone), 8,962 are buffers of timing-driven placement, 6,833
+  setup repair's buffers and rebuilt logic, 1,232 slew repair's buffers,
+  5,898 hold buffers, 1,197 the clock tree and its delay buffers, 1,596 the
+  scan-enable tree and 1,123 spares.
+- 2,878 hold buffers sit on scan links (SI pins). No link between two
+  registers on one leaf net carries one; the buffered links join registers
+  under two different clock gates (1,433), a gate and a tap (398) or two
+  taps (95), whose clock paths part below the trunk, where 5% derate on
+  about 300 ps of separate path outweighs the 40 ps from clock to SI. The
+  links are short (median 2 um), so distance is not the cause: the chains
+  are stitched by place alone and pass from one clock head to another at
+  about one link in eight (the separate clock path is the study's figure
+  at FF, with the derate of both sides).
+- 2,215 hold buffers sit on SRAM inputs, 2,184 of them on write data. The
+  macros need 50 ps of input hold, and with 8 ps of uncertainty the write
+  data register's own 61 ps (clock to QN, inverter, wire) falls short once
+  the 5% derate of both clock paths (10 ps) is taken, while the macro clock
+  arrives only about 6 ps ahead of its registers at FF and 6 ps after them
+  at SS. These figures, like the macros' power, rest on the typical-only
+  SRAM views and are estimates.
+- 787 hold buffers sit on port inputs (771 on ``s_axis_tdata``), where the
+  minimum input delay of 0 from the reference register's early clock meets
+  the capture register's late one; 18 serve other register paths.
+- 5,201 of the hold buffers come from the global-route round, at a 5 ps
+  margin on the router's estimates; on the final parasitics about 2,500 of
+  them are surplus to the margins of their rounds.
+
+Changes
+~~~~~~~
+
+The changes spend one setup budget, so they come in this order, each with
+its own floor in the router's timer at SS: timing-driven placement keeps
+no buffers of its own, setup repair runs as before, hold repair takes the
+delay cells, and the threshold swap spends what is left down to 50 ps, the
+floor that also keeps every hold-buffered path 50 ps from its setup limit.
+They are judged on one routed trial together with sign-off's power and
+timing, and each on a trial of its own at the stage where it shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - change
+     - what and why
+     - aim
+   * - placement keeps no buffers of its own
+     - Timing-driven placement repairs virtually at each overflow check and
+       keeps the buffers and sizes it chose (8,962 buffers, 707 um2, in
+       1.4), although the setup repair after placement sizes the paths
+       again with placed wires. It now keeps none, and the later repair
+       adds what the paths need.
+     - at least 3,000 fewer placed cells and 250 um2 less area
+   * - hold repair with delay cells
+     - Each hold buffer is a BUFx2 or BUFx4 (4,323 and 1,575 in 1.4), a few
+       ps at FF, so a path short by 30 ps takes several. Hold repair may
+       also take the kit's delay cells (HB1xp67 to HB4xp67), which the
+       general list of barred cells keeps from every other repair.
+     - hold buffers at least a third fewer for the same margins
+   * - scan chains by clock head
+     - The stitch groups the registers by their clock head: each clock
+       gate, and the ungated registers by the tap region that they fall in
+       (16 along the strip). Groups run west to east, each snaked by place
+       as today, and the sequence is cut into the seven ``clk`` chains;
+       ``pclk`` keeps chain 7. Where a chain passes from one head to
+       another, a lockup latch (DLLx1, open while its clock is low) on the
+       launching register's clock net holds the bit for half a shift
+       cycle (5 ns). The chains still end on the ungated register nearest
+       their ``scan_out`` pin, with a latch where that register lies under
+       another head. The latches are listed beside the chains; the shift
+       bench counts stages and inversions, and ``scripts/scan_chains.py``
+       checks that every latch is a DLL on the launching register's clock
+       net and counts it as no stage and no inversion. A latch on the
+       capture side would hold nothing, and a zero-delay shift simulation
+       cannot tell, so the check of the latch's clock net is the test.
+     - scan-link hold buffers from 2,878 to at most 400
+   * - finer clock gates (RTL)
+     - The registers named above that already load under one enable move
+       behind a gate of their own, through the clock gate wrapper, with that
+       enable and the module's ``scan_en``; its reset input stays low for
+       registers without a reset, so that each loads at exactly the edges
+       at which it loaded before, reset included, and equivalence with the
+       RTL before the change holds register by register. Port registers
+       stay on the ungated tree. Each gate stands in a module that already
+       has ``scan_en``, so no port of a module that a locked bench
+       instantiates changes. A gate's clock leads its registers by its own
+       tree (about 100 to 150 ps at SS), so each enable's setup slack is
+       read on the trial; an enable short of it gets a registered copy or
+       its group stays ungated. The slots' write data are the macros' write
+       data registers: behind a gate, their clock parts from the macro's
+       above the tap, and the trial reads the SRAM-input hold buffers; where
+       they rise, the group stays ungated.
+     - register clock pins and leaves at least 1.5 mW lower, from the
+       study's per-bit figures (1.0 uW of clock pin and 0.3 uW of leaf a
+       register bit on the ungated tree)
+   * - threshold by slack after routing
+     - A scripted stage after the ECO rounds (``flow/vt_swap.tcl``) moves
+       each cell one threshold up, SLVT to LVT and then LVT to RVT, from the
+       most slack down, and keeps a move only while the worst setup path
+       through the cell keeps 50 ps at SS in the router's timer; moves on a
+       path left under that go back, and the stage fails if setup, hold or
+       the slew and capacitance limits end worse. The flavours share their
+       layout, so no wire changes. Clock cells (every cell between a clock
+       port and a clock pin), registers, latches, spares, ties, the scan
+       enable tree and hold buffers keep their threshold. The router's
+       timer read the worst setup 0.4 ps under sign-off on release 1.3
+       (57.8 against 58.2 ps), so 50 ps leaves about 12 ps over the aim.
+     - standard-cell leakage at most 1.30 mW (total at most 3.10 mW with
+       the macros' 1.80 mW); setup at least +37.6 ps at sign-off
+   * - SRAM clock ahead of its registers
+     - The tree stage may aim each macro's clock pin ``sram_lead`` ahead
+       of the register target by picking an earlier source net. Hold binds
+       at FF, where a lead set at SS shrinks by about the ratio of the
+       corners' delays, and the own check counts macro clock pins in its
+       skew, so a lead widens the skew by up to its size. The lead is
+       therefore tried only after the other changes, and kept only where
+       skew stays within the aim; it comes off the macro inputs' setup
+       (over 700 ps of margin) and adds to the read path.
+     - SRAM-input hold buffers from 2,215 to at most 1,100
+   * - setup repair: LVT before SLVT
+     - Setup repair may first run with SLVT cells barred, then with them
+       allowed for what is left. It adds cells against the area aim and
+       the threshold swap does most of its work, so it is tried only if
+       the swap leaves the leakage aim missed.
+     - (only if needed)
+
+Not changed: the minimum input delay of 0 at the ports, which holds the
+787 port-input hold buffers, is part of the budgets kept from release
+1.4; the global-route hold round keeps its 5 ps margin, since moving its
+work to the routed ECO rounds would put it in the full channels and at the
+north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change
+     - placed cells
+     - area, um2
+   * - placement keeps no buffers of its own
+     - -3,000
+     - -250
+   * - hold repair with delay cells
+     - -1,000
+     - -50
+   * - scan chains by clock head (with latches)
+     - -2,400
+     - -190
+   * - finer clock gates (enable multiplexers go)
+     - -1,000
+     - -80
+   * - sum against 99,790 and 14,634.9
+     - 92,390
+     - 14,065
+
+Every change keeps, and the routed trial and the release show: worst setup
+at SS at least +37.6 ps and hold at FF at least +2.5 ps; insertion delay
+at most 380 ps (1.4: 371 ps mean at SS); skew no worse than release 1.4's
+62.1 ps (own check, which counts every register, latch and macro clock
+pin), with 52.6 ps as the aim; clock pin slew within 60 ps at SS, TT and
+FF in both modes; every port register within 30 ps of the mean, scan
+chain ends included; no overflow at global route; the SLVT share,
+utilization and IR drop within their bounds; the workload's query cycles;
+no hold buffer on a path within 50 ps of its setup limit at SS in
+``func``; the spares of section Spare cells. The power aim for the
+standard cells (the total less the macros) is 27.2 mW, and for the clock
+network no more than 7.10 mW. A change that misses its aim is reworked at
+its cause or dropped, and the record says which. The scan order, chain
+lengths and the latches change, so the integration notes give the new
+chain table, and test patterns for 1.4 do not serve 1.5.
 
 Tests of stop on reject
 -----------------------

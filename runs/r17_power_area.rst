@@ -1,0 +1,372 @@
+Release 1.5: stop on reject in the mainline, and the power and area that the layout spends without need
+=========================================================================================================
+
+Release 1.4 is signed off (record r16). Its layout spends power and area
+that nothing asks for: 5,898 hold buffers (1.2: 5,232), leakage of 3.92 mW
+and a clock network of 7.10 mW (1.2: 3.46 and 6.77), 99,790 placed standard
+cells for 76,416 synthesized, and a skew of 62.1 ps in the own check against
+the aim of 52.6. This record takes the 1.4 layout apart first, then gives
+the plan, its review, each trial and what it showed.
+
+The fold
+--------
+
+Stop on reject moved from release 1.4's patch into ``rtl/``, ``model/`` and
+``tb/`` (commit b8fcd8c); ``tb/`` equals the locked bench. The spare stage
+finds the write-data bits that the RTL reads on the netlist, and gives
+spare gates to bits 31 to 2. The CI run of that commit (clean clone, empty
+HOME) passed 19 of 19 steps in 27 minutes. Its layout is the starting
+point of the trials below (t0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (t0: CI layout of b8fcd8c)
+     - router's timer
+     - sign-off, ``--only power,timing``
+   * - worst setup at SS
+     - +73.1 ps
+     - +73.2 ps
+   * - worst hold at FF
+     - +3.2 ps
+     - +3.25 ps
+   * - power on the workload at SS
+     -
+     - 81.15 mW, leakage 3.88 mW, clock network 7.00 mW
+   * - clock skew (sign-off's figure)
+     -
+     - 47.9 ps
+
+The study
+---------
+
+Made with ``make cell-study``, ``make power-study`` and ``make clock-idle``
+(``flow/cell_study.mk``, ``scripts/power_study.mk``, ``scripts/clock_idle.mk``
+with ``tools/activity.mk``) on the recorded checkout of release 1.4 (run
+r16 of commit 32fae87): its final ECO layout, stage databases, synthesized
+netlist and sign-off tables. The power split adds up to sign-off's table
+(81.2019 mW, +0.000%); the registers' clock-pin share comes from an own
+timing session with the table's activity, whose register power reads
+-0.02% against the table. Each target has a self-test on broken inputs.
+
+Placed cells by origin
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every placed cell but taps, fill, decap and macros: 99,790 cells,
+14,634.9 um2. Origin is the first stage database that holds the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - class
+     - cells
+     - um2
+     - power, mW
+   * - synthesis, as synthesized (scan twins counted here)
+     - 45,998
+     - 7,745.1
+     - 10.950
+   * - synthesis, clock gates
+     - 38
+     - 17.2
+     - 0.044
+   * - synthesis, resized by repair: threshold / drive / both
+     - 19,703 / 3,688 / 3,057
+     - 2,968.4 / 719.7 / 592.9
+     - 4.746 / 0.923 / 2.297
+   * - ties
+     - 72
+     - 3.2
+     - 0
+   * - clock tree (root, trunk, taps, SRAM and far-register buffers, tree buffers)
+     - 886
+     - 209.6
+     - 6.518
+   * - clock delay buffers
+     - 311
+     - 28.0
+     - 0.542
+   * - hold buffers
+     - 5,898
+     - 475.9
+     - 0.193
+   * - timing-driven placement buffers
+     - 8,962
+     - 707.0
+     - 1.745
+   * - setup repair buffers / rebuilt logic
+     - 3,353 / 3,480
+     - 266.6 / 396.5
+     - 1.076 / 0.817
+   * - slew repair buffers
+     - 1,232
+     - 134.9
+     - 0.165
+   * - port buffers (inputs, outputs, spare write-data pins)
+     - 385
+     - 29.1
+     - 0.086
+   * - scan-enable tree and scan-out buffers
+     - 1,604
+     - 201.4
+     - 0.009
+   * - spares (free / taken by the ECO)
+     - 1,107 / 16
+     - 137.3 / 2.2
+     - 0.133
+   * - all
+     - 99,790
+     - 14,634.9
+     - 30.244
+
+Resizing by stage: threshold 13,145 at placement, 4,246 at the tree, 2,312
+at global route; drive 3,266 / 168 / 254. The 15,996 registers take
+5,832.0 um2 as scan registers against 4,665.9 um2 as synthesized.
+
+Power by class
+~~~~~~~~~~~~~~
+
+Standard cells 30.24 mW of the 81.20 mW (macros 50.96 mW, of which 49.00
+is the locked limit's 3.5 mW a macro).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - class
+     - cells
+     - internal / switching, mW
+     - leakage, mW
+     - total, mW
+   * - clock tree (leaves 4.646, branches 1.374, trunk and taps 0.399)
+     - 886
+     - 2.980 / 3.245
+     - 0.292
+     - 6.517
+   * - clock delay buffers
+     - 311
+     - 0.336 / 0.197
+     - 0.010
+     - 0.543
+   * - clock gates (registers, SRAMs)
+     - 24 + 14
+     - 0.030 / 0.007
+     - 0.007
+     - 0.044
+   * - register clock pins (data at rest, own session)
+     - 15,999
+     - 8.819 / 0
+     - 0
+     - 8.819
+   * - register data (the rest of the registers)
+     - 15,999
+     - 1.815 / 0.888
+     - 0.404
+     - 3.107
+   * - synthesis logic
+     - 34,544
+     - 1.243 / 1.357
+     - 0.075
+     - 2.675
+   * - synthesis logic resized by repair
+     - 21,906
+     - 1.723 / 1.907
+     - 0.688
+     - 4.318
+   * - setup repair buffers and rebuilt logic
+     - 15,795
+     - 0.774 / 2.276
+     - 0.588
+     - 3.638
+   * - slew repair buffers
+     - 1,232
+     - 0.028 / 0.103
+     - 0.034
+     - 0.165
+   * - hold buffers
+     - 5,898
+     - 0.143 / 0.041
+     - 0.009
+     - 0.193
+   * - port and scan buffers
+     - 1,989
+     - 0.031 / 0.055
+     - 0.010
+     - 0.096
+   * - spares
+     - 1,120
+     - 0.129 / 0
+     - 0.002
+     - 0.131
+
+The clock network of 7.10 mW is sign-off's clock group: the tree, the
+delay buffers and the clock gates, 1,235 cells. The registers' clock pins
+(8.82 mW) are in sign-off's sequential figure.
+
+Leakage by threshold: standard cells 2.117 mW, of which SLVT 1.820 (48,643
+cells with fill), LVT 0.180, RVT 0.117. The 19,003 SLVT cells that setup
+repair chose draw 1.487 mW, the clock tree's 924 SLVT buffers 0.306 mW, and
+1,372 SLVT registers 0.302 mW; the 39,224 RVT cells of synthesis draw
+0.071 mW. The macros' own leakage is 1.805 mW.
+
+Hold buffers by endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain traced to its sinks; each sink's worst hold path through the
+chain's last buffer timed at FF func, FF shift and SS func on the final
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12
+
+   * - class
+     - buffers
+     - tree stage
+     - global route
+     - ECO func
+     - surplus as the clocks stand / without skew
+   * - scan links (SI)
+     - 2,878
+     - 296
+     - 2,582
+     - 0
+     - 1,549 / 2,872
+   * - SRAM write data
+     - 2,184
+     - 91
+     - 2,082
+     - 11
+     - 763 / 1,328
+   * - SRAM address, chip and write enables
+     - 31
+     - 0
+     - 31
+     - 0
+     - 12 / 15
+   * - port inputs (771 on ``s_axis_tdata``)
+     - 787
+     - 299
+     - 488
+     - 0
+     - 191 / 785
+   * - register to register
+     - 18
+     - 0
+     - 18
+     - 0
+     - 14 / 18
+
+The rounds: the tree stage repairs ``func`` at SS with a 5 ps margin on
+placement estimates; global route ``func`` at SS and FF, 5 ps, on its
+estimates; the ECO rounds ``func`` and ``shift``, 3 ps, missed endpoints
+only, on extracted wires (the shift round added none). 1,977 of global
+route's buffers were put in by hold passes inside setup repair. 43% of all
+buffers are surplus to their rounds' own margins on the final parasitics.
+
+- Scan links: none of the 9,775 links on one leaf net carries a buffer; the
+  buffered links join registers under two clock gates (1,433 of 2,564 such
+  links), a gate and a tap (398 of 755) or two taps (95 of 274). Links are
+  short (median 2.0 um, unbuffered 1.7 um). At FF the skew term is 22.4 ps,
+  15.0 of it the 5% derate on the unshared clock path, against 40 ps from
+  clock to SI: bare links hold +1.9 ps, under the 5 ps margin.
+- SRAM write data: 50 ps of macro hold and 8 ps of uncertainty against the
+  register's 61 ps; skew adds 10 ps, nearly all derate. The macro clock
+  arrives 6 ps before its registers at FF (254.3 late / 223.0 early against
+  260.3 / 228.4) and 6 ps after them at SS, since its LVT buffer and RVT
+  gate slow more at SS than the SLVT tree. Without any skew, 856 buffers
+  would still be needed.
+- Port inputs: the minimum input delay of 0 at the reference register's
+  early clock, and no credit for the clock path that the reference shares
+  with the capture register (24.6 ps of derate).
+- Shift mode: with ``scan_en`` held at 1 the timer passes no edge through a
+  clock gate, so the flow's shift round does not time paths from or to
+  gated registers; sign-off times them. The study leaves ``scan_en`` free.
+
+Register clock edges that keep their value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload (``+test=workload``, 235,990 ``clk`` cycles, 29,318 query
+cycles at two lanes) with the simulator's toggle counts of every register
+bit; a bit's kept edges are its clock's rising edges less its changes.
+16,311 RTL register bits; 86.5% of 2.09 billion register edges keep the
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 15 30
+
+   * - unit
+     - ungated bits, kept %
+     - gated bits, kept %
+     - kept edges, millions
+     - note
+   * - engine
+     - 2,089, 61.6%
+     - 6,504, 76.0%
+     - 303 / 215
+     - lanes 53.8%, busy 98.6% of cycles
+   * - scheduler
+     - 2,208, 98.9%
+     - 496, 52.8%
+     - 515 / 0.2
+     - absorb state, bank write data, transport, tables
+   * - ingest
+     - 941, 92.4%
+     - 24
+     - 205
+     - skid buffer 87.6% (port registers)
+   * - fold
+     - 650, 99.8%
+     - 311
+     - 153
+     -
+   * - compare
+     - 602, 99.9%
+     - 249
+     - 142
+     -
+   * - each slot
+     - 278, 99.9%
+     - 256
+     - 65.5
+     - ``write_data_q`` 256 bits, open 0.165%
+
+Ungated registers that keep their value at over 80% of edges: 222
+registers, 6,001 bits, 1,380 million kept edges. Among them the registers
+already written under one load enable: the slots' ``write_data_q`` (4 x
+256 bits, ``write_take``), the scheduler's ``absorb_state_q`` (496,
+``absorb_load``) and index tables (152, ``bind_valid``), the ingest write
+data (256) and the fold's accumulator and challenge write data (248).
+Others load at every edge (the scheduler's bank write data and transport,
+the compare's root write data) and would need a new enable. ``fqv_cdc``
+and ``fqv_mont_lane`` have no ``scan_en``, and both are the units of
+locked benches. The toggle method counts a change from an unknown value as
+kept (0.033% over a 6,000-cycle window checked against a full trace).
+
+Plan and review
+---------------
+
+The plan's section Power and area (release 1.5) gives the changes, their
+order and their aims. Two reviewers, given only the requirements and the
+plan, worked it through (design review, rows G1 to G10). What changed in
+the plan from their findings: one routed trial of all changes with an
+order and a floor for each (G1); skew judged against 1.4's 62.1 ps with
+52.6 ps as the aim, and the SRAM lead tried last (G2); the slots' write
+data gated only if the SRAM-input hold buffers do not rise (G3); each new
+gate's enable setup read on the trial (G4); the gate's reset input low for
+registers without a reset (G5); a floor of 50 ps for the threshold swap
+and a stage that fails on worse setup, hold or limits (G6); the latch's
+clock net checked, since a zero-delay simulation cannot tell (G7); hold
+buffers counted by head after the tree (G8); per-change cell and area aims
+and the grid estimate corrected (G9); the new chain table for the
+integration notes (G10). Setup repair reaching LVT first is kept back
+until the swap shows whether it is needed, and the global-route hold round
+keeps its margin.
+
+Trials
+------
+
+(in progress)
