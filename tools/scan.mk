@@ -3,6 +3,7 @@ SCAN_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 SCAN_DIR      ?= build/scan
 SCAN_NETLIST  ?= build/layout/3_place/fqv_slice.v
 SCAN_CHAINS   ?= build/layout/3_place/fqv_slice.chains
+SCAN_LOCKUPS  ?= $(SCAN_CHAINS:.chains=.lockups)
 SCAN_BENCH    ?= tb/fqv_scan_shift_tb.sv
 SCAN_MACROS   ?= $(sort $(wildcard tb/macros/*.v))
 SCAN_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -32,7 +33,8 @@ scan-shift:
 	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) $(SCAN_CELLS) $(SCAN_MACROS); do \
 	    test -f "$$file" || { echo "scan shift FAIL: missing file $$file"; exit 1; }; \
 	done
-	@python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/fqv_scan_chains.svh || \
+	@python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/fqv_scan_chains.svh \
+	    $(if $(SCAN_LOCKUPS),--lockups $(SCAN_LOCKUPS) --netlist $(SCAN_NETLIST)) || \
 	    { echo "scan shift FAIL: the chain list cannot be read"; exit 1; }
 	@$(SCAN_VT_MAP) $(SCAN_NETLIST) > $(SCAN_RVT) || { echo "scan shift FAIL: cannot map the netlist"; exit 1; }
 	@if grep -qE '_ASAP7_75t_(L|SL)\b' $(SCAN_RVT); then \
@@ -62,7 +64,7 @@ scan-shift-selftest:
 	grep -vxF "$$last" $(SCAN_CHAINS) > $(SCAN_DIR)/selftest/short.chains
 	@! cmp -s $(SCAN_CHAINS) $(SCAN_DIR)/selftest/short.chains
 	@if $(MAKE) --no-print-directory -f $(SCAN_MAKEFILE) scan-shift SCAN_DIR=$(SCAN_DIR)/selftest \
-	    SCAN_CHAINS=$(SCAN_DIR)/selftest/short.chains > $(SCAN_DIR)/selftest/run.log 2>&1; then \
+	    SCAN_CHAINS=$(SCAN_DIR)/selftest/short.chains SCAN_LOCKUPS= > $(SCAN_DIR)/selftest/run.log 2>&1; then \
 	    echo "scan shift selftest FAIL: a short chain 3 passed"; exit 1; \
 	fi
 	@grep -E '^scan shift FAIL|^chain 3 ' $(SCAN_DIR)/selftest/run.log
