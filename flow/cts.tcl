@@ -235,8 +235,8 @@ proc snap_to_row {inst x y} {
     }
     lassign $best row left
 
-    # Spares are fixed before the tree is built, so the buffer steps along
-    # its row to the nearest site that none of them holds.
+    # Spares and taps are fixed before the tree is built, so the buffer
+    # steps along its row to the nearest site that none of them holds.
     set site [[$row getSite] getWidth]
     set row_y [[$row getBBox] yMin]
     set spans [expr {[dict exists $::fixed_spans $row_y] ? [dict get $::fixed_spans $row_y] : {}}]
@@ -259,9 +259,10 @@ proc snap_to_row {inst x y} {
     $inst setPlacementStatus FIRM
     dict lappend ::fixed_spans $row_y [list $candidate [expr {$candidate + $width}]]
 }
+# Taps stand fixed or locked inside the rows, so a buffer steps past them too.
 set fixed_spans {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -503,8 +504,9 @@ proc balance {passes} {
         set wanted {}
         dict for {head pins} $arrivals {
             set middle [lindex [spread [dict values $pins]] 3]
-            set count [expr {int(($target - $middle) / $delay_step + 0.25)}]
-            if {$target - $middle <= $balance_tolerance || $count < 1} continue
+            set goal [expr {[string match clk_sram_* $head] ? $target - $::sram_lead : $target}]
+            set count [expr {int(($goal - $middle) / $delay_step + 0.25)}]
+            if {$goal - $middle <= $balance_tolerance || $count < 1} continue
             dict set wanted $head $count
             dict set added $head [list $count $middle]
         }
@@ -555,7 +557,8 @@ balance $balance_passes
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own at its clock pin, fed from the nearby
 # ungated tree net, driven by one of the two largest buffers, whose arrival
-# leaves the SRAM nearest the register target. A weak leaf over a long
+# leaves the SRAM nearest sram_lead ahead of the register target, which
+# gives its write data part of the macro's input hold. A weak leaf over a long
 # wire would give it a slow edge. The buffer and the long macro pin take far more than a register
 # leaf, so the source is picked twice: first for a guessed delay, then for
 # the delay measured behind it.
@@ -575,11 +578,15 @@ proc clock_sources {} {
     return $sources
 }
 
+# Where balancing has put delay ahead of every net within reach, the
+# earliest of them serves, and the SRAM comes late by the difference.
 proc pick_source {sources iterm wanted} {
     global sram_reach dbu
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best {}
     set best_arrival -inf
+    set earliest {}
+    set earliest_arrival inf
     foreach source $sources {
         lassign $source net x y time
         if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_reach * $dbu} continue
@@ -587,9 +594,18 @@ proc pick_source {sources iterm wanted} {
             set best $net
             set best_arrival $time
         }
+        if {$time < $earliest_arrival} {
+            set earliest $net
+            set earliest_arrival $time
+        }
+    }
+    if {$best eq {} && $earliest ne {}} {
+        puts [format "cts: no clk tree net within %.0f um of %s arrives by %.1f ps; %s at %.1f ps serves" \
+            $sram_reach [[$iterm getInst] getName] $wanted [$earliest getName] $earliest_arrival]
+        return [list $earliest $earliest_arrival]
     }
     if {$best eq {}} {
-        error "no clk tree net within $sram_reach um of [[$iterm getInst] getName] arrives by $wanted ps"
+        error "no clk tree net within $sram_reach um of [[$iterm getInst] getName]"
     }
     return [list $best $best_arrival]
 }
@@ -599,7 +615,7 @@ set sources [clock_sources]
 set late_heads {}
 set index 0
 foreach iterm $srams input $sram_inputs {
-    lassign [pick_source $sources $iterm [expr {$target - $sram_delay_guess}]] source time
+    lassign [pick_source $sources $iterm [expr {$target - $sram_lead - $sram_delay_guess}]] source time
     lassign [$iterm getAvgXY] found pin_x pin_y
     set buffer [new_buffer $sram_buffer clk_sram_$index $pin_x $pin_y]
     set net [new_clock_net clk_sram_$index]
@@ -617,7 +633,7 @@ set sources [clock_sources]
 foreach entry $late_heads {
     lassign $entry anchor input buffer source_time
     set delay [expr {[lindex [spread [dict values [dict get $arrivals [$buffer getName]]]] 3] - $source_time}]
-    lassign [pick_source $sources $anchor [expr {$target - $delay}]] source time
+    lassign [pick_source $sources $anchor [expr {$target - $sram_lead - $delay}]] source time
     $input disconnect
     $input connect $source
     puts [format "cts: %s on %s, %.1f ps behind it" [$buffer getName] [$source getName] $delay]
@@ -736,10 +752,10 @@ set balanced_cells [llength [$block getInsts]]
 # Hold is repaired at the corners loaded, with the margin of the settings.
 source $::env(FLOW_DIR)/scan_tree.tcl
 with_scan_tree_held {
-    repair_timing -setup
+    repair_setup
 }
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 check_placement
