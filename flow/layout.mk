@@ -113,11 +113,18 @@ $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb: \
     $(call layout_settings,GENERAL ROUTING ECO)
 	$(call layout_stage,8_eco_shift,eco.tcl,$(LAYOUT_DIR)/8_eco/fqv_slice.odb,SDC_FILE=constraints/shift.sdc)
 
+# Cells with setup margin move to a higher threshold on the routed layout, in the func mode at SS.
+$(LAYOUT_DIR)/8_vt/fqv_slice.odb: \
+    $(call layout_sum,$(LAYOUT_FLOW)/vt_swap.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
+        $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb) \
+    $(call layout_settings,GENERAL ECO)
+	$(call layout_stage,8_vt,vt_swap.tcl,$(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb)
+
 $(LAYOUT_DIR)/9_final/fqv_slice.odb: \
     $(call layout_sum,$(LAYOUT_FLOW)/final.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
-        $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb) \
+        $(LAYOUT_DIR)/8_vt/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS ROUTING)
-	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb)
+	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_vt/fqv_slice.odb)
 
 # GDS
 # The seven-layer map leaves M8, M9 and their vias out. The SRAMs have an
@@ -139,7 +146,7 @@ pdn: $(LAYOUT_DIR)/2_pdn/fqv_slice.odb
 place: $(LAYOUT_DIR)/3_place/fqv_slice.odb
 cts: $(LAYOUT_DIR)/5_cts/fqv_slice.odb
 route: $(LAYOUT_DIR)/7_route/fqv_slice.odb
-eco: $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb
+eco: $(LAYOUT_DIR)/8_vt/fqv_slice.odb
 final: $(LAYOUT_DIR)/9_final/fqv_slice.odb
 gds: $(LAYOUT_DIR)/9_final/fqv_slice.gds
 
