@@ -36,9 +36,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
     # driver, over the slew limit once routed.
     repair_design
     with_scan_tree_held {
-        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_setup -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+    repair_hold -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS)
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]]} {
             set master_before [lindex [dict get $before [$inst getName]] 0]

@@ -36,9 +36,9 @@ foreach inst [scan_tree_buffers] {
 global_route -start_incremental
 repair_design
 with_scan_tree_held {
-    repair_timing -setup -setup_margin $route_setup_margin
+    repair_setup -setup_margin $route_setup_margin
 }
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold -hold_margin $route_hold_margin
 set restored 0
 foreach inst [scan_tree_buffers] {
     set name [$inst getName]

@@ -2,6 +2,8 @@
 set design fqv_slice
 set thread_count 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set setup_first_bar {}                 ;# masters that setup repair's first pass may not take, such as *_ASAP7_75t_SL
+set hold_delay_cells {}                ;# delay cells that hold repair may take despite dont_use, such as HB4xp67_ASAP7_75t_R
 
 # FLOORPLAN
 set site_name asap7sc7p5t
@@ -73,6 +75,7 @@ set v6_cut_pitch 0.078                  ;# V6 cuts 46 nm apart, the deck wants 4
 
 # PLACEMENT
 set place_density 0.45
+set place_keep_resize {}                ;# overflow below which timing-driven placement keeps its repair; empty for the placer's own
 set lane_pattern u_engine?*u_lane?*
 set lane_padding 2                      ;# sites on each side
 set linear_adder_pattern u_engine?_*    ;# the linear layer's unnamed cells
@@ -108,6 +111,8 @@ set scan_tree_fanout 8
 set scan_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_tree_buffer BUFx12f_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_lockup_master DLLx1_ASAP7_75t_R   ;# open while its clock is low, where a chain passes from one clock head to another
+set scan_tap_regions 16                 ;# the ungated registers' heads: the trunk's taps along the strip
 
 # ROUTING
 set signal_layers M2-M7
@@ -124,6 +129,9 @@ set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 3.0                ;# ps, port budgets read up to 2 ps apart with two corners loaded, and 1 ps kept in hand
+set vt_swap_margin 50.0                 ;# ps at SS that a cell's worst path keeps after it moves one threshold up
+set vt_swap_bulk 150.0                  ;# ps over the margin from which moves go in at once and are checked after
+set vt_swap_keep {TIE* FILLER* DECAP* TAPCELL* *HB* scan_en_* scan_out_buffer* spare_* pwdata_buffer*}   ;# masters and names that keep their threshold
 
 # CLOCKS
 set cts_threads 4
@@ -148,5 +156,6 @@ set balance_tolerance 5.0               ;# ps
 set leaf_tolerance 20.0                 ;# ps
 set sram_delay_guess 130.0               ;# ps from the source net to an SRAM clock pin, buffer and gate
 set sram_reach 60.0                     ;# um from an SRAM clock pin to its source net
+set sram_lead 0.0                       ;# ps at SS by which an SRAM clock pin leads the register target
 set port_offset_max 30.0                ;# ps from the mean arrival
 set hold_margin 5                       ;# stands in for the fast corner, which is not loaded
