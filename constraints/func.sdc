@@ -12,6 +12,16 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# LOCKUP LATCHES
+# The stitch puts a lockup latch where a chain passes from one clock head to another. Its output reaches only a
+# scan input (scripts/scan_chains.py checks it on every netlist that the shift simulation reads), and with scan_en
+# at 0 a register takes D alone, which the equivalence check of the placed and final netlists against the RTL
+# proves with scan_en held at 0. The half-cycle path from the latch to the next scan input is timed in shift.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    set_false_path -through $lockup_outputs
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

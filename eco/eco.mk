@@ -236,6 +236,7 @@ $(ECO_CHAINS): $(dir $(ECO_SPARES))fqv_slice.chains $(ECO_MAP)/edits.tsv
 	    $(ECO_MAP)/edits.tsv $< > $@.new
 	@test "$$(awk -F'\t' '$$1 == "rename"' $(ECO_MAP)/edits.tsv | sort -u | wc -l)" -gt 0 || \
 	    { echo "eco-chains FAIL: no renames in $(ECO_MAP)/edits.tsv"; rm -f $@.new; exit 1; }
+	@cp $(dir $(ECO_SPARES))fqv_slice.lockups $(@:.chains=.lockups)
 	@mv $@.new $@
 
 eco-signoff-inputs: $(ECO_LAYOUT)/fqv_slice.gds $(ECO_LAYOUT)/layer_diff.tsv $(ECO_EQUIV)/equivalent $(ECO_DESIGN) \

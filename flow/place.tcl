@@ -102,11 +102,17 @@ global_placement -density $place_density
 # SPARES
 source $::env(FLOW_DIR)/spares.tcl
 
-# SCAN
-source $::env(FLOW_DIR)/scan_stitch.tcl
-
 # TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+# Timing-driven placement may keep the buffers and sizes of its own virtual
+# repair; with place_keep_resize at 0 it keeps none, and the repair after
+# placement sizes the paths on placed wires.
+set keep_resize [expr {[llength $place_keep_resize] ? [list -keep_resize_below_overflow $place_keep_resize] : {}}]
+global_placement -incremental -timing_driven -routability_driven -density $place_density {*}$keep_resize
+
+# SCAN
+# The chains are stitched on the timing-driven placement, so that their
+# links do not pull registers of one clock head together.
+source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # The legalizer counts a partial blockage as a hard one, and its check then
 # fails on the taps inside the channels. Once global placement has kept the
@@ -137,7 +143,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 check_placement
 

@@ -1,4 +1,4 @@
-# SCAN CHAINS BY LOCATION
+# SCAN CHAINS BY CLOCK HEAD
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,8 +13,8 @@ proc centre {inst} {
 }
 
 # Registers reached from a clock port through buffers and clock gates. An
-# inverter or any other cell on the way stops the flow, because a chain
-# that changes clock edge would need a lockup latch.
+# inverter or any other cell on the way stops the flow, because a register
+# on the falling edge would need the other kind of lockup latch.
 proc clock_sinks {port} {
     set block [ord::get_db_block]
     set sinks {}
@@ -30,14 +30,18 @@ proc clock_sinks {port} {
             if {[string match SDFH* $master] && $pin eq "CLK"} {
                 lappend sinks $inst
                 if {[dict exists $::gated_nets [$net getName]]} {
-                    dict set ::gated_flops $inst 1
+                    dict set ::gated_flops $inst [dict get $::gated_nets [$net getName]]
                 }
             } elseif {[string match ICG* $master] && $pin eq "CLK"} {
                 set gclk [[$inst findITerm GCLK] getNet]
-                dict set ::gated_nets [$gclk getName] 1
+                dict set ::gated_nets [$gclk getName] [plain_name $inst]
                 lappend nets $gclk
             } elseif {[regexp {^(BUF|HB)} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
+                set output [[$inst findITerm Y] getNet]
+                if {[dict exists $::gated_nets [$net getName]]} {
+                    dict set ::gated_nets [$output getName] [dict get $::gated_nets [$net getName]]
+                }
+                lappend nets $output
             } elseif {[[$inst getMaster] isBlock]} {
                 continue
             } else {
@@ -60,10 +64,6 @@ proc snake_order {insts} {
     }
     return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 }
-proc by_x {insts} {
-    set keyed [lmap inst $insts {list $inst [lindex [centre $inst] 0]}]
-    return [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
-}
 
 set gated_nets {}
 set gated_flops {}
@@ -84,54 +84,163 @@ foreach inst $flops {
     }
 }
 
-# Chains 0 to 6 take equal shares of the core-clock registers from west to
-# east, and chain 7 takes every pclk register.
+# CLOCK HEADS
+# A gated register's head is its clock gate. The tree stage ribs each
+# ungated register to the tap whose slice of the strip holds its clock pin,
+# so the ungated registers take the number of that slice, worked out as the
+# tree stage does.
+if {$scan_tap_regions != (1 << $trunk_levels)} {
+    error "scan_tap_regions is $scan_tap_regions, but the trunk has [expr {1 << $trunk_levels}] taps"
+}
+set core [$block getCoreArea]
+set region_pitch [expr {([$core xMax] - [$core xMin]) / $scan_tap_regions}]
+set heads {}
+set groups {}
+foreach inst $clk_flops {
+    if {[dict exists $gated_flops $inst]} {
+        set head "gate [dict get $gated_flops $inst]"
+    } else {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        set region [expr {min(max(int(($x - [$core xMin]) / $region_pitch), 0), $scan_tap_regions - 1)}]
+        set head "tap $region"
+    }
+    dict set heads $inst $head
+    dict lappend groups $head $inst
+}
+
+# Groups run west to east by the x of their middle, each snaked by place,
+# and chains 0 to 6 take equal shares of the sequence. Chain 7 takes every
+# pclk register.
+set middles {}
+dict for {head members} $groups {
+    set sum 0
+    foreach inst $members {
+        incr sum [lindex [centre $inst] 0]
+    }
+    lappend middles [list $head [expr {double($sum) / [llength $members]}]]
+}
+set ordered {}
+foreach entry [lsort -real -index 1 $middles] {
+    lassign $entry head middle
+    set members [dict get $groups $head]
+    lappend ordered {*}[snake_order $members]
+    puts [format "scan: head %-45s %5d registers, middle at x %.1f um" $head [llength $members] \
+        [expr {$middle / $dbu}]]
+}
+set gate_groups [llength [lsearch -all [dict keys $groups] "gate *"]]
+set tap_groups [expr {[dict size $groups] - $gate_groups}]
+puts "scan: [dict size $groups] clk heads, $gate_groups clock gates and $tap_groups tap regions"
+
 set chains {}
-set ordered [by_x $clk_flops]
 set total [llength $ordered]
 for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
     set first [expr {$chain * $total / $scan_chains_clk}]
     set last [expr {($chain + 1) * $total / $scan_chains_clk - 1}]
-    lappend chains [list clk [snake_order [lrange $ordered $first $last]]]
+    lappend chains [list clk [lrange $ordered $first $last]]
 }
 lappend chains [list pclk [snake_order $pclk_flops]]
 
 # Each chain ends on the register nearest its scan_out pin that is neither
 # a synchronizer's first stage, which would give the crossing a second,
 # unsynchronized path out of the block, nor behind a clock gate, whose
-# branch arrives apart from the port registers' mean.
+# branch arrives apart from the port registers' mean. A clk share of gated
+# registers alone takes the nearest such register of another clk share,
+# which is then one register shorter.
 proc pin_centre {name} {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set stitched {}
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    lassign [lindex $chains $chain] clock members
-    lassign [pin_centre "scan_out\[$chain\]"] port_x port_y
-    set best -1
+proc nearest_end {members port_x port_y} {
+    global scan_sync_pattern gated_flops
+    set best {}
     set best_distance inf
-    for {set index 0} {$index < [llength $members]} {incr index} {
-        set inst [lindex $members $index]
+    foreach inst $members {
         if {[string match $scan_sync_pattern [plain_name $inst]] || [dict exists $gated_flops $inst]} continue
         lassign [centre $inst] x y
         set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
         if {$distance < $best_distance} {
-            set best $index
+            set best $inst
             set best_distance $distance
         }
     }
-    if {$best < 0} {
+    return $best
+}
+
+set ends {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [lindex $chains $chain] clock members
+    dict set ends $chain [nearest_end $members {*}[pin_centre "scan_out\[$chain\]"]]
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [lindex $chains $chain] clock members
+    if {[dict get $ends $chain] ne {}} continue
+    set pool {}
+    foreach entry $chains {
+        lassign $entry other_clock other_members
+        if {$clock ne "clk" || $other_clock ne "clk"} continue
+        foreach inst $other_members {
+            if {$inst ni [dict values $ends]} {
+                lappend pool $inst
+            }
+        }
+    }
+    set tail [nearest_end $pool {*}[pin_centre "scan_out\[$chain\]"]]
+    if {$tail eq {}} {
         error "chain $chain on $clock holds no ungated register outside the synchronizers"
     }
-    set tail [lindex $members $best]
-    lappend stitched [list $clock [concat [lreplace $members $best $best] [list $tail]]]
+    for {set donor 0} {$donor < [llength $chains]} {incr donor} {
+        set donor_members [lindex $chains $donor 1]
+        set index [lsearch -exact $donor_members $tail]
+        if {$index >= 0} break
+    }
+    lset chains $donor 1 [lreplace $donor_members $index $index]
+    lset chains $chain 1 [concat [lindex $chains $chain 1] [list $tail]]
+    dict set ends $chain $tail
+    puts "scan: chain $chain holds only gated registers and takes its end from chain $donor"
+}
+
+# A clk chain whose end lies nearer its first register than its last runs
+# the other way, so that the link to the end stays short. That link mostly
+# passes from one head to another, and its lockup latch gives it only half
+# a cycle.
+set stitched {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    lassign [lindex $chains $chain] clock members
+    set tail [dict get $ends $chain]
+    set index [lsearch -exact $members $tail]
+    set members [lreplace $members $index $index]
+    lassign [centre $tail] x y
+    lassign [centre [lindex $members 0]] first_x first_y
+    lassign [centre [lindex $members end]] last_x last_y
+    if {$clock eq "clk" && abs($first_x - $x) + abs($first_y - $y) < abs($last_x - $x) + abs($last_y - $y)} {
+        set members [lreverse $members]
+        puts "scan: chain $chain runs east to west, towards its end"
+    }
+    lappend stitched [list $clock [concat $members [list $tail]]]
 }
 
 # STITCH
+# Where a clk chain passes from one head to another, a lockup latch on the
+# launching register's clock holds the bit until that clock falls, which
+# gives the link half a cycle of hold. The latch does not invert, so the
+# chain keeps its parity. An ungated register's net is still the clk root
+# here, and the tree stage ribs the latch to the tap by its own x.
+# A movable latch drifts towards the register that it feeds (by up to
+# 157 um) and takes its gate's tree or its tap along, so each latch is
+# fixed on the free site nearest its launching register, as the spares are.
+# A chain leaves a tap region at its edge, so there the latch keeps 2 um
+# inside the launching register's region.
 set chain_file [open $out/$design.chains w]
 puts $chain_file "chain\tclock\tscan_in\tscan_out\tposition\tinstance"
+set lockup_file [open $out/$design.lockups w]
+puts $lockup_file "chain\tafter_position\tinstance\tclock_net"
 set buffer_master [$db findMaster $scan_out_buffer]
+set lockup_master [$db findMaster $scan_lockup_master]
+if {$lockup_master eq "NULL"} {
+    error "no cell $scan_lockup_master"
+}
 set released {}
+set links {}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -159,7 +268,33 @@ for {set chain 0} {$chain < [llength $stitched]} {incr chain} {
         $scan_in connect $previous
     }
     set position 0
+    set lockups 0
+    set launcher {}
     foreach inst $members {
+        if {$clock eq "clk" && $launcher ne {}} {
+            set from [dict get $heads $launcher]
+            set to [dict get $heads $inst]
+            if {$from eq $to} {
+                dict incr links "same [lindex $from 0]"
+            } else {
+                dict incr links "[lindex $from 0] to [lindex $to 0]"
+                set name scan_lockup_${chain}_$lockups
+                set latch [odb::dbInst_create $block $lockup_master $name]
+                set clock_net [[$launcher findITerm CLK] getNet]
+                [$latch findITerm CLK] connect $clock_net
+                [$latch findITerm D] connect $previous
+                set previous [odb::dbNet_create $block ${name}_q]
+                [$latch findITerm Q] connect $previous
+                lassign [centre $launcher] x y
+                if {[lindex $from 0] eq "tap"} {
+                    set west [expr {[$core xMin] + [lindex $from 1] * $region_pitch}]
+                    set x [expr {min(max($x, $west + 2 * $dbu), $west + $region_pitch - 2 * $dbu)}]
+                }
+                place_spare $latch $x $y
+                puts $lockup_file "$chain\t[expr {$position - 1}]\t$name\t[plain_name $clock_net]"
+                incr lockups
+            }
+        }
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
         if {[$output getNet] eq "NULL"} {
@@ -167,6 +302,7 @@ for {set chain 0} {$chain < [llength $stitched]} {incr chain} {
         }
         set previous [$output getNet]
         puts $chain_file "$chain\t$clock\tscan_in\[$chain\]\tscan_out\[$chain\]\t$position\t[plain_name $inst]"
+        set launcher $inst
         incr position
     }
 
@@ -190,9 +326,19 @@ for {set chain 0} {$chain < [llength $stitched]} {incr chain} {
     lassign [centre [lindex $members end]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "scan: chain $chain on $clock, [llength $members] registers, ends on [plain_name [lindex $members end]]"
+    puts "scan: chain $chain on $clock, [llength $members] registers, $lockups lockup latches,\
+        ends on [plain_name [lindex $members end]]"
 }
 close $chain_file
+close $lockup_file
+set crossings 0
+foreach kind [lsort [dict keys $links]] {
+    if {![string match same* $kind]} {
+        incr crossings [dict get $links $kind]
+    }
+    puts "scan: [dict get $links $kind] clk links $kind"
+}
+puts "scan: $crossings lockup latches in all"
 
 # The constants and port buffers that held scan_out low go away once
 # nothing reads them.

@@ -8,6 +8,7 @@ VIEWS_DB      ?= $(VIEWS_FINAL)/fqv_slice.odb
 VIEWS_DEF     ?= $(VIEWS_FINAL)/fqv_slice.def
 VIEWS_GDS     ?= $(VIEWS_FINAL)/fqv_slice.gds
 VIEWS_CHAINS  ?= $(LAYOUT_DIR)/3_place/fqv_slice.chains
+VIEWS_LOCKUPS ?= $(VIEWS_CHAINS:.chains=.lockups)
 VIEWS_DIR     ?= build/views
 VIEWS_SDC_DIR ?= constraints
 VIEWS_SDC     ?= $(VIEWS_SDC_DIR)/func.sdc
@@ -73,8 +74,9 @@ $(VIEWS_DIR)/fqv_slice.gds: $(call views_layout_sum,GDS)
 	cp $(VIEWS_GDS) $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/fqv_slice.chains: $(call views_layout_sum,CHAINS)
+$(VIEWS_DIR)/fqv_slice.chains: $(call views_layout_sum,CHAINS) $(call views_layout_sum,LOCKUPS)
 	@mkdir -p $(@D)
+	cp $(VIEWS_LOCKUPS) $(VIEWS_DIR)/fqv_slice.lockups
 	cp $(VIEWS_CHAINS) $@
 
 # ABSTRACT

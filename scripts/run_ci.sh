@@ -52,6 +52,7 @@ step platform make platform
 
 # FUNCTION
 step model python3 -m unittest discover -s model
+step scripts python3 -m unittest discover -s scripts -p 'test_*.py'
 step xcheck make xcheck
 step unit make unit unit-selftest
 step bench-sram make -j4 bench-runs bench-runs-selftest bench-sram-hold bench-sram-hold-selftest

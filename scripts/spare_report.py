@@ -605,6 +605,11 @@ def check_registers(report, present, netlist, tie_nets, chains, members):
             else:
                 expected = ("cell", chains[chain]["order"][position - 1])
             source = netlist.source(pins["SI"], inverters=True)
+            # A lockup latch of the stitch passes the bit without inversion where the chain changes clock head.
+            while source[0] == "cell" and source[2] == "Q" and source[1].startswith("scan_lockup_") \
+                    and netlist.design["components"][source[1]]["master"].startswith("DLL"):
+                ahead = netlist.source(netlist.net_of(source[1], "D"), inverters=True)
+                source = ahead[:3] + (ahead[3] + source[3], source[4] + [source[1]] + ahead[4])
             if source[:2] != expected or (expected[0] == "cell" and source[2] != "QN") or source[3] % 2:
                 report.fail("chain", "%s SI reaches %s with %d inversions, not %s of chain %d position %d" % (
                     instance, describe(source, netlist), source[3], expected[1], chain, position - 1))

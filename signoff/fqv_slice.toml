@@ -97,6 +97,11 @@ what = "unread_input"
 names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the writable fields are CONTROL bits 1 and 0 and COUNTER_CLEAR bit 0 (interface specification, section APB registers), so write data bits 31 to 2 are never read; each ends on an input of a spare gate of the APB cluster, whose output is open, for a later metal-only ECO (plan, section Spare cells)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains (DLLx1, open while its clock is low), one on each link where a chain passes from one clock head to another, on the launching register's clock net; each holds the scan bit for half a cycle so that the link needs no hold buffer, and with scan_en low its output reaches only a scan input (plan, section Power and area (release 1.5))"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
