@@ -90,12 +90,22 @@ module fqv_chain_scheduler #(
   endfunction
 
   // SLOT INDICES
+  // The table loads on a bind alone, so it sits behind a gate of its own
+  // (clock-idle study, record r17). It has no reset, so the gate takes none
+  // and opens at exactly its load edges.
   logic [SLOTS-1:0][19:1] index_q;
+  logic                   index_gated_clk;
 
-  always_ff @(posedge clk) begin
-    if (bind_valid) begin
-      index_q[bind_slot] <= bind_index[19:1];
-    end
+  fqv_clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (bind_valid),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (index_gated_clk)
+  );
+
+  always_ff @(posedge index_gated_clk) begin
+    index_q[bind_slot] <= bind_index[19:1];
   end
 
   // CHAIN TABLE
@@ -594,6 +604,7 @@ module fqv_chain_scheduler #(
   logic [7:0][30:0]   digest_selected;
   logic [15:0][30:0]  absorb_state_q;
   logic [5:0]         absorb_tag_q;
+  logic               absorb_gated_clk;
 
   // The pick register holds the chain's side from its digest read until
   // after the absorb or the root check is done.
@@ -610,25 +621,34 @@ module fqv_chain_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (absorb_load) begin
-      for (int word = 0; word < 8; word++) begin
-        if (go_step0_q || go_order_q) begin
-          absorb_state_q[word] <= arriving[word];
-        end else begin
-          absorb_state_q[word] <= digest_selected[word];
-        end
+  // The absorb register loads on absorb_load alone, so it sits behind a gate
+  // of its own (clock-idle study, record r17). It has no reset, so the gate
+  // takes none and opens at exactly its load edges.
+  fqv_clock_gate u_absorb_gate (
+    .clk       (clk),
+    .enable    (absorb_load),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (absorb_gated_clk)
+  );
 
-        if (go_step0_q) begin
-          absorb_state_q[8+word] <= 31'd0;
-        end else if (go_order_q) begin
-          absorb_state_q[8+word] <= digest_selected[word];
-        end else begin
-          absorb_state_q[8+word] <= arriving[word];
-        end
+  always_ff @(posedge absorb_gated_clk) begin
+    for (int word = 0; word < 8; word++) begin
+      if (go_step0_q || go_order_q) begin
+        absorb_state_q[word] <= arriving[word];
+      end else begin
+        absorb_state_q[word] <= digest_selected[word];
       end
-      absorb_tag_q <= {op_slot_q, op_layer_q};
+
+      if (go_step0_q) begin
+        absorb_state_q[8+word] <= 31'd0;
+      end else if (go_order_q) begin
+        absorb_state_q[8+word] <= digest_selected[word];
+      end else begin
+        absorb_state_q[8+word] <= arriving[word];
+      end
     end
+    absorb_tag_q <= {op_slot_q, op_layer_q};
   end
 
   assign absorb_valid = absorb_valid_q;

@@ -103,14 +103,27 @@ module fqv_fold #(
   logic [2:0]               queue_tail_q;
   logic                     queue_any;
   logic                     query_start;
+  logic                     bind_gated_clk;
 
   assign queue_any = (queue_head_q != queue_tail_q);
 
+  // The slot table loads on a bind alone, so it sits behind a gate of its own
+  // (clock-idle study, record r17). It has no reset, so the gate takes none
+  // and opens at exactly its load edges.
+  fqv_clock_gate u_bind_gate (
+    .clk       (clk),
+    .enable    (bind_valid),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (bind_gated_clk)
+  );
+
+  always_ff @(posedge bind_gated_clk) begin
+    slot_proof_q[bind_slot] <= bind_proof;
+    slot_index_q[bind_slot] <= bind_index[19:1];
+  end
+
   always_ff @(posedge clk) begin
-    if (bind_valid) begin
-      slot_proof_q[bind_slot] <= bind_proof;
-      slot_index_q[bind_slot] <= bind_index[19:1];
-    end
     if (load_done_valid && load_done_ok) begin
       queue_q[queue_tail_q[1:0]] <= load_done_slot;
     end
@@ -414,6 +427,8 @@ module fqv_fold #(
   logic [30:0]      accumulate_operand_q;
   logic             pair_step;
   logic             accumulate;
+  logic             accumulator_load;
+  logic             accumulator_gated_clk;
   logic [1:0]       accumulate_target;
   logic [30:0]      add_a;
   logic [30:0]      add_b;
@@ -458,7 +473,20 @@ module fqv_fold #(
   assign compare_b     = (state_q == ST_FINAL_CHECK) ? chal_word_q[component_q] : capture_first_q;
   assign compare_equal = (compare_a == compare_b);
 
-  always_ff @(posedge clk) begin
+  // u loads on a pair sum or a challenge product, so it sits behind a gate
+  // of its own that opens for either (clock-idle study, record r17). Each
+  // load keeps its condition, which picks the word and the sum.
+  assign accumulator_load = pair_step | accumulate;
+
+  fqv_clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (accumulator_load),
+    .reset     (rst),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_gated_clk)
+  );
+
+  always_ff @(posedge accumulator_gated_clk) begin
     if (pair_step) begin
       u_q[component_q] <= add_half;
     end else if (accumulate) begin

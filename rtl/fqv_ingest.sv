@@ -398,9 +398,12 @@ module fqv_ingest (
   logic [3:0]   write_layer_q;
   logic [7:0]   write_addr_q;
   logic [255:0] write_data_q;
+  logic         write_load;
+  logic         write_gated_clk;
   logic [3:0]   slot_taken;
 
   assign slot_taken = slot_wr_valid_q & slot_wr_ready;
+  assign write_load = write_root | write_challenge | write_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -431,10 +434,22 @@ module fqv_ingest (
       write_proof_q <= head_proof;
       write_layer_q <= head_layer;
     end
-    if (write_root || write_challenge || write_slot) begin
-      write_addr_q <= beat_index_q;
-      write_data_q <= head_data;
-    end
+  end
+
+  // The address and data registers load on a write alone, so they sit behind
+  // a gate of their own (clock-idle study, record r17). They have no reset,
+  // so the gate takes none and opens at exactly their load edges.
+  fqv_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .reset     (1'b0),
+    .scan_en   (scan_en),
+    .gated_clk (write_gated_clk)
+  );
+
+  always_ff @(posedge write_gated_clk) begin
+    write_addr_q <= beat_index_q;
+    write_data_q <= head_data;
   end
 
   assign root_wr_valid = root_wr_valid_q;
