@@ -5,23 +5,7 @@ set_thread_count 4
 set hold_pattern {^hold[0-9]+$}
 set sram_classes {{write data} wd_in* address addr_in* {chip enable} ce_in {write enable} we_in}
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc readable {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
-
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
+source [file join [file dirname [info script]] session.tcl]
 
 proc ps {value} {
     return [format %.3f $value]

@@ -23,23 +23,7 @@ set log_prefix "cts: "
 # STUDY
 set match_tolerance 0.01                ;# ps between the study and the timer's report
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc readable {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
-
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
+source [file join [file dirname [info script]] session.tcl]
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]

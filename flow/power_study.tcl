@@ -1,18 +1,6 @@
 set_thread_count 4
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc readable {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] session.tcl]
 
 # Activity keys are the sign-off run's: no escapes, and a dot before the pin.
 proc activity_key {object} {

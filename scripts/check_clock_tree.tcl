@@ -11,19 +11,7 @@ proc verdict {ok name text} {
     puts [format "%s %s %s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $corner $mode $text]
 }
 
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc readable {path} {
-    if {![file readable $path]} {
-        error "cannot read $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] .. flow session.tcl]
 
 # Empty where no rising clock edge reaches the pin.
 proc arrival {pin} {

@@ -44,7 +44,7 @@ power_study_split = python3 scripts/power_study.py --table $(1) --report $(2) --
 
 # SESSION
 # About 9 minutes with 4 threads, most of it the first power update.
-$(POWER_STUDY_REGISTERS): flow/power_study.tcl $(POWER_STUDY_NETLIST) $(POWER_STUDY_SPEF) $(POWER_STUDY_ACTIVITY) \
+$(POWER_STUDY_REGISTERS): flow/power_study.tcl flow/session.tcl $(POWER_STUDY_NETLIST) $(POWER_STUDY_SPEF) $(POWER_STUDY_ACTIVITY) \
         $(POWER_STUDY_SDC)
 	@mkdir -p $(POWER_STUDY_SESSION)
 	@rm -f $@
