@@ -34,6 +34,10 @@ proc find_macro {pattern} {
 
 # Instances reached from a net through buffers and inverters, as {pin inst}
 # pairs. Repair may put an inverter pair on a chain.
+proc lockup_latch {inst} {
+    return [expr {[string match scan_lockup_* [plain_name $inst]] && [string match DLL* [[$inst getMaster] getName]]}]
+}
+
 proc loads_through_buffers {net} {
     set found {}
     set nets [list $net]
@@ -295,7 +299,19 @@ if {[catch {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set traced {}
         while {1} {
-            set next [lsearch -all -inline -index 0 [loads_through_buffers $net] SI]
+            set loads [loads_through_buffers $net]
+            set next [lsearch -all -inline -index 0 $loads SI]
+            # A lockup latch of the stitch passes the chain on where it changes clock head.
+            set latch {}
+            foreach load $loads {
+                if {[lindex $load 0] eq "D" && [lockup_latch [lindex $load 1]]} {
+                    lappend latch [lindex $load 1]
+                }
+            }
+            if {![llength $next] && [llength $latch] == 1} {
+                set net [[[lindex $latch 0] findITerm Q] getNet]
+                continue
+            }
             if {[llength $next] != 1} break
             set flop [lindex $next 0 1]
             lappend traced [plain_name $flop]
@@ -322,7 +338,7 @@ if {[catch {
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             incr scan_flops
-        } elseif {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] && ![lockup_latch $inst]} {
             lappend chain_faults "[plain_name $inst] is not a scan flop"
         }
     }
