@@ -395,19 +395,19 @@ the figures of 1.2.
      - serious
      - The trial reads the SRAM-input hold buffers; where they rise, the slots' write data stay ungated.
      - the RTL gating trial (record r17)
-     - not yet run
+     - trial t2 gated them and read 318 ps of setup skew on their enable and a tree balanced to 490 ps; they stay ungated
    * - G4
      - A new gate's clock leads its registers by its own tree (100 to 150 ps), so an enable that met timing as a load select can miss setup at the gate.
      - serious
      - Each enable's setup at the gate is read on the trial; a short one gets a registered copy or its group stays ungated.
      - the RTL gating trial, then sign-off's setup
-     - not yet run
+     - trials t6 and t8 with the seven gates kept: no gate enable among the 20 worst paths of each path group at global route; sign-off's setup not yet run
    * - G5
      - The wrapper opens its gate during reset, so a register without a reset would load its data at reset edges and differ from the RTL before the change.
      - moderate
      - The gate's reset input is held low for registers without a reset.
      - equivalence of the gated RTL's netlist with the RTL before the change; the four-state reset check
-     - not yet run
+     - both pass on the RTL of commit 3701612 (equivalent; reset check passes), with the bench runs, coverage and mutants
    * - G6
      - The threshold swap's floor could leave hold-buffered paths nearer than 50 ps to their setup limit, the router's timer may read paths better than sign-off, and a weaker cell can break the slew or capacitance limits.
      - moderate
@@ -419,13 +419,13 @@ the figures of 1.2.
      - moderate
      - ``scripts/scan_chains.py`` checks that every latch is a DLL on the launching register's clock net, and is seen to fail on a latch on the capture clock.
      - the chains check and its self-test; sign-off's shift-mode hold
-     - not yet run
+     - the check fails on a copy with a latch moved to the capture clock (unit tests, in CI); sign-off's shift-mode hold not yet run
    * - G8
      - Tap regions are fixed before the tree, which may hang a register near a boundary on the next tap, so a link could join two heads without a latch.
      - minor
      - The trial counts scan-link hold buffers by head after the tree (``make cell-study``).
-     - the scan trial
-     - not yet run
+     - the scan trials
+     - trial t6 (gates, chains by place) had 1,300 more hold buffers than t0, trial t7 (chains by head) 1,520 fewer; by head after the tree not yet counted
    * - G9
      - The cell, area and power aims did not add up from the per-change aims, and the first issue of the plan's grid estimate gave 78 mA where 69 mW at 0.63 V is 110 mA.
      - moderate

@@ -551,8 +551,11 @@ the pin reach every register of its domain with ``scan_mode`` = 0. With the
 kept cells each pin reaches only its own synchronizer's first stage in
 functional mode, and no path from a reset pin needs an exception. Each reset is also synchronized
 into the other domain, and either reset clears both ends of the crossing's
-handshake. Every clock gate, the read registers' gates among them, ORs its domain's
-reset into its enable, so gated registers see their reset.
+handshake. Every clock gate in front of registers with a reset, the read
+registers' gates among them, ORs its domain's reset into its enable, so
+gated registers see their reset. The gates of release 1.5 in front of
+registers without a reset (section Power and area (release 1.5)) keep the
+reset input low, so that those registers load only at their enable.
 
 The minimum reset lengths (16 ``clk`` cycles and 3 ``pclk`` cycles for
 either reset) cover the three synchronizer stages of the own domain, the two
@@ -780,10 +783,11 @@ Changes
 ~~~~~~~
 
 The changes spend one setup budget, so they come in this order, each with
-its own floor in the router's timer at SS: timing-driven placement keeps
-no buffers of its own, setup repair runs as before, hold repair takes the
-delay cells, and the threshold swap spends what is left down to 50 ps, the
-floor that also keeps every hold-buffered path 50 ps from its setup limit.
+its own floor in the router's timer at SS: setup repair runs as before,
+hold repair takes the delay cells, and the threshold swap spends what is
+left down to 50 ps, the floor that also keeps every hold-buffered path 50
+ps from its setup limit. Record r17 gives each trial; the rows below say
+what the trials kept.
 They are judged on one routed trial together with sign-off's power and
 timing, and each on a trial of its own at the stage where it shows.
 
@@ -800,7 +804,10 @@ timing, and each on a trial of its own at the stage where it shows.
        1.4), although the setup repair after placement sizes the paths
        again with placed wires. It now keeps none, and the later repair
        adds what the paths need.
-     - at least 3,000 fewer placed cells and 250 um2 less area
+     - at least 3,000 fewer placed cells and 250 um2 less area. Dropped
+       after trial t1: global route's repair then reached only +14 ps
+       against its 40 ps margin, and the routed layout lost 22 ps for
+       1,400 fewer cells.
    * - hold repair with delay cells
      - Each hold buffer is a BUFx2 or BUFx4 (4,323 and 1,575 in 1.4), a few
        ps at FF, so a path short by 30 ps takes several. Hold repair may
@@ -810,8 +817,11 @@ timing, and each on a trial of its own at the stage where it shows.
    * - scan chains by clock head
      - The stitch groups the registers by their clock head: each clock
        gate, and the ungated registers by the tap region that they fall in
-       (16 along the strip). Groups run west to east, each snaked by place
-       as today, and the sequence is cut into the seven ``clk`` chains;
+       (16 along the strip), once timing-driven placement has placed them,
+       so that the links do not pull a head's registers together (trial
+       t5 lost 66 ps of setup that way). Groups run west to east, each
+       snaked by place as today, and the sequence is cut into the seven
+       ``clk`` chains;
        ``pclk`` keeps chain 7. Where a chain passes from one head to
        another, a lockup latch (DLLx1, open while its clock is low) on the
        launching register's clock net holds the bit for half a shift
@@ -829,8 +839,12 @@ timing, and each on a trial of its own at the stage where it shows.
        behind a gate of their own, through the clock gate wrapper, with that
        enable and the module's ``scan_en``; its reset input stays low for
        registers without a reset, so that each loads at exactly the edges
-       at which it loaded before, reset included, and equivalence with the
-       RTL before the change holds register by register. Port registers
+       at which it loaded before, reset included, and its load multiplexer
+       goes. The fold's accumulator loads under two conditions, so its gate
+       takes their OR and the reset, and its own conditions stay. The
+       equivalence check proves the gated RTL's netlist equal to the RTL
+       before the change. The fold's challenge write data load at every
+       edge and stay ungated. Port registers
        stay on the ungated tree. Each gate stands in a module that already
        has ``scan_en``, so no port of a module that a locked bench
        instantiates changes. A gate's clock leads its registers by its own
@@ -838,11 +852,15 @@ timing, and each on a trial of its own at the stage where it shows.
        read on the trial; an enable short of it gets a registered copy or
        its group stays ungated. The slots' write data are the macros' write
        data registers: behind a gate, their clock parts from the macro's
-       above the tap, and the trial reads the SRAM-input hold buffers; where
-       they rise, the group stays ungated.
-     - register clock pins and leaves at least 1.5 mW lower, from the
-       study's per-bit figures (1.0 uW of clock pin and 0.3 uW of leaf a
-       register bit on the ungated tree)
+       above the tap. Trial t2 put them behind gates whose enable comes
+       from the ingest unit's registered write valid, up to 450 um away,
+       and read 318 ps of setup skew against it at the tree stage, with the
+       tree balanced to the late write gates of slots 0 and 1 (mean 490
+       ps); the slots' write data stay ungated.
+     - register clock pins and leaves at least 1.2 mW lower for the 1,100
+       bits gated without the slots, from the study's per-bit figures (1.0
+       uW of clock pin and 0.3 uW of leaf a register bit on the ungated
+       tree)
    * - threshold by slack after routing
      - A scripted stage after the ECO rounds (``flow/vt_swap.tcl``) moves
        each cell one threshold up, SLVT to LVT and then LVT to RVT, from the
@@ -887,21 +905,23 @@ north edge.
    * - change
      - placed cells
      - area, um2
-   * - placement keeps no buffers of its own
-     - -3,000
-     - -250
+   * - placement keeps no buffers of its own (dropped, trial t1)
+     - (-3,000)
+     - (-250)
    * - hold repair with delay cells
      - -1,000
      - -50
-   * - scan chains by clock head (with latches)
+   * - scan chains by clock head (with latches; trial t7: -2,735 cells,
+       -1,520 hold buffers, against t0)
      - -2,400
      - -190
-   * - finer clock gates (enable multiplexers go)
+   * - finer clock gates (enable multiplexers go; synthesis: -2,531 cells
+       with the slots, about -1,000 without)
      - -1,000
      - -80
-   * - sum against 99,790 and 14,634.9
-     - 92,390
-     - 14,065
+   * - sum without the dropped row, against 99,790 and 14,634.9
+     - 95,390
+     - 14,315
 
 Every change keeps, and the routed trial and the release show: worst setup
 at SS at least +37.6 ps and hold at FF at least +2.5 ps; insertion delay

@@ -369,4 +369,110 @@ keeps its margin.
 Trials
 ------
 
-(in progress)
+Each trial is a full layout from synthesis to the final stage in a clean
+clone of main with the change in its working tree, at 6 or 8 threads,
+judged on the router's timer and on a count of the final DEF (placed
+standard cells without taps, fill, decap and macros; hold buffers are the
+cells named ``hold*``). Figures with sign-off behind them say so. The
+layouts differ from run to run more than a few ps: t0's +73.1 ps is the
+best setup of all, and release 1.3's base read +57.8 ps on the same flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 13 13 13
+
+   * - trial
+     - change against t0
+     - setup at SS after the ECO rounds, ps
+     - tree-stage skew (estimate) / mean, ps
+     - placed cells
+     - hold buffers
+   * - t0
+     - none (the fold, CI run of b8fcd8c)
+     - +73.1
+     - 45.3 / 410.7
+     - 99,170
+     - 5,362
+   * - t1
+     - placement keeps no buffers of its own
+     - +50.6
+     - 59.1 / 404.3
+     - 94,082 at placement
+     - (stopped)
+   * - t2
+     - t1, and clock gates on nine register groups, the slots' write data among them
+     - +58.3
+     - 42.8 / 489.9
+     - 94,042
+     - 6,013
+   * - t3
+     - clock gates without the slots' write data, and scan chains by clock head
+     - +22.3
+     - 70.2 / 432.8
+     - 96,121
+     - 3,869 (49 latches)
+   * - t4
+     - t0's routed layout, then the threshold swap
+     - +50.0
+     - as t0
+     - 99,170
+     - 5,362
+   * - t5
+     - scan chains by clock head alone
+     - +6.9
+     - 58.9 / 404.9
+     - 96,304
+     - 3,833 (45 latches)
+   * - t6
+     - clock gates alone (without the slots' write data)
+     - +68.6
+     - 59.2 / 409.0
+     - 98,666
+     - 6,663
+   * - t7
+     - t5 with the chains stitched after timing-driven placement
+     - +48.6
+     - 58.4 / 413.0
+     - 96,435
+     - 3,842 (44 latches)
+
+What each showed:
+
+- t1: without the buffers of timing-driven placement, placement ended
+  with 5,000 fewer cells (94,082 against 99,095) and the same slack, but
+  the tree stage's repair rebuilt most of them (3,006 cells), global
+  route's repair reached only +14.0 ps against its 40 ps margin (t0:
+  +50.1), and routing ended 22 ps under t0 with 1,400 fewer cells. The
+  change is dropped: those buffers buy slack that later repair does not
+  find again. Its first run (with the delay cells for hold repair) and a
+  second stopped at the tree stage on a far-register buffer placed over a
+  tap: the step that puts such buffers in a free site skipped only spares
+  and end caps, not the taps, which are locked by then. The flow now steps
+  past them (fixed in ``flow/cts.tcl``); the delay cells are not yet
+  judged.
+- t2: the slots' write-data gates take their enable from the ingest unit's
+  registered write valid, up to 450 um away. At the gate the enable has
+  to arrive some 190 ps ahead of the register clock, and the tree stage
+  read 317.9 ps of setup skew against it; the gates of slots 0 and 1 also
+  arrived 489.6 and 465.5 ps late before balancing, and the whole tree was
+  balanced to them (mean 489.9 ps, against the aim of 380). The slots'
+  write data are also the macros' write data (review row G3). They stay
+  ungated.
+- t3 and t5: stitched before timing-driven placement, the chains by head
+  pull registers of one gate together, and the long paths that cross the
+  strip (the scheduler's transport into the fold's capture registers,
+  -57.7 ps at global route) lose their slack; t5 alone ends at +6.9 ps.
+  The hold buffers fall by 1,530, as planned.
+- t4: 15,522 cells went from SLVT to LVT and 14,019 from LVT to RVT, 295
+  came back, and setup ended at the 50 ps floor with hold unchanged; SLVT
+  fell from 20,050 cells to 4,795. The stage took about 14 minutes on a
+  loaded machine, most of it in the cell-by-cell checks; moves far above
+  the floor now go in at once and are checked after.
+- t6: with the gates alone, setup stays at +68.6 ps, but the hold buffers
+  rise by 1,300: the seven new heads cut the chains, which are still
+  stitched by place, into more links between heads (review row G8).
+- t7: stitched after timing-driven placement, the chains by head keep the
+  1,520 fewer hold buffers and lose far less slack (+48.6 ps). The stitch
+  now runs there.
+
+(further trials below)

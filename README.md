@@ -88,6 +88,27 @@ outline and port budgets of release 1.4. Landed so far:
 - `make signoff` now judges one layout: the sign-off command on it and
   seven own checks (the six of before and the directed tests on the final
   netlist).
+- The study of release 1.4's layout (record
+  [r17](runs/r17_power_area.rst); `make cell-study power-study
+  clock-idle`) and the plan's section Power and area (release 1.5), with
+  its review (design review, rows F1 to F5 and G1 to G10).
+- Three changes that the trials kept, now in the flow and the RTL: the
+  threshold swap after the ECO rounds (stage `8_vt`, `flow/vt_swap.tcl`),
+  scan chains stitched by clock head after timing-driven placement with
+  lockup latches where a chain changes head, and seven finer clock gates in
+  the scheduler, ingest and fold (the slots' write data stay ungated).
+  Setup repair reaching LVT first, delay cells for hold repair and an SRAM
+  clock lead are in the flow as settings that are off; placement without
+  its own buffers was tried and dropped (record r17, Trials).
+- Found on the way: the tree stage could fix a far-register buffer over a
+  locked tap, and stopped when balancing had delayed every tree net near an
+  SRAM; both are mended.
+
+Release 1.5 is not yet signed off: no recorded sign-off run of these
+sources has been made, their layout's figures in record r17 are trials,
+and the aims of the plan's section Power and area (release 1.5) are not yet
+shown (see Status). `make eco-base-check` has no release 1.5 sums to
+compare with until that release.
 
 ## What changed since release 1.3
 
@@ -208,6 +229,14 @@ layout with its hand-off views (`make eco-handoff`), pin order
 
 Open:
 
+- Release 1.5 (plan, section Power and area (release 1.5)): no recorded
+  sign-off, release run or hand-off views of these sources yet; the aims
+  for standard-cell power (27.2 mW), leakage (3.10 mW), hold buffers
+  (2,950), placed cells (95,000) and area (14,000 um2), insertion delay
+  (380 ps), skew (52.6 ps) and global-route overflow are not yet shown on
+  a layout; the best trial figures are in record r17. The integration
+  notes do not yet give the new chain table with its latches, and
+  `runs/timing_ss.rst` still traces release 1.2's worst paths.
 - Three aims of release 1.3 are missed, and the ECO leaves them as they
   are (record r15, sections Aims and Clock tree): the own check's skew at
   SS is 62.1 ps against the aim of 52.6 (47.6 on an earlier layout of the
@@ -280,7 +309,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's unit tests, the four-state reset check on the RTL and
+It runs the model's unit tests, the unit tests of the scan chains check, the four-state reset check on the RTL and
 on the synthesized netlist, the unit benches with the directed
 write-after-read tests and their self-test, the sign-off bench's runs on
 both SRAM models with their self-tests, the engine bench and workload at
