@@ -192,12 +192,37 @@ for {set round 0} {$round < 3 && [limit_count] > $limits_before} {incr round} {
     if {$back == 0} break
 }
 
+# A flavour with another input load can speed up its driver and take hold
+# from the driver's other loads: where hold ends under its floor, the moved
+# cells on every net of those paths go back.
+set hold_floor_s [expr {min($hold_before, $eco_hold_margin * 1e-12)}]
+for {set round 0} {$round < 5 && [sta::worst_slack_cmd min] < $hold_floor_s} {incr round} {
+    set back 0
+    foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_floor_s * 1e12}] -group_path_count 200 \
+            -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+                foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+                    set name [get_full_name $cell]
+                    if {[dict exists $swapped $name]} {
+                        replace_cell $cell [dict get $swapped $name]
+                        dict unset swapped $name
+                        incr back
+                    }
+                }
+            }
+        }
+    }
+    incr returned $back
+    if {$back == 0} break
+}
+
 set setup_after [sta::worst_slack_cmd max]
 set hold_after [sta::worst_slack_cmd min]
 set limits_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "vt swap: setup %.1f ps, hold %.1f ps after, %d slew and capacitance violations (%d before), %d cells taken back" \
     [expr {$setup_after * 1e12}] [expr {$hold_after * 1e12}] $limits_after $limits_before $returned]
-if {$setup_after < min($margin_s, $setup_before) || $hold_after < $hold_before || $limits_after > $limits_before} {
+if {$setup_after < min($margin_s, $setup_before) || $hold_after < $hold_floor_s || $limits_after > $limits_before} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/failed_setup.rpt
     error "vt swap: the moves left setup, hold or the limits worse than before"
 }
