@@ -427,7 +427,7 @@ the figures of 1.2.
      - the scan trials
      - trial t6 (gates, chains by place) had 1,300 more hold buffers than t0, trial t7 (chains by head) 1,520 fewer; by head after the tree not yet counted
    * - G9
-     - The cell, area and power aims did not add up from the per-change aims, and the first issue of the plan's grid estimate gave 78 mA where 69 mW at 0.63 V is 110 mA.
+     - The cell, area and power aims did not add up from the per-change aims, and the first edition of the plan's grid estimate gave 78 mA where 69 mW at 0.63 V is 110 mA.
      - moderate
      - A table of expected cells and area for each change, per-bit clock power from the study; the grid estimate corrected (the measured drop governs).
      - the plan; the routed trial's figures

@@ -683,7 +683,7 @@ it as 1.5% (9.45 mV) on M7 and M6, 0.5% (3.15 mV) from M5 down to the rails
 and 0.5% margin. Power is estimated at 49 mW for the 14 macros at 3.5 mW each
 plus 20 mW of logic, 110 mA at 0.63 V. A 525 x 105 um die has 13 x 3 = 39
 lattice sites, 20 of them VDD, so each VDD site feeds about 5.5 mA (the
-first issue of this plan gave 78 mA and 3.9 mA, an arithmetic slip that
+first edition of this plan gave 78 mA and 3.9 mA, an arithmetic slip that
 the review of release 1.5 found; the measured drop is in the records). A
 resistor-mesh estimate needs about 40% of M6 and M7 for the grid with this
 lattice, which the track count above allows for.

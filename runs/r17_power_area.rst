@@ -435,6 +435,18 @@ best setup of all, and release 1.3's base read +57.8 ps on the same flow.
      - 58.4 / 413.0
      - 96,435
      - 3,842 (44 latches)
+   * - t8
+     - t7 and t6 together (chains by head after timing-driven placement, seven clock gates)
+     - +54.5
+     - 48.9 / 434.2
+     - 93,789
+     - 3,121 (50 latches)
+   * - t9
+     - commit 71717cf as CI built it: t8, the false path through the latches in ``func``, the threshold swap
+     - +67.0 before the swap, +50.0 after
+     - 48.9 / 434.2
+     - 95,668
+     - 4,922 (50 latches)
 
 What each showed:
 
@@ -474,5 +486,33 @@ What each showed:
 - t7: stitched after timing-driven placement, the chains by head keep the
   1,520 fewer hold buffers and lose far less slack (+48.6 ps). The stitch
   now runs there.
+
+- t4 with sign-off's power (``signoff run --only power,timing`` on the
+  t4 layout): the standard cells draw 28.41 mW against t0's 30.19, their
+  leakage 1.131 mW against 2.075, so the block's leakage is 2.94 mW with
+  the macros' 1.805 mW (aim: 3.10 mW), and the block 79.37 mW against
+  81.15. Sign-off read setup +49.8 ps at SS (the router's timer: +50.0)
+  and hold +3.25 ps at FF, as t0. The clock network is unchanged, since no
+  clock cell moves.
+- t8: at global route the worst setup path ran from a lockup latch to the
+  next scan input in ``func`` (-16.5 ps, half a cycle from the latch's
+  opening edge); everything else held +20.4 ps or more. With ``scan_en``
+  at 0 the scan inputs are ignored, so ``constraints/func.sdc`` makes the
+  paths through the latches' outputs false, with the equivalence check as
+  the proof, and they stay timed in ``shift``. Routed, t8 held +54.5 ps,
+  93,789 placed cells (aim 95,000) and 3,121 hold buffers (aim 2,950).
+  Its threshold swap stopped on a hold 0.1 ps under its value before the
+  swap: a moved cell's input load had sped up its driver. Moved cells on
+  the nets of a hold path under the floor now go back.
+
+- t9 is the layout of commit 71717cf, which the clean-clone CI run built
+  (20 of 20 steps, 26.5 minutes, the threshold swap 7 of them). Before the
+  swap setup held +67.0 ps; the swap moved 13,057 cells from SLVT to LVT
+  and 13,494 from LVT to RVT (428 back), leaving 5,253 SLVT cells. Its
+  global-route hold round put 2,435 buffers on 368 endpoints, nearly all
+  SRAM write-data pins (worst -3.7 ps before, at ``u_fold.u_challenge``),
+  where t8's same round put 445 before the rows were full: the SRAM write
+  data, which the lead and the delay cells address, decide the hold count
+  now. Neither has been tried on a routed layout yet.
 
 (further trials below)
