@@ -447,6 +447,12 @@ best setup of all, and release 1.3's base read +57.8 ps on the same flow.
      - 48.9 / 434.2
      - 95,668
      - 4,922 (50 latches)
+   * - t10
+     - t9 with ``hold_delay_cells`` set to HB1xp67 to HB4xp67 (RVT)
+     - +72.2 before the swap, +50.0 after
+     - as t9
+     - 94,648
+     - 4,036 (3,008 of them delay cells)
 
 What each showed:
 
@@ -514,5 +520,33 @@ What each showed:
   where t8's same round put 445 before the rows were full: the SRAM write
   data, which the lead and the delay cells address, decide the hold count
   now. Neither has been tried on a routed layout yet.
+- t9's own clock-tree check (``make check-clock-tree`` in the CI
+  checkout): skew 66.2 ps at SS over 16,129 register and macro clock pins
+  (1.4: 62.1; aim 52.6), 33.2 ps at FF; every gate's branch within the
+  limit; port registers within 16.2 ps of the mean (limit 30); clock slew
+  fails at SS and TT on one pin, the clock pin of ``scan_lockup_0_3``
+  (81.1 ps at SS, 66.6 at TT, 59.7 at FF, limit 60): a latch on a gated
+  net, fixed in its row beside its launching register, hangs off a leaf
+  that the tree builder did not size for it. The next tree stage has to
+  take the latches into the leaves' reach as it does far registers.
+
+- t9 with sign-off's timing (``signoff run --only power,timing`` in the
+  CI checkout; the power check of that run stopped when the disk filled,
+  and ran again on its own, below): setup +50.0 ps at SS and hold +3.0 ps
+  at FF in every mode, 13 exceptions (the latch false path is the new
+  one), port registers within 16.8 ps of the mean at SS. Two checks fail,
+  both from the chains by head: clock slew at ``scan_lockup_0_3``'s clock
+  pin (66.5 ps at TT, limit 60), and the slew of 49 scan-enable pins at SS
+  (worst 353.5 ps at ``u_fold.u_chal_gate.u_icg/SE``, limit 320 ps),
+  since the scan-enable tree is now built on the timing-driven placement
+  and after it no stage sizes it for sign-off's reading of its slews
+  (``flow/groute.tcl``, section Scan enable tree). Both need a fix at
+  the tree and scan stages before a recorded run.
+- t10: with the kit's delay cells free for hold repair, the hold cells
+  fell by 886 against t9 (4,036; the tree stage's 603 to 390), placed
+  cells by 1,020, and setup before the swap rose to +72.2 ps; hold after
+  the ECO rounds read +2.9 ps in the router's timer. The delay cells
+  stream with their layouts (no empty cell in the GDS). The setting stays
+  off on main until a CI run and sign-off have seen it.
 
 (further trials below)

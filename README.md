@@ -234,7 +234,11 @@ Open:
   for standard-cell power (27.2 mW), leakage (3.10 mW), hold buffers
   (2,950), placed cells (95,000) and area (14,000 um2), insertion delay
   (380 ps), skew (52.6 ps) and global-route overflow are not yet shown on
-  a layout; the best trial figures are in record r17. The integration
+  a layout; the best trial figures are in record r17. Sign-off's timing
+  on the layout of commit 71717cf (trial t9) fails two checks that come
+  from the chains by head: the clock slew at one lockup latch
+  (`scan_lockup_0_3`, 66.5 ps at TT against 60) and the slew of 49
+  scan-enable pins at SS (up to 353.5 ps against 320). The integration
   notes do not yet give the new chain table with its latches, and
   `runs/timing_ss.rst` still traces release 1.2's worst paths.
 - Three aims of release 1.3 are missed, and the ECO leaves them as they
