@@ -542,11 +542,79 @@ What each showed:
   and after it no stage sizes it for sign-off's reading of its slews
   (``flow/groute.tcl``, section Scan enable tree). Both need a fix at
   the tree and scan stages before a recorded run.
+- t9 with sign-off's power (``signoff run --only power``, its own run):
+  78.21 mW on the workload at SS, of which the standard cells 27.26 mW
+  (1.4: 30.24; aim 27.2), leakage 2.94 mW (aim 3.10) with the standard
+  cells' 1.139 mW, the clock network 6.92 mW (1.4: 7.10), the registers
+  (sign-off's sequential figure, clock pins included) 11.08 mW (1.4:
+  11.93 as the table's registers).
 - t10: with the kit's delay cells free for hold repair, the hold cells
   fell by 886 against t9 (4,036; the tree stage's 603 to 390), placed
   cells by 1,020, and setup before the swap rose to +72.2 ps; hold after
   the ECO rounds read +2.9 ps in the router's timer. The delay cells
   stream with their layouts (no empty cell in the GDS). The setting stays
   off on main until a CI run and sign-off have seen it.
+
+Where the aims stand
+--------------------
+
+On the layout of commit 71717cf (t9) against release 1.4 (r16), with what
+was read on it; nothing here is a recorded or signed-off figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - aim
+     - release 1.4
+     - t9
+     - status
+   * - standard-cell power at most 27.2 mW
+     - 30.24 mW
+     - 27.26 mW
+     - 0.06 mW over
+   * - leakage at most 3.10 mW
+     - 3.92 mW
+     - 2.94 mW
+     - met on t9
+   * - clock network at most 7.10 mW
+     - 7.10 mW
+     - 6.92 mW
+     - met on t9
+   * - hold buffers at most 2,950
+     - 5,898
+     - 4,922 (t10 with delay cells: 4,036; t8: 3,121)
+     - missed; SRAM write data decide it
+   * - placed cells at most 95,000
+     - 99,790
+     - 95,668 (t8: 93,789; t10: 94,648)
+     - missed on t9
+   * - worst setup at SS at least +37.6 ps
+     - +51.7 ps
+     - +50.0 ps (sign-off)
+     - met on t9
+   * - hold at FF at least +2.5 ps
+     - +3.0 ps
+     - +3.0 ps (sign-off)
+     - met on t9
+   * - skew at most 52.6 ps (own check)
+     - 62.1 ps
+     - 66.2 ps
+     - missed, worse than 1.4
+   * - clock pin slew within 60 ps
+     - 46.2 ps at SS
+     - 81.1 ps at one lockup latch
+     - fails
+   * - port registers within 30 ps
+     - 18.1 ps
+     - 16.2 ps (own check), 16.8 ps (sign-off)
+     - met on t9
+   * - scan-enable slew (sign-off's electrical check)
+     - passes
+     - 49 pins over 320 ps at SS
+     - fails
+
+Area, insertion delay at sign-off, global-route overflow, IR drop and the
+spares' distances were not read on t9.
 
 (further trials below)
