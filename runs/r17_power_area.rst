@@ -617,4 +617,4 @@ was read on it; nothing here is a recorded or signed-off figure.
 Area, insertion delay at sign-off, global-route overflow, IR drop and the
 spares' distances were not read on t9.
 
-(further trials below)
+The recorded run of release 1.5 is not yet made.
