@@ -133,7 +133,10 @@ Records
 Every record starts with a header beat and ends with ``tlast`` on its last
 beat. In the header, word 0 holds the kind in bits [3:0], the proof in bits
 [7:4] and the layer in bits [11:8], and word 1 holds the query index in bits
-[19:0]. The other header bits are ignored.
+[19:0]. The other header bits are ignored. So are the fields that a kind
+does not use: the layer of a DESCRIPTOR, and the proof, layer and index of
+an OPENINGS record, which belongs to the oldest descriptor without
+openings.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +169,12 @@ beat. In the header, word 0 holds the kind in bits [3:0], the proof in bits
 
 A ROOT or CHALLENGE record overwrites the stored value of its (proof, layer)
 and marks it loaded. A core reset clears every loaded mark. The marks are
-cleared by a walk over the 256 entries after the reset ends, and ROOT and
-CHALLENGE records wait at their header until it is done, so the first such
-record after a reset is taken about 260 cycles after ``s_axis_tready``
-rises. Descriptors queue in a 256-entry ring in arrival order.
+cleared by a walk over the 256 entries, about 260 cycles after the reset
+ends, and no ROOT or CHALLENGE record is written until it is done.
+Meanwhile ingest holds the first such record in its write register, and the
+next ROOT, CHALLENGE or OPENINGS record waits at its header after at most
+its header and one more beat have been taken. Descriptors queue in a
+256-entry ring in arrival order.
 
 Malformed records
 -----------------
@@ -180,11 +185,16 @@ element is not below p (ROOT words 0 to 7, CHALLENGE words 0 to 3, every
 payload word of OPENINGS). An OPENINGS record that arrives while no
 descriptor waits for its openings is malformed too.
 
-A malformed record is dropped and counted once in ``MALFORMED_COUNT``. When a
-record runs past its length, the beats after that point are discarded up to
-and including the next ``tlast``, so the next record starts after it. A
-malformed OPENINGS record that had taken a descriptor still gives that
-descriptor's verdict, with ``format_ok`` and every check bit at 0.
+A malformed record is dropped and counted once in ``MALFORMED_COUNT``. A
+record is counted when ingest processes it, so a record waiting in the
+input buffer counts when it moves on. A ROOT or CHALLENGE header that
+carries ``tlast`` is dropped at once, also for a proof with a query in
+flight. When a record runs past its length, the beats after that point are
+discarded up to and including the next ``tlast``, so the next record starts
+after it. The beats discarded after a reset are not counted. A malformed
+OPENINGS record that had taken a descriptor still gives that descriptor's
+verdict, with ``format_ok`` and every check bit at 0. That verdict may
+leave as soon as the fault is found, before the record ends.
 
 Verdicts
 --------
@@ -243,7 +253,7 @@ Where requests meet
    * - ROOT or CHALLENGE record for a proof with a query in flight (a query that has taken a slot)
      - The record waits until every query of that proof that has taken a slot has sent its verdict. Ingest may take the header and one more beat into its input buffer before ``s_axis_tready`` falls. Those queries use the old values; later queries use the new ones.
    * - OPENINGS record while all four slots are busy
-     - The record waits until a slot is free, again after at most two of its beats have been taken into the input buffer. Slots are taken lowest index first and freed when their query's verdict has been sent.
+     - The record waits until a slot is free, again after at most two of its beats have been taken into the input buffer. Slots are taken lowest index first and freed at the edge at which the port takes their query's verdict.
    * - Slot reused
      - A slot takes a new OPENINGS record only after the verdict of its previous query has left, so no check of the old query reads the new openings.
    * - Digest write-back and read of one bank in one cycle
@@ -273,9 +283,9 @@ APB registers
 -------------
 
 Byte offsets. Registers marked core are held in the ``clk`` domain and
-reached through a handshake crossing. CAPABILITY and every error answer
-after one wait state. A core register takes about six wait states when the
-core is idle, and ends with ``apb_pslverr`` about three wait states after the
+reached through a handshake crossing. CAPABILITY and every decode error
+answer after one wait state. A core register takes about six wait states
+when the core is idle, and ends with ``apb_pslverr`` about three wait states after the
 core's reset is seen in ``pclk``. An access that starts while the APB side is
 leaving reset is stretched, not lost. Wait states are not part of the
 interface, so a master must wait for ``apb_pready``. Read data is 0 for
@@ -392,8 +402,8 @@ Clearing
   is, so a stopped slice stays stopped after an APB reset until the next
   write to CONTROL or the next core reset. STOP_ON_REJECT reaches 0 at the
   third ``clk`` edge after the APB logic enters reset (three ``pclk`` edges
-  after ``presetn`` falls), and a rejected verdict taken before then can
-  still set STOPPED.
+  after ``presetn`` falls), and a rejected verdict taken at or before that
+  edge can still set STOPPED.
 
 A master that resumes the stream should read STATUS after its CONTROL write
 has ended and write CONTROL again if STOPPED is 1, because a rejection taken
@@ -437,10 +447,11 @@ Latency and throughput
 
 With three lanes the engine completes a permutation about every 102 to 107
 cycles when its contexts are busy. A query over a 2^20 domain with 15 layers
-needs 195 permutations. In a sustained workload of back-to-back queries the
-average from the first descriptor accepted to the last verdict is at most
-66,000 / LANES ``clk`` cycles per query (33,000 at two lanes, 22,000 at
-three). LANES is read from CAPABILITY.
+needs 195 permutations. In a workload of eight or more back-to-back queries,
+each descriptor followed at once by its OPENINGS record, with
+``verdict_ready`` high, the average from the first descriptor accepted to
+the last verdict is at most 66,000 / LANES ``clk`` cycles per query
+(33,000 at two lanes, 22,000 at three). LANES is read from CAPABILITY.
 
 The fold unit's products go ahead of the permutations, so a query never
 waits for the engine to drain. With ``verdict_ready`` high, each verdict
