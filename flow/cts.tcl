@@ -312,23 +312,34 @@ puts "cts: $moved tree buffers moved to their loads"
 # with a wire down the whole channel whose slow edge is the wire's own.
 # The registers far from a leaf get a buffer of their own amid them, fed
 # beside the leaf. It is fixed in its row, and the legalizer moves the
-# cells under it.
+# cells under it. A leaf whose loads are all far, such as one that drives
+# only a lockup latch fixed in a full row (the legalizer had left one
+# 119 um from its latch, 81 ps of slew at SS), is itself fixed amid them.
 
 set split 0
+set fixed_leaves 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
     lassign [[$inst findITerm Y] getAvgXY] found buffer_x buffer_y
     set far {}
+    set loads 0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
+        incr loads
         lassign [$iterm getAvgXY] found x y
         if {abs($x - $buffer_x) + abs($y - $buffer_y) > $far_reach * $dbu} {
             lappend far [list $iterm $x $y]
         }
     }
-    if {[llength $far] < 2} continue
+    if {![llength $far]} continue
     set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    if {[llength $far] == $loads} {
+        snap_to_row $inst $x $y
+        incr fixed_leaves
+        continue
+    }
+    if {[llength $far] < 2} continue
     set buffer [new_buffer [[$inst getMaster] getName] clkbuf_far_$split $x $y]
     snap_to_row $buffer $x $y
     set net [new_clock_net clkbuf_far_$split]
@@ -342,7 +353,7 @@ foreach inst [$block getInsts] {
     incr split
 }
 detailed_placement
-puts "cts: $split leaves split for their far registers"
+puts "cts: $split leaves split for their far registers, $fixed_leaves leaves fixed amid theirs"
 set tree_cells [llength [$block getInsts]]
 
 # HEADS

@@ -12,17 +12,38 @@ source $::env(FLOW_DIR)/scan_tree.tcl
 if {![file exists $previous_spef]} {
     error "no parasitics at $previous_spef"
 }
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: extracted, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
-    $setup_before $hold_before $limits_before]
+# Each round reads the margins on extracted wires and repairs what misses
+# them. A round's rerouting can lengthen nets that it did not touch (a shift
+# round once left nine nets by slot 2's SRAM over the slew limit and hold at
+# 1.9 ps), so the margins are read again on the new wires, for up to
+# eco_rounds rounds.
+proc eco_margins {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set limits [with_scan_enable_free {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }]
+    return [list $setup $hold $limits]
+}
+set rounds 0
+while 1 {
+    lassign [eco_margins] setup_before hold_before limits_before
+    puts [format "eco: extracted, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+        $setup_before $hold_before $limits_before]
+    if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $limits_before == 0} {
+        puts "eco: nothing to repair after $rounds rounds"
+        break
+    }
+    if {$rounds == $eco_rounds} {
+        puts "eco: margins still missed after $rounds rounds"
+        break
+    }
+    incr rounds
 
-# REPAIR
-# Cells that repair adds or resizes are placed in the gaps of the fill, and
-# only their nets are rerouted. Every other cell is locked through the
-# legalization, so the routes of the rest stand.
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $limits_before > 0} {
+    # REPAIR
+    # Cells that repair adds or resizes are placed in the gaps of the fill, and
+    # only their nets are rerouted. Every other cell is locked through the
+    # legalization, so the routes of the rest stand.
     remove_fillers
     set before {}
     foreach inst [$block getInsts] {
@@ -34,7 +55,9 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
     global_route -start_incremental
     # A hold buffer placed by its load can leave a long wire from its
     # driver, over the slew limit once routed.
-    repair_design
+    with_scan_enable_free {
+        repair_design
+    }
     with_scan_tree_held {
         repair_setup -setup_margin $eco_setup_margin
     }
@@ -77,12 +100,16 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
     detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
     source $::env(FLOW_DIR)/violations.tcl
     check_route_violations $out/route_drc.rpt eco
-} else {
-    puts "eco: nothing to repair"
+
+    # The round's wires are extracted from its DEF for the next reading.
+    write_def $out/$design.def
+    source $::env(FLOW_DIR)/parasitics.tcl
 }
 write_db $out/$design.odb
-write_def $out/$design.def
-source $::env(FLOW_DIR)/parasitics.tcl
+if {$rounds == 0} {
+    write_def $out/$design.def
+    source $::env(FLOW_DIR)/parasitics.tcl
+}
 
 # REPORTS
 report_worst_slack -max -digits 1

@@ -3,6 +3,7 @@ set_thread_count $thread_count
 set out $::env(STAGE_DIR)
 
 source $::env(FLOW_DIR)/open_routed.tcl
+source $::env(FLOW_DIR)/scan_tree.tcl
 
 # NAMES
 # Verilog readers refuse a cell and a net of one name.
@@ -38,5 +39,7 @@ report_checks -path_delay max -corner ss -sort_by_slack -group_path_count 20 -en
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -corner ff -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $out/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+with_scan_enable_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+}
 

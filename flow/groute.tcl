@@ -34,7 +34,9 @@ foreach inst [scan_tree_buffers] {
 # Setup is repaired at SS and hold at both corners. The router keeps its
 # routes and reroutes only the nets that repair touched.
 global_route -start_incremental
-repair_design
+with_scan_enable_free {
+    repair_design
+}
 with_scan_tree_held {
     repair_setup -setup_margin $route_setup_margin
 }

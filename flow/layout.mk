@@ -76,7 +76,8 @@ $(LAYOUT_DIR)/2_pdn/fqv_slice.odb: \
 	$(call layout_stage,2_pdn,pdn.tcl,$(LAYOUT_DIR)/1_floorplan/fqv_slice.odb)
 
 $(LAYOUT_DIR)/3_place/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_TIMING) $(LAYOUT_DIR)/2_pdn/fqv_slice.odb) \
+    $(call layout_sum,$(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_FLOW)/scan_tree.tcl \
+        $(LAYOUT_TIMING) $(LAYOUT_DIR)/2_pdn/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS PLACEMENT)
 	$(call layout_stage,3_place,place.tcl,$(LAYOUT_DIR)/2_pdn/fqv_slice.odb)
 
@@ -115,13 +116,13 @@ $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb: \
 
 # Cells with setup margin move to a higher threshold on the routed layout, in the func mode at SS.
 $(LAYOUT_DIR)/8_vt/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/vt_swap.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
+    $(call layout_sum,$(LAYOUT_FLOW)/vt_swap.tcl $(LAYOUT_FLOW)/scan_tree.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) \
         $(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb) \
     $(call layout_settings,GENERAL ECO)
 	$(call layout_stage,8_vt,vt_swap.tcl,$(LAYOUT_DIR)/8_eco_shift/fqv_slice.odb)
 
 $(LAYOUT_DIR)/9_final/fqv_slice.odb: \
-    $(call layout_sum,$(LAYOUT_FLOW)/final.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
+    $(call layout_sum,$(LAYOUT_FLOW)/final.tcl $(LAYOUT_FLOW)/scan_tree.tcl $(LAYOUT_TIMING) $(LAYOUT_CORNERS) $(LAYOUT_EXTRACTION) \
         $(LAYOUT_DIR)/8_vt/fqv_slice.odb) \
     $(call layout_settings,GENERAL TAPS ROUTING)
 	$(call layout_stage,9_final,final.tcl,$(LAYOUT_DIR)/8_vt/fqv_slice.odb)

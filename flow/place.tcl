@@ -113,6 +113,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # The chains are stitched on the timing-driven placement, so that their
 # links do not pull registers of one clock head together.
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/scan_tree.tcl
 
 # The legalizer counts a partial blockage as a hard one, and its check then
 # fails on the taps inside the channels. Once global placement has kept the
@@ -128,9 +129,9 @@ foreach blockage [$block getBlockages] {
 # Every switching port meets one buffer ahead of any logic.
 buffer_ports -inputs -outputs
 
-# The scan enable leaves were kept whole through the timing-driven
-# placement, which moves their registers far apart. Repair may now split
-# them, or their far pins keep slews of up to 0.5 ns.
+# The scan enable leaves are built whole on the timing-driven placement.
+# Repair may now split them, with the port free so that it reads their
+# slews as sign-off does.
 foreach object [concat [$block getNets] [$block getInsts]] {
     if {[string match scan_en_l0_* [$object getName]]} {
         $object setDoNotTouch 0
@@ -138,12 +139,19 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 
 estimate_parasitics -placement
-repair_design
+with_scan_enable_free {
+    repair_design
+}
 detailed_placement
 
 # TIMING REPAIR
+# Setup repair takes the scan_en tree for a constant and would rebuild it
+# with inverters sized for no load (see scan_tree.tcl), so it runs with the
+# tree held.
 estimate_parasitics -placement
-repair_setup
+with_scan_tree_held {
+    repair_setup
+}
 detailed_placement
 check_placement
 

@@ -39,3 +39,20 @@ proc with_scan_tree_held {body} {
         $object setDoNotTouch 0
     }
 }
+
+# Both modes hold scan_en by case analysis, and the timer then reads the
+# tree's slews at about half of what sign-off reads, which times the tree
+# with the port free (193 against 353 ps at a clock gate's SE pin at SS).
+# Slew and capacitance repair and their counts run with the port free, and
+# the port then takes its mode's value again.
+proc with_scan_enable_free {body} {
+    set port [get_ports scan_en]
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value ni {0 1}} {
+        error "scan_en holds no case value (\"$value\")"
+    }
+    unset_case_analysis $port
+    set code [catch {uplevel 1 $body} result options]
+    set_case_analysis $value $port
+    return -options $options $result
+}

@@ -129,6 +129,7 @@ set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 # ECO
 set eco_setup_margin 0.0
 set eco_hold_margin 3.0                ;# ps, port budgets read up to 2 ps apart with two corners loaded, and 1 ps kept in hand
+set eco_rounds 3                        ;# repair rounds of one ECO stage, each read again on its own extracted wires
 set vt_swap_margin 50.0                 ;# ps at SS that a cell's worst path keeps after it moves one threshold up
 set vt_swap_bulk 150.0                  ;# ps over the margin from which moves go in at once and are checked after
 set vt_swap_keep {TIE* FILLER* DECAP* TAPCELL* *HB* scan_en_* scan_out_buffer* spare_* pwdata_buffer*}   ;# masters and names that keep their threshold

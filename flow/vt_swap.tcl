@@ -3,6 +3,7 @@ set_thread_count $thread_count
 set out $::env(STAGE_DIR)
 
 source $::env(FLOW_DIR)/open_routed.tcl
+source $::env(FLOW_DIR)/scan_tree.tcl
 
 # THRESHOLD VOLTAGE BY SLACK
 # Setup repair reaches for SLVT cells wherever a path was short, and many of
@@ -22,7 +23,13 @@ set margin $vt_swap_margin
 set margin_s [expr {$vt_swap_margin * 1e-12}]
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
-set limits_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Limits are counted with scan_en free, as sign-off times its tree.
+proc limit_count {} {
+    with_scan_enable_free {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }
+}
+set limits_before [limit_count]
 puts [format "vt swap: setup %.1f ps, hold %.1f ps before" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 if {$setup_before < $margin_s} {
     puts [format "vt swap: setup is under the margin of %.1f ps, so nothing moves" $vt_swap_margin]
@@ -166,11 +173,10 @@ for {set round 0} {$round < 10} {incr round} {
 }
 # A weaker flavour can leave its net over the slew or capacitance limit:
 # the moved drivers of every net over a limit go back.
-proc limit_count {} {
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
 for {set round 0} {$round < 3 && [limit_count] > $limits_before} {incr round} {
-    report_check_types -max_slew -max_capacitance -violators > $out/limits_swap.rpt
+    with_scan_enable_free {
+        report_check_types -max_slew -max_capacitance -violators > $out/limits_swap.rpt
+    }
     set back 0
     set file [open $out/limits_swap.rpt]
     foreach line [split [read $file] \n] {
