@@ -27,6 +27,7 @@ FLOW_NAMES = [
     ("port buffers", "write-data pin buffers of the spares", r"^pwdata_buffer\d+$"),
     ("scan", "scan_en tree buffers", r"^scan_en_l\d+_\d+_buffer$"),
     ("scan", "scan_out buffers", r"^scan_out_buffer_\d+$"),
+    ("scan", "lockup latches", r"^scan_lockup_\d+_\d+$"),
     ("spares", "spare cells", r"^spare_c\d+_"),
 ]
 REPAIR_NAME = re.compile(r"^(rebuffer|remap|load_slew|split|clone|wire|max_cap|max_length|gate)(\d+)$")
