@@ -353,7 +353,7 @@ the figures of 1.2.
      - serious
      - The spare stage finds the unread write-data bits on the netlist (a port net with a load takes no spare gate); the unread-input list holds bits 31 to 2, and the qualified crossing of ``u_apb.core_wdata_q[1]`` stands ahead of the bus entry in ``signoff/fqv_slice.toml``.
      - CI's flow through the GDS and ``make spare-report``; sign-off's structure and crossings checks
-     - the CI run of b8fcd8c passed (flow, spares); sign-off's structure and crossings on the 1.5 layout not yet run
+     - the CI run of b8fcd8c passed (flow, spares); the recorded run of release 1.5 (commit eec77d0) passed structure (7 of 7) and crossings (7 of 7, the qualified crossing of ``u_apb.core_wdata_q[1]`` among them)
    * - F2
      - Folding the change broke three CI steps (the 1.3 sums, the patched-copy bench, the ECO configuration), so no landing could pass between the fold and the release.
      - serious
@@ -365,7 +365,7 @@ the figures of 1.2.
      - serious
      - No register moves under a macro's gate; the plan places the macro's clock in the tree instead (plan, section Power and area (release 1.5), SRAM clock ahead of its registers).
      - the trial with the lead (record r17)
-     - not yet run
+     - no register moved under a macro's gate; the lead itself was not tried for release 1.5
    * - F4
      - A bench edit, or a new port on a module that a locked bench instantiates, fails the lock and so the release.
      - serious
@@ -383,13 +383,13 @@ the figures of 1.2.
      - serious
      - An order with a floor for each step, one routed trial of all together; LVT-first only if the swap leaves the leakage aim missed.
      - the combined routed trial with sign-off's timing and power (record r17)
-     - not yet run
+     - the recorded run of eec77d0 holds every change: setup +49.97 ps at SS, leakage 2.90 mW against 3.10, so LVT first stays off
    * - G2
      - Every change had to keep a skew of 52.6 ps that releases 1.3 and 1.4 already miss (62.1 ps), and macro clock pins count in the own check, so an SRAM lead widens it.
      - serious
      - Each change keeps skew no worse than 62.1 ps; 52.6 ps stays the aim; the lead is tried last and kept only within the aim.
      - the own clock-tree check on every routed trial
-     - not yet run
+     - recorded run: 50.8 ps at SS (aim met); the lead was not tried
    * - G3
      - Gating the slots' write data parts their clock from the macro's above the tap, which can cost the write data its hold at the macro and add hold buffers.
      - serious
@@ -401,7 +401,7 @@ the figures of 1.2.
      - serious
      - Each enable's setup at the gate is read on the trial; a short one gets a registered copy or its group stays ungated.
      - the RTL gating trial, then sign-off's setup
-     - trials t6 and t8 with the seven gates kept: no gate enable among the 20 worst paths of each path group at global route; sign-off's setup not yet run
+     - trials t6 and t8 with the seven gates kept: no gate enable among the 20 worst paths of each path group at global route; sign-off's slack check passes 36 of 36 items on the recorded run
    * - G5
      - The wrapper opens its gate during reset, so a register without a reset would load its data at reset edges and differ from the RTL before the change.
      - moderate
@@ -413,28 +413,28 @@ the figures of 1.2.
      - moderate
      - The floor is 50 ps for every path; the stage fails if setup, hold or the limits end worse; sign-off's timing on the swapped layout decides.
      - the routed trial's sign-off timing
-     - not yet run
+     - the recorded run on the swapped layout passes slack, electrical (13 of 13) and clocks; setup +49.97 ps, hold +3.16 ps
    * - G7
      - A lockup latch on the capture side holds nothing, and a zero-delay shift simulation passes with it, or with none.
      - moderate
      - ``scripts/scan_chains.py`` checks that every latch is a DLL on the launching register's clock net, and is seen to fail on a latch on the capture clock.
      - the chains check and its self-test; sign-off's shift-mode hold
-     - the check fails on a copy with a latch moved to the capture clock (unit tests, in CI); sign-off's shift-mode hold not yet run
+     - the check fails on a copy with a latch moved to the capture clock (unit tests, in CI); sign-off's shift-mode hold on the recorded run +3.16 ps at FF
    * - G8
      - Tap regions are fixed before the tree, which may hang a register near a boundary on the next tap, so a link could join two heads without a latch.
      - minor
      - The trial counts scan-link hold buffers by head after the tree (``make cell-study``).
      - the scan trials
-     - trial t6 (gates, chains by place) had 1,300 more hold buffers than t0, trial t7 (chains by head) 1,520 fewer; by head after the tree not yet counted
+     - trial t6 (gates, chains by place) had 1,300 more hold buffers than t0, trial t7 (chains by head) 1,520 fewer; on the recorded layout 153 scan-link hold buffers on 131 links (1.4: 2,878), 5 links between two units (``make cell-study``)
    * - G9
      - The cell, area and power aims did not add up from the per-change aims, and the first edition of the plan's grid estimate gave 78 mA where 69 mW at 0.63 V is 110 mA.
      - moderate
      - A table of expected cells and area for each change, per-bit clock power from the study; the grid estimate corrected (the measured drop governs).
      - the plan; the routed trial's figures
-     - plan corrected; figures not yet run
+     - plan corrected; recorded run: 95,895 placed cells (table: 95,390) and 14,070 um2 (table: 14,315)
    * - G10
      - The scan order, chain lengths and new latches change what the chip's test patterns assume.
      - moderate
      - The integration notes give the new chain table with the latches; release 1.4's patterns do not serve 1.5.
      - the integration notes of the release
-     - not yet written
+     - written (integration notes, sections Scan and Changes from release 1.4)

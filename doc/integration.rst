@@ -8,13 +8,50 @@ block, and the south edge faces the aggregator, which takes the verdicts and
 owns the APB bus, the clocks, the resets and the test controller. The chip
 carries 32 slices.
 
-These notes are written for the chip team. They describe release 1.4, the
-stop-on-reject change made in metal only on the layout of release 1.3
-(record r16). Its hand-off views, timing report and pin order come from
-the ECO's layout (``make eco-handoff``). The sections after the changes
+These notes are written for the chip team. They describe release 1.5, a
+full-mask revision with stop on reject in the mainline sources and a new
+layout (record r17). Its hand-off views, timing report, port paths and pin
+order come from the recorded checkout of commit eec77d0 (``make views
+timing-report pin-order port-paths``). The sections after the changes
 still give release 1.3's or 1.2's figures where they name that release
-(records r15 and r14); their rules and structure hold for 1.4, since its
-placement, clock tree and power grid are those of release 1.3.
+(records r15 and r14); their rules and structure hold for 1.5 unless its
+changes below say otherwise.
+
+Changes from release 1.4
+------------------------
+
+Release 1.4 was the metal-only ECO of commit 32fae87 on release 1.3's
+layout (record r16). Release 1.5 has the same function (interface
+specification, section Stop on reject), ports, pins, pin order, outline,
+port budgets, power grid and feed lattice, and a new layout. For a top
+that used 1.4:
+
+- The pins, their shapes and the pin order are unchanged (``make
+  pin-order`` wrote the same ``doc/pin_order.rst``). The abstract passes
+  ``check-abstract``; it was not compared line by line with 1.4's.
+- Every cell moved, so every mask changes, and the timing models, SPEF and
+  netlists are new. The models show no gap over 1 ps against flat timing at
+  SS, TT and FF. At the constraints' 5 fF load and zero slew the late
+  clock to output of ``verdict_valid`` reads 670.0, 489.7 and 389.9 ps at
+  SS, TT and FF, and the setup of ``s_axis_tvalid`` -115.4, -118.6 and
+  -117.7 ps.
+- The worst setup slack is +49.97 ps at SS and hold +3.16 ps at FF
+  (sign-off). The threshold swap takes every path with margin to its
+  50 ps floor, so the port classes of the timing report read less slack
+  than 1.3's: input to register +51.7 ps at SS (1.3: +110.8), register to
+  output +96.9 ps (+132.9) (``runs/timing_ss.rst``).
+- The register clock arrivals at SS average 394.0 ps (1.3 and 1.4: 372.8),
+  306.9 ps at TT and 260.3 ps at FF, and every port register lies within
+  9.7 ps of the mean at SS. The top's tree is balanced to the new mean.
+- Power on the workload at SS is 77.87 mW (1.4: 81.20), leakage 2.90 mW
+  (3.92). The static IR drop is 1.88% on VDD and 1.72% on VSS.
+- The scan chains are new: stitched by clock head, with 50 lockup latches,
+  new lengths and a new order (section Scan). ``fqv_slice.chains`` and
+  ``fqv_slice.lockups`` describe them; test patterns made for 1.4 do not
+  serve 1.5.
+- ``apb_pwdata[1]`` is read, as in 1.4, and spare gates stand on bits 31 to
+  2. 1,054 spares in 60 clusters are free for a metal-only ECO on this base
+  (section Metal-only ECO on this base).
 
 Changes from release 1.3
 ------------------------
@@ -150,6 +187,8 @@ since. The views are not committed.
      - timing model of the functional mode, one session for each corner
    * - ``fqv_slice.chains``
      - scan chain order, one line per flop
+   * - ``fqv_slice.lockups``
+     - the lockup latches: chain, the position that each follows, and its clock net
 
 The checks that run with ``make views`` are these:
 
@@ -168,11 +207,13 @@ The checks that run with ``make views`` are these:
   CI run of commit 13a4a68, whose flow built the same DEF as the recorded
   run, it failed on all three on the release 1.2 views: 829 arcs out on the
   first, one on each of the others.
-- ``views-figures`` requires the clock to output of ``verdict_valid`` and the
-  setup of ``s_axis_tvalid`` on its worse edge to fall from SS to TT to FF,
-  so that no model holds another corner's figures. On release 1.2 the late
-  clock to output reads 637.7, 475.0 and 385.0 ps and the setup -101.9,
-  -109.7 and -111.0 ps.
+- ``views-figures`` requires the clock to output of ``verdict_valid`` to
+  fall from SS to TT to FF, so that no model holds another corner's
+  figures, and reports the setup of ``s_axis_tvalid`` on its worse edge,
+  whose order is not fixed because it counts the clock insertion at the
+  input's register. On release 1.5 the late clock to output reads 670.0,
+  489.7 and 389.9 ps and the setup -115.4, -118.6 and -117.7 ps (release
+  1.2: 637.7, 475.0 and 385.0 ps; -101.9, -109.7 and -111.0 ps).
 - ``views-gds-layers`` finds no shape on M8, M9, V7, V8 or V9 in the GDS.
 
 The abstract writer lays its layer blockage over the pins. A router at the
@@ -413,10 +454,16 @@ The north neighbour must keep two rules that the slice cannot enforce:
 Scan
 ----
 
-Every flop is a mux-D scan flop. The eight chains were stitched by
-placement (release 1.2 layout, ``3_place/fqv_slice.chains``), and each ends
-on the register nearest its ``scan_out`` pin that is neither a
-synchronizer's first stage nor behind a clock gate:
+Every flop is a mux-D scan flop. The eight chains of release 1.5 are
+stitched after timing-driven placement (``3_place/fqv_slice.chains``). A
+``clk`` chain runs through the registers of one clock head (a tap of the
+trunk or a clock gate) before it passes to the next, and where it passes
+from one head to another a lockup latch (DLLx1, open while its clock is
+low) on the launching register's clock holds the bit until that clock
+falls. ``fqv_slice.lockups`` lists the 50 latches with the chain position
+that each follows and its clock net. Each chain ends on the register
+nearest its ``scan_out`` pin that is neither a synchronizer's first stage
+nor behind a clock gate:
 
 .. list-table::
    :header-rows: 1
@@ -424,28 +471,34 @@ synchronizer's first stage nor behind a clock gate:
    * - chains
      - clock
      - length
+     - lockup latches
      - ports
-   * - 0, 2, 4
+   * - 0 to 6
      - ``clk``
-     - 2,277 flops
-     - ``scan_in``, ``scan_out`` of the same index
-   * - 1, 3, 5, 6
-     - ``clk``
-     - 2,278 flops
+     - 2,295 flops each
+     - 10, 7, 7, 7, 5, 6 and 8
      - ``scan_in``, ``scan_out`` of the same index
    * - 7
      - ``pclk``
-     - 53 flops
+     - 58 flops
+     - none
      - ``scan_in[7]``, ``scan_out[7]``
 
 Shift runs with ``scan_en`` = 1 and ``scan_mode`` = 1 and both clocks at
 10 ns. ``scan_en`` also opens every clock gate. The scan flops have only an
-inverting output and the stitching adds only buffers, so a chain of odd
-length inverts what it shifts (chains 0, 2, 4 and 7). ``fqv_slice.chains``
-gives the order from ``scan_in`` to ``scan_out``. A shift simulation through
-every chain of the final netlist passed in the recorded run of r14. No test
-patterns have been generated, and the capture mode is not constrained or
-timed.
+inverting output, and the latches and buffers of the stitching do not
+invert, so a chain of odd length inverts what it shifts (chains 0 to 6).
+The link from a latch to the next scan input has half a cycle, and is timed
+in the ``shift`` mode only: ``func`` makes the paths through the latches'
+outputs false, since with ``scan_en`` at 0 no flop reads its scan input
+(``constraints/func.sdc``). ``fqv_slice.chains`` gives the order from
+``scan_in`` to ``scan_out``, and ``scripts/scan_chains.py`` checks it
+against a netlist, latches included. A shift simulation through every
+chain of the final netlist passed in the recorded run of release 1.5
+(record r17). The order, lengths and latches differ from release 1.4's
+(2,295 or 2,296 flops a ``clk`` chain, 57 on ``pclk``, no latches), so
+patterns made for 1.4 do not serve 1.5. No test patterns have been generated, and the capture mode is not
+constrained or timed.
 
 Timing models
 -------------
@@ -633,168 +686,91 @@ hash of its inputs changes.
 Metal-only ECO on this base
 ---------------------------
 
-The layout of release 1.3 is the base for functional changes that need new
-metal masks only. The stop-on-reject change of release 1.4 was the first
-(notes "ECO: stop on reject" in ``eco/``), and a further change is made with
-the same targets and scripts:
+The layout of release 1.5 is the base for functional changes that need new
+metal masks only. ``eco/base.sha256`` holds the SHA-256 sums of its final
+DEF and GDS (written by ``make eco-base-sums`` on the recorded checkout of
+commit eec77d0), and ``eco/README.rst`` gives the steps and targets:
 
-- The change is one patch against the frozen ``rtl/``, ``model/``, ``tb/``
-  and ``tests/``, which stay as they are, so make still rebuilds the base.
-  ``make eco-source`` applies it to a copy and fails on fuzz or an offset,
-  ``make eco-bench`` runs the patched bench there, and
-  ``make eco-bench-selftest`` shows each directed test failing on a copy of
-  the RTL with its rule broken.
-- A register list (``eco/stop_on_reject.tsv``) names every new and changed
-  register with its clock. A new register takes the free spare register of
-  its clock nearest to the register in its ``beside`` column, and a changed
-  register keeps its cell. ``make eco-netlist`` synthesizes the patched
-  copy, and ``make eco-map`` builds the next-state cone of each listed
-  register from base nets of the same function and from spare gates,
-  nearest first, then simulates the patched base against the new netlist.
-  Rows are mapped in the order of the list.
-- ``make eco-layout`` connects the edits, routes the changed nets alone on
-  M2 to M4 with the nets around them held, splices that wiring into the
-  base and times the result. ``make eco-gds``, ``eco-layer-diff`` and
-  ``eco-equiv`` stream it, compare every layer with the base and prove it
-  equal to the patched RTL, and ``make eco-layout-selftest`` shows the
-  simulation and layer checks failing on bad inputs.
 - ``make eco-base-check`` runs first. It holds the rebuilt base's DEF and
-  GDS to the SHA-256 sums in ``eco/base.sha256``, so a change of the flow,
-  its settings or its tools that moves the base stops the ECO.
-
-The scripts take one patch and one register list on this base. A change
-after release 1.4 therefore extends both, with its rows after those of
-stop on reject, and the ECO runs again from the release 1.3 base. Because a
-new synthesis can give the old cones other nets, the new ``edits.tsv`` is
-to be compared with that of release 1.4.
-
-The ECO's sign-off configuration has a ``[frozen]`` table against the base's
-final DEF. It holds the ports, the placement, the base layers with their
-fill (the same cells in the same places), the pins, the pin order, the
-outline and the clock tree, and every shape on M5 to M7 and V4 to V6. The
-spare registers that an ECO takes into use are listed as exceptions,
-because they carry the RTL's register names afterwards. They are already
-clock tree sinks and stitched into the chains, so the tree and the chain
-order do not change.
+  GDS to those sums, so a change of the flow, its settings or its tools
+  that moves the base stops the ECO.
+- The change is one patch against ``rtl/``, ``model/``, ``tb/`` and
+  ``tests/`` of the release (``ECO_PATCH``), with a table of its new and
+  changed registers (``ECO_REGISTERS``). ``make eco-source`` applies it to
+  a copy and fails on fuzz or an offset, and the change's directed tests
+  run on that copy and on broken copies of it.
+- ``make eco-map`` gives each new register the free spare register of its
+  clock nearest to the register in its ``beside`` column, builds each
+  listed register's next-state cone from base nets of the same function
+  and from spare gates, nearest first, and simulates the patched base
+  against the new netlist. ``make eco-layout`` routes the changed nets
+  alone on M2 to M4 with the nets around them held and times the result;
+  ``make eco-gds``, ``eco-layer-diff`` and ``eco-equiv`` stream it,
+  compare every layer with the base and prove it equal to the patched RTL.
+- The ECO's sign-off configuration adds a ``[frozen]`` table against the
+  base's final DEF: ports, placement, the base layers with their fill,
+  pins, pin order, outline and clock tree, and every shape on M5 to M7 and
+  V4 to V6. The spare registers that an ECO takes are exceptions, because
+  they carry the RTL's register names afterwards; they are already clock
+  tree sinks and stitched into the chains. Release 1.4's configuration
+  (commit 493914b) is the example.
 
 Spares left
 ~~~~~~~~~~~
 
-The counts come from the base's spare list (``runs/spares.tsv``, 1,123
-cells in 64 clusters) less the 16 cells that release 1.4 took, so 1,107
-spares are left. ``make spare-report`` on the ECO's layout writes the same
-counts (``runs/spares_left.tsv``, record r16).
+No ECO has been made on release 1.5, so every spare is free: 1,054 cells
+in 60 clusters (130.9 um2), listed with place, clock and chain in
+``runs/spares.tsv`` (``make spare-report`` on the recorded layout).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 10 10 36
+   :widths: 40 12 48
 
    * - spare
-     - base
-     - used
-     - left
+     - cells
      - where
    * - SDFHx1 on ``clk``
-     - 128
-     - 2
-     - 126
-     - 2 in each cluster, 1 in c08 and c12
+     - 120
+     - 2 in each cluster
    * - SDFHx1 on ``pclk``
      - 4
-     - 1
-     - 3
      - c00 only
-   * - AO32x1 on ``apb_pwdata[31:1]``
-     - 31
-     - 1
+   * - AO32x1 on ``apb_pwdata[31:2]``
      - 30
-     - c00, bits 2 to 31
-   * - AO32x1
-     - 128
-     - 4
-     - 124
-     - 2 in each cluster, none in c08, 1 in c12, and in c07 only the avoided one
-   * - INVx1
-     - 128
-     - 5
-     - 123
-     - 2 in each cluster, none in c00 and c08, 1 in c12
-   * - AND2x2
-     - 64
-     - 3
-     - 61
-     - 1 in each cluster, none in c08, c12 and c19
-   * - OR2x2, NAND2x1, NOR2x1, OAI22x1, AO21x1, XOR2x2, AND3x1
-     - 64 each
-     - 0
-     - 64 each
+     - c00 (51 cells in all), one behind each write-data pin's BUFx2
+   * - AO32x1, INVx1
+     - 120 each
+     - 2 in each cluster
+   * - AND2x2, OR2x2, NAND2x1, NOR2x1, OAI22x1, AO21x1, XOR2x2, AND3x1
+     - 60 each
      - 1 in each cluster
    * - BUFx2, BUFx4
-     - 64 each
-     - 0
-     - 64 each
+     - 60 each
      - 1 in each cluster
    * - TIELOx1
-     - 64
-     - 0
-     - 64
+     - 60
      - 1 in each cluster, holding its open inputs low
-
-Release 1.4 took its cells from five clusters near the APB, the register
-crossing, the verdict register and ``s_axis_tready``'s register. The other
-59 clusters keep all 17 of their cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 12 58
-
-   * - cluster
-     - place (um, about)
-     - left
-     - taken by release 1.4
-   * - c00 (APB)
-     - 321, 5
-     - 48 of 52
-     - ``pclk_reg2``, both INVx1, ``pwdata01``
-   * - c07
-     - 323, 17
-     - 16 of 17
-     - ``ao32x1_0``, with ``ao32x1_1`` avoided
-   * - c08
-     - 332, 17
-     - 11 of 17
-     - ``clk_reg0``, both INVx1, both AO32x1, the AND2x2
-   * - c12
-     - 337, 71
-     - 13 of 17
-     - ``clk_reg1``, ``invx1_1``, ``ao32x1_1``, the AND2x2
-   * - c19
-     - 344, 103
-     - 16 of 17
-     - the AND2x2
-
-``runs/spares.tsv`` gives the place, clock and chain of every spare.
 
 What limits the next ECO:
 
-- ``spare_c07_ao32x1_1`` is left out of every mapping (``ECO_AVOID`` in
-  ``eco/eco.mk``). Base wires over it leave the router no clean way into
-  its pins, and the routes to it ended with 8 to 11 M2 spacing and
-  end-of-line faults at router seeds 0 to 2.
 - Changed nets are routed on M2 to M4 only. M1 to M4 are blocked over the
   tall macros, so a changed net crosses the macro columns only in the north
   band, and a spare register whose chain net runs on M5 or above cannot take
   new loads.
-- Only three ``pclk`` registers are left, all in c00. A new writable field
+- Only four ``pclk`` registers are spare, all in c00. A new writable field
   also needs a write-data bit, and each of bits 2 to 31 has a gate in c00
-  that already carries the wire from its pin.
+  that already carries the wire from its pin; bits 0 and 1 are read by the
+  RTL and have none.
 - The clusters keep out of the lanes and the linear layer, so a change
   inside the engine's arrays has no spares near it. Every control register
-  stood within 34.4 um of a spare register of its clock in release 1.3
-  (record r15).
+  stands within 37.4 um of a spare register of its clock (limit 45 um).
 - The scripts repair no timing. ``make eco-layout`` stops on a changed net
   that lies on a failing path, and one BUFx2 and one BUFx4 per cluster are
-  the only cells for a repair.
+  the only cells for a repair. The worst setup slack of the base is
+  +49.97 ps at SS and hold +3.16 ps at FF.
+- On release 1.4's base one spare AO32x1 could not be reached cleanly by
+  the router; ``ECO_AVOID`` names such spares. None is named for release
+  1.5, whose spares have not been routed to.
 
 What was not run
 ----------------

@@ -327,3 +327,23 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r16_stop_on_reject_eco.rst
+   * - release 1.5 trial t12: the scan-enable slews, the far leaves and the repeated ECO rounds, signoff run --only timing,electrical,clocks
+     - eec77d0 (its layout inputs)
+     - sign-off's timing, electrical and clocks groups and the seven own checks, all passed
+     - +50.0 (flow)
+     - 0
+     - +3.2 at FF (flow)
+     - 3 gcell edges, one track each; none after detailed routing
+     - not run
+     - 68,265 die
+     - r17_power_area.rst
+   * - release 1.5: recorded run, make signoff --record on a clean checkout, SIGNOFF PASS
+     - eec77d0
+     - sign-off and own checks, all passed
+     - +49.97 (sign-off)
+     - 0
+     - +3.16 at FF
+     - 3 gcell edges, one track each; none after detailed routing
+     - none beyond stock rules
+     - 68,265 die
+     - r17_power_area.rst

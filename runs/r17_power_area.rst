@@ -453,6 +453,18 @@ best setup of all, and release 1.3's base read +57.8 ps on the same flow.
      - as t9
      - 94,648
      - 4,036 (3,008 of them delay cells)
+   * - t11
+     - t12 with ``hold_delay_cells`` as in t10
+     - (routing stopped)
+     - as t12
+     -
+     -
+   * - t12
+     - commit eec77d0: t9 with the scan-enable tree repaired with the port free, leaves whose loads are all far fixed amid them, and ECO rounds read again on their own wires
+     - +70.9 before the swap, +50.0 after
+     - (not read) / 420.9 (own check at SS, routed)
+     - 95,895
+     - 4,075 (50 latches)
 
 What each showed:
 
@@ -554,12 +566,191 @@ What each showed:
   the ECO rounds read +2.9 ps in the router's timer. The delay cells
   stream with their layouts (no empty cell in the GDS). The setting stays
   off on main until a CI run and sign-off have seen it.
+- Sign-off's two failures on t9 were taken apart on a rebuild of its
+  layout (commit b1ce9b3, whose layout inputs are 71717cf's; the same
+  95,668 cells and 4,922 hold buffers). The scan-enable slews: with ``scan_en`` held by case analysis
+  the router's timer read 193.6 ps as the worst scan-enable pin, and with
+  the port free 353.2 ps at ``u_fold.u_chal_gate.u_icg/SE``, sign-off's
+  figure; 344 pins read over 250 ps. Placement's setup repair, the one
+  repair not run with the tree held, had rebuilt part of the tree with an
+  INVx2 driving 49 pins. The latch: ``scan_lockup_0_3`` hung alone on a
+  leaf of slot 1's read gate 119 um away. The tree stage had moved that
+  leaf to the latch, fixed in a full row, and the legalizer put it back
+  near the trunk; the far-register split skipped it, since it splits only
+  two or more far loads. The same rule had left 21 leaves driving nothing
+  once their far registers were split off.
+- t12 (commit eec77d0): slew and capacitance repair and their counts now
+  run with ``scan_en`` free, placement's setup repair holds the tree, and
+  a leaf whose loads are all beyond the far reach is fixed amid them (26
+  leaves). In the router's timer with the port free the worst
+  scan-enable pin reads 271 ps, and the worst latch clock pin 26.5 ps. Its first routing showed a further trap: the shift ECO
+  round's rerouting lengthened nine nets by slot 2's SRAM that it had not
+  touched (6.0 to 22.2 fF of wire), over the slew limit by up to 67 ps,
+  and left func hold at 1.9 ps. Each ECO stage now reads its margins again
+  on its own extracted wires and repeats, up to three rounds: the func
+  stage went -1.8, -0.1, +2.3, +1.7 ps, the shift stage +3.2 ps, and func
+  hold after the threshold swap reads +3.2 ps with no limit missed.
+  Sign-off on t12 (``--only timing,electrical,clocks``): every item of
+  electrical (13), slack (36), corners, constrained, exceptions, clocks
+  (16) and sdc passed. The seven own checks passed; the own clock-tree
+  check read skew 50.8 ps at SS (aim 52.6), port registers within 9.3 ps,
+  clock pin slew 46.5 ps, register mean 420.9 ps. Global route ended with
+  3 gcell edges one track over (t9: not read; 1.4: 8).
+- t11: t12 with the delay cells of t10. Detailed routing left one
+  cut-spacing violation on V5 (net3125, near ``u_fold.u_challenge``'s
+  macro), and the route stage stops on any. The delay cells stay off; the
+  cause was not taken further.
+
+The recorded run
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+eec77d0 (the flow of t12) rebuilt every stage from the sources and ended
+in SIGNOFF PASS: 28 checks passed, with frozen, antenna, rebuilt, levels,
+faults and record not applicable, in 69 minutes for the command. All seven
+own checks passed (GDS layers, SLVT share, utilization, clock tree at SS,
+TT and FF in both modes, spares, scan shift through every chain of the
+final netlist, and the directed stop-on-reject tests on the final
+netlist). ``runs/signoff.csv`` comes from it (commit 094f591). Its final
+DEF and GDS are those of t12 and of the clean-clone CI run of eec77d0,
+byte for byte, and ``eco/base.sha256`` holds their sums. ``make views
+timing-report pin-order port-paths`` ran in the same checkout: every
+model within 1 ps of flat timing at SS, TT and FF, and the pin order
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.4 (r16)
+     - release 1.5
+     - source
+   * - worst setup at SS
+     - +51.7 ps
+     - +49.97 ps
+     - sign-off
+   * - worst hold at FF
+     - +3.0 ps
+     - +3.16 ps
+     - sign-off
+   * - power on the workload at SS
+     - 81.20 mW
+     - 77.87 mW
+     - sign-off
+   * - of which standard cells
+     - 30.24 mW
+     - 26.91 mW
+     - sign-off, total less the macros' 50.96 mW
+   * - leakage
+     - 3.92 mW
+     - 2.90 mW
+     - sign-off
+   * - clock network
+     - 7.10 mW
+     - 6.86 mW
+     - sign-off
+   * - placed standard cells
+     - 99,790
+     - 95,895
+     - sign-off
+   * - hold buffers
+     - 5,898
+     - 4,075
+     - own cell check
+   * - cell area
+     - 14,634.9 um2
+     - 14,070.0 um2
+     - sign-off
+   * - synthesized cells
+     - 76,416
+     - 75,340
+     - sign-off
+   * - skew, own check at SS / TT / FF
+     - 62.1 ps at SS
+     - 50.8 / 36.8 / 34.9 ps
+     - own clock-tree check
+   * - skew, sign-off's figure
+     - 57.8 ps
+     - 66.1 ps
+     - sign-off
+   * - mean clock arrival of the registers at SS / TT / FF
+     - 372.8 / 290.8 / 247.3 ps (1.3)
+     - 394.0 / 306.9 / 260.3 ps
+     - sign-off
+   * - port registers from the mean at SS
+     - 16.6 ps
+     - 9.7 ps (own check 9.3 ps)
+     - sign-off
+   * - clock pin slew at SS / TT / FF
+     - 46.2 / 39.7 / 37.8 ps
+     - 46.5 / 41.8 / 40.7 ps
+     - own clock-tree check (sign-off's TT rule: 41.75 ps)
+   * - static IR drop, VDD / VSS
+     - 1.88% / 1.72%
+     - 1.88% / 1.72%
+     - sign-off
+   * - SLVT share
+     - 20.2%
+     - 5.3% (5,056 cells)
+     - own cell check
+   * - utilization
+     - 54.1%
+     - 53.2%
+     - own cell check
+   * - wire length
+     - 1.529 m
+     - 1.475 m
+     - sign-off
+   * - spare cells
+     - 1,123 in 64 clusters (16 taken by the ECO)
+     - 1,054 in 60 clusters, worst distance 37.4 um
+     - ``make spare-report``
+   * - global route overflow
+     - 8 gcell edges one track over
+     - 3 gcell edges one track over
+     - the router's report
+   * - mutants, all / control
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20 (survivors 22, 104, 105, 106)
+     - sign-off
+   * - line / branch coverage
+     - 99.76% / 99.41%
+     - 99.76% / 99.40%
+     - sign-off
+
+The studies of section The study, run again on the recorded layout
+(``make cell-study`` and ``make power-study`` in a clean checkout of
+eec77d0 on the recorded checkout's layout and sign-off run; ``make
+clock-idle`` on the RTL of the same commit):
+
+- Hold buffers by endpoint class at FF func: SRAM write data 2,895 (1.4:
+  2,184), scan links 153 (2,878), port inputs 656 (787), register to
+  register 335 (18), SRAM address and enables 35 (31). The chains by head
+  took away almost all scan-link buffers; the SRAM write data are now
+  most of the rest. Their macros' clock arrives 263.3 ps late at FF and
+  their registers' 239.4 ps early, 23.9 ps of hold skew before the
+  macro's own hold; the SRAM clock lead addresses it and was not tried.
+  The study counts about 1,822 buffers as removable as the clocks stand.
+- Power of the standard cells by class at SS: register clock pins 7.80 mW,
+  the clock tree 6.23 mW with 0.58 mW in delay buffers, setup repair's
+  buffers and gates 2.76 mW, hold buffers 0.19 mW, spares 0.12 mW; 26.91
+  mW in all. Their leakage is 1.10 mW (1.4: 2.12), of which the 5,056
+  SLVT cells 0.79 mW, 1,192 of them in the clock tree (0.34 mW).
+- Register clock edges on the workload: 1,842.8 million (1.4: 2,090),
+  of which 84.7% keep the value (86.5%). The seven new gates took the
+  scheduler's gated bits to 1,074 (496) and its ungated kept edges from
+  515 to 379 million; the slots' 256 write-data bits stay ungated.
+
+Sign-off's skew figure rose (57.8 to 66.1 ps, limit 80) although the own
+check's fell (62.1 to 50.8 ps at SS); the difference between the two
+readings was not taken apart for this release.
 
 Where the aims stand
 --------------------
 
-On the layout of commit 71717cf (t9) against release 1.4 (r16), with what
-was read on it; nothing here is a recorded or signed-off figure.
+The aims of the plan's section Power and area (release 1.5) against the
+recorded run of release 1.5 (commit eec77d0) and release 1.4 (r16).
 
 .. list-table::
    :header-rows: 1
@@ -567,54 +758,60 @@ was read on it; nothing here is a recorded or signed-off figure.
 
    * - aim
      - release 1.4
-     - t9
+     - release 1.5
      - status
    * - standard-cell power at most 27.2 mW
      - 30.24 mW
-     - 27.26 mW
-     - 0.06 mW over
+     - 26.91 mW
+     - met
    * - leakage at most 3.10 mW
      - 3.92 mW
-     - 2.94 mW
-     - met on t9
+     - 2.90 mW
+     - met
    * - clock network at most 7.10 mW
      - 7.10 mW
-     - 6.92 mW
-     - met on t9
+     - 6.86 mW
+     - met
    * - hold buffers at most 2,950
      - 5,898
-     - 4,922 (t10 with delay cells: 4,036; t8: 3,121)
-     - missed; SRAM write data decide it
+     - 4,075
+     - missed; SRAM write data decide it (t9), delay cells not kept (t11)
    * - placed cells at most 95,000
      - 99,790
-     - 95,668 (t8: 93,789; t10: 94,648)
-     - missed on t9
+     - 95,895
+     - missed by 895
+   * - cell area at most 14,000 um2
+     - 14,634.9 um2
+     - 14,070.0 um2
+     - missed by 70 um2
    * - worst setup at SS at least +37.6 ps
      - +51.7 ps
-     - +50.0 ps (sign-off)
-     - met on t9
+     - +49.97 ps
+     - met
    * - hold at FF at least +2.5 ps
      - +3.0 ps
-     - +3.0 ps (sign-off)
-     - met on t9
-   * - skew at most 52.6 ps (own check)
+     - +3.16 ps
+     - met
+   * - skew at most 52.6 ps (own check at SS)
      - 62.1 ps
-     - 66.2 ps
-     - missed, worse than 1.4
+     - 50.8 ps
+     - met
+   * - mean insertion delay at most 380 ps at SS
+     - 372.8 ps (1.3's tree)
+     - 394.0 ps (sign-off), 420.9 ps (own check's register mean)
+     - missed
    * - clock pin slew within 60 ps
      - 46.2 ps at SS
-     - 81.1 ps at one lockup latch
-     - fails
-   * - port registers within 30 ps
-     - 18.1 ps
-     - 16.2 ps (own check), 16.8 ps (sign-off)
-     - met on t9
-   * - scan-enable slew (sign-off's electrical check)
-     - passes
-     - 49 pins over 320 ps at SS
-     - fails
+     - 46.5 ps at SS
+     - met
+   * - port registers within 30 ps of the mean
+     - 18.1 ps (own check)
+     - 9.3 ps (own check), 9.7 ps (sign-off)
+     - met
+   * - no global-route overflow
+     - 8 edges
+     - 3 edges
+     - missed (``signoff/pending``); no router violation after detailed routing
 
-Area, insertion delay at sign-off, global-route overflow, IR drop and the
-spares' distances were not read on t9.
-
-The recorded run of release 1.5 is not yet made.
+The recorded run of release 1.5 is SIGNOFF PASS with these misses, which
+are aims of the plan and not limits of the specification.

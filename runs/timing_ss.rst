@@ -1,24 +1,22 @@
 Slow-corner timing of the release layout
 ========================================
 
-The final database of release 1.3 (commit 1ab2b90, the base with spare
-cells), timed by ``make timing-report`` on the wires that the final stage
-extracts (``9_final/fqv_slice.spef``, which is also the hand-off SPEF).
-The layout is the one that the recorded run of r15 judges; the report was
-made from the same layout built in a scratch checkout of the same flow
-inputs, whose DEF and GDS carry the same SHA-256 (``eco/base.sha256``).
-Each session loads one corner and one mode. The four worst paths of every
-endpoint are sorted into classes by their ends, because with a
-``group_path`` for each class the timer put one path into two groups. The
-full reports, with the five worst paths of each class, stand in
-``build/views/timing``. The figures of releases 1.0 to 1.2 further down
+The final database of release 1.5 (commit eec77d0), timed by ``make
+timing-report`` on the wires that the final stage extracts
+(``9_final/fqv_slice.spef``, which is also the hand-off SPEF), in the
+recorded checkout of that commit, on the layout that its recorded sign-off
+run judged. Each session loads one corner and one mode. The four worst
+paths of every endpoint are sorted into classes by their ends, because
+with a ``group_path`` for each class the timer put one path into two
+groups. The full reports, with the five worst paths of each class, stand
+in ``build/views/timing``. The figures of releases 1.0 to 1.3 further down
 come from the same target, with the same script and constraints, run on
-the layouts of commits fe07b28, 293d044 and 9282af3.
+the layouts of commits fe07b28, 293d044, 9282af3 and 1ab2b90.
 
 Summary
 -------
 
-Worst slack in ps, release 1.3. No endpoint fails in any session. An
+Worst slack in ps, release 1.5. No endpoint fails in any session. An
 endpoint is a data, scan or macro input pin, so a scan flop counts twice.
 An endpoint whose four worst paths start both at a slot's read register and
 at other ``clk`` registers counts in both of those classes.
@@ -27,44 +25,54 @@ at other ``clk`` registers counts in both of those classes.
 class                          endpoints  SS func   SS shift  FF func  FF shift
                                (SS func)  setup     setup     hold     hold
 =============================  =========  ========  ========  =======  =======
-clk, register to register         29,103  +57.8     +9,114.8  +4.3     +4.3
-slot read to transport (clk)       1,475  +170.0    +9,227.0  +11.5    +11.5
-pclk, register to register            65  +4,479.4  +9,625.5  +19.4    +19.4
-input to register                    604  +110.8    +5,274.9  +12.0    +12.0
-register to output                    76  +132.9    +4,661.9  +44.8    +44.8
-from a macro                       1,885  +407.4    +9,464.4  +147.3   +147.3
-to a macro                         2,078  +246.2    +9,303.2  +3.0     +3.0
-clk to pclk                           34  +677.5    +9,734.5
-pclk to clk                           37  +366.0    +9,423.0
-from a reset input                     2  +261.4    +5,085.5  +28.6    +28.6
+clk, register to register         29,104  +50.0     +4,288.1  +5.9     +5.9
+slot read to transport (clk)       1,429  +50.8     +4,864.1  +19.2    +19.2
+pclk, register to register            66  +4,437.9  +9,659.5  +18.2    +18.2
+input to register                    601  +51.7     +5,214.2  +11.3    +11.3
+register to output                    76  +96.9     +4,625.9  +47.0    +47.0
+from a macro                       1,885  +362.8    +9,419.8  +133.6   +133.6
+to a macro                         2,078  +264.9    +9,321.9  +3.2     +3.2
+clk to pclk                           34  +721.0    +9,778.0
+pclk to clk                           39  +308.2    +9,365.2
+from a reset input                     2  +252.9    +4,937.0  +27.8    +27.8
 =============================  =========  ========  ========  =======  =======
 
 The slot read class runs from the slots' read registers (``read_data_q``) to
 the scheduler's transport registers, up to 330 um of wire from a gated
 branch. No path runs from an input straight to an output. In ``func`` each
 reset input reaches only its own synchronizer's first stage (two endpoints).
-In ``shift`` the pins bypass the synchronizers and reach 2,535 endpoints.
+In ``shift`` the pins bypass the synchronizers and reach 2,538 endpoints.
+In ``shift`` the register class reads about half a shift cycle, since a
+link from a lockup latch to the next scan input has half a cycle.
 
-Against releases 1.0 to 1.2
+Against releases 1.0 to 1.3
 ---------------------------
 
 Worst slack in ps, in ``func``.
 
-=============================  ========  ========  ========  ========  ========  ========  ========  ========
-class                          SS setup  SS setup  SS setup  SS setup  FF hold   FF hold   FF hold   FF hold
-                               1.0       1.1       1.2       1.3       1.0       1.1       1.2       1.3
-=============================  ========  ========  ========  ========  ========  ========  ========  ========
-clk, register to register      +29.5     +17.7     +40.0     +57.8     +2.5      +2.5      +5.3      +4.3
-slot read to transport (clk)   +135.3    +136.4    +144.5    +170.0    +7.9      +7.8      +10.5     +11.5
-pclk, register to register     +4,482.5  +4,475.1  +4,455.2  +4,479.4  +19.8     +20.1     +20.2     +19.4
-input to register              +123.9    +95.3     +127.8    +110.8    +3.1      +2.7      +7.6      +12.0
-register to output             +116.3    +82.0     +118.8    +132.9    +41.1     +50.4     +45.4     +44.8
-from a macro                   +335.9    +345.0    +401.5    +407.4    +148.9    +130.6    +139.9    +147.3
-to a macro                     +174.2    +201.4    +231.2    +246.2    +2.3      +3.2      +3.1      +3.0
-clk to pclk                    +589.5    +605.6    +710.4    +677.5
-pclk to clk                    +377.0    +367.8    +386.5    +366.0
-from a reset input             +267.7    +281.7    +274.8    +261.4    +10.6     +10.8     +23.9     +28.6
-=============================  ========  ========  ========  ========  ========  ========  ========  ========
+=============================  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+class                          SS setup  SS setup  SS setup  SS setup  SS setup  FF hold   FF hold   FF hold   FF hold   FF hold
+                               1.0       1.1       1.2       1.3       1.5       1.0       1.1       1.2       1.3       1.5
+=============================  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+clk, register to register      +29.5     +17.7     +40.0     +57.8     +50.0     +2.5      +2.5      +5.3      +4.3      +5.9
+slot read to transport (clk)   +135.3    +136.4    +144.5    +170.0    +50.8     +7.9      +7.8      +10.5     +11.5     +19.2
+pclk, register to register     +4,482.5  +4,475.1  +4,455.2  +4,479.4  +4,437.9  +19.8     +20.1     +20.2     +19.4     +18.2
+input to register              +123.9    +95.3     +127.8    +110.8    +51.7     +3.1      +2.7      +7.6      +12.0     +11.3
+register to output             +116.3    +82.0     +118.8    +132.9    +96.9     +41.1     +50.4     +45.4     +44.8     +47.0
+from a macro                   +335.9    +345.0    +401.5    +407.4    +362.8    +148.9    +130.6    +139.9    +147.3    +133.6
+to a macro                     +174.2    +201.4    +231.2    +246.2    +264.9    +2.3      +3.2      +3.1      +3.0      +3.2
+clk to pclk                    +589.5    +605.6    +710.4    +677.5    +721.0
+pclk to clk                    +377.0    +367.8    +386.5    +366.0    +308.2
+from a reset input             +267.7    +281.7    +274.8    +261.4    +252.9    +10.6     +10.8     +23.9     +28.6     +27.8
+=============================  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
+
+Release 1.5's threshold swap moves a cell one threshold up only while the
+worst setup path through it keeps 50 ps at SS, so the worst paths of the
+register, slot read and input classes end near that floor (+50.0 to
++51.7 ps). The swap
+was the recovery of leakage (record r17), and these classes were not
+taken apart further. Release 1.4's timing report was read only for its
+changed paths (record r16) and has no column here.
 
 Release 1.3 repairs setup to a 40 ps margin at global route, so the
 register paths gain 17.8 ps over 1.2, although its clock skew at SS grew
@@ -72,7 +80,7 @@ from 51.2 to 62.1 ps (own check). The input class lost 17.0 ps; its paths
 were not taken apart for this release (clock arrivals at SS: 346.5 to
 404.3 ps, mean 372.9 ps, port registers within 16.7 ps of the mean). The
 rest of this report describes release 1.2's worst paths and has not been
-redone for 1.3.
+redone for 1.3 or 1.5.
 
 Release 1.1 lost register and port slack to its clock tree; release 1.2's
 tree (record r14) gives it back and more. Its mean insertion delay at SS is
