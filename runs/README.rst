@@ -347,3 +347,13 @@ SDC's uncertainty; hold before repair unless stated.
      - none beyond stock rules
      - 68,265 die
      - r17_power_area.rst
+   * - release 1.5: signoff run --release on the same layout, SIGNOFF PASS
+     - 094f591 (layout of eec77d0)
+     - sign-off with the release bars, record included (18 of 18)
+     - +49.97 (sign-off)
+     - 0
+     - +3.16 at FF
+     - none after detailed routing
+     - none beyond stock rules
+     - 68,265 die
+     - r17_power_area.rst

@@ -613,7 +613,11 @@ TT and FF in both modes, spares, scan shift through every chain of the
 final netlist, and the directed stop-on-reject tests on the final
 netlist). ``runs/signoff.csv`` comes from it (commit 094f591). Its final
 DEF and GDS are those of t12 and of the clean-clone CI run of eec77d0,
-byte for byte, and ``eco/base.sha256`` holds their sums. ``make views
+byte for byte, and ``eco/base.sha256`` holds their sums. The release run, ``signoff run
+signoff/fqv_slice.toml --release`` at commit 094f591 in the same checkout
+on the same layout, ended in SIGNOFF PASS: 29 checks passed, the record
+among them (18 of 18 figures agree with ``runs/signoff.csv``), nothing
+open, in 65 minutes. ``make views
 timing-report pin-order port-paths`` ran in the same checkout: every
 model within 1 ps of flat timing at SS, TT and FF, and the pin order
 unchanged.

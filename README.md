@@ -12,103 +12,93 @@ at M7, at 943 ps, with 14 SRAM macros.
 
 ![the slice, one colour per unit](runs/figures/slice.png)
 
-The picture is the final layout of release 1.3 (commit 1ab2b90), one colour
-per unit, which is also the placement of release 1.4: its stop-on-reject
-change took 16 spare cells and rerouted 36 nets on M2 to M4 only
-(`runs/figures/eco.png` shows them). The routed, placed,
-congestion and spare-cell pictures are in `runs/figures`. The die is
+The picture is the final layout of release 1.5 (commit eec77d0), one colour
+per unit. The routed, placed, congestion and spare-cell pictures of the
+same layout are in `runs/figures`; `runs/figures/eco.png` shows release
+1.4's metal-only change on the layout of release 1.3. The die is
 566.892 x 120.420 um (68,265 um2), frozen with the RTL.
 
 ## Targets and results
 
-Main holds the sources of release 1.5, in progress: stop on reject is
-now in the mainline RTL, model and bench (see Release 1.5 below), and
-main's layout is not yet signed off. The signed-off release is 1.4
-(commit 493914b), which that commit still builds.
+Main holds release 1.5: stop on reject in the mainline RTL, model and
+bench, and the power and area that release 1.4's layout spent without
+need recovered at their causes (see Release 1.5 below).
 
-**Signed off.** Release 1.4's figures come from the recorded sign-off run
-of commit 32fae87 (`make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout, [r16](runs/r16_stop_on_reject_eco.rst), `runs/signoff.csv`): it
-rebuilt the base of release 1.3 to its checksums, made the ECO on it, and
-ended in SIGNOFF PASS on both layouts with every applicable check passing
-(the base 28 checks, the ECO 29 with its frozen check), and all 13 own
-checks passed. The table gives the ECO's layout, which is the release.
-The release run (`signoff run signoff/fqv_slice_eco.toml --release`, commit
-2dd183c, same layout and checkout) also ended in SIGNOFF PASS: 30 checks,
-the frozen check and the record among them (18 of 18 figures within 2%),
-with nothing open, in 74 minutes.
+**Signed off.** The figures come from the recorded sign-off run of commit
+eec77d0 (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout,
+[r17](runs/r17_power_area.rst), section The recorded run;
+`runs/signoff.csv`, commit 094f591): it rebuilt every stage from the
+sources and ended in SIGNOFF PASS with 28 checks passed and frozen,
+antenna, rebuilt, levels, faults and record not applicable, and all seven
+own checks passed. The release run on the same layout also ended in
+SIGNOFF PASS (see Status).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +51.7 ps at SS (func; base +58.2), on the path into `s_axis_tready`'s register; all 36 slack items pass in both modes | met |
-| hold | no violation at SS, TT and FF, 8 ps uncertainty | +3.0 ps at FF | met |
+| core clock | 943 ps, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | +49.97 ps at SS (func); all 36 slack items pass in both modes | met |
+| hold | no violation at SS, TT and FF, 8 ps uncertainty | +3.16 ps at FF | met |
 | throughput | query cycles x lanes at most 66,000 | 29,318 x 2 = 58,636 (bench workload) | met |
-| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,939 cells at synthesis of the base (76,416 for the patched RTL), 99,790 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
-| SLVT share | at most 35% of cells | 20.2% | met |
-| utilization | 48% at the start, 56% placed | 47.98% at synthesis, 54.1% placed | met |
+| lane count | 2 to 4, nearest 50,000 placed cells | 2 lanes, 75,340 cells at synthesis, 95,895 placed | chosen, see [r01](runs/r01_first_synthesis.rst) |
+| SLVT share | at most 35% of cells | 5.3% (5,056 cells, after the threshold swap) | met |
+| utilization | 48% at the start, 56% placed | 53.2% placed | met |
 | outline | about 5:1, long edges north and south, fixed at RTL freeze | die 566.9 x 120.4 um (4.7:1), 68,265 um2 against the goal of 68,200 to 68,300 | met |
 | layers | M1 to M7, nothing on M8, M9 or their vias | no shape on M8, M9, V7, V8 or V9 in the GDS | met |
-| routing | no overflow, no violation | no router violation, no open or short; global route left 8 gcell edges one track over their adjusted capacity (see Open) | met after detailed routing |
-| skew | at most 80 ps in the core domain, port registers within 30 ps of the mean | 57.8 ps (sign-off), 62.1 ps at SS (own check); port registers within 16.6 ps (sign-off) and 18.1 ps (own check, scan chain ends included) | met |
-| clock slew | at most 60 ps at every clock pin, at SS, TT and FF, in both modes (plan, section Clocks, resets and modes) | 46.2 ps at SS, 39.7 at TT, 37.8 at FF (own check; sign-off's TT rule reads 39.7) | met |
-| static IR drop | at most 2.5% per rail at SS | VDD 1.88%, VSS 1.72% (81.2 mW on the workload) | met |
+| routing | no overflow, no violation | no router violation, no open or short; global route left 3 gcell edges one track over their adjusted capacity (see Open) | met after detailed routing |
+| skew | at most 80 ps in the core domain, port registers within 30 ps of the mean | 66.1 ps (sign-off), 50.8 ps at SS (own check); port registers within 9.7 ps (sign-off) and 9.3 ps (own check, scan chain ends included) | met |
+| clock slew | at most 60 ps at every clock pin, at SS, TT and FF, in both modes (plan, section Clocks, resets and modes) | 46.5 ps at SS, 41.8 at TT, 40.7 at FF (own check; sign-off's TT rule reads 41.75) | met |
+| static IR drop | at most 2.5% per rail at SS | VDD 1.88%, VSS 1.72% (77.87 mW on the workload) | met |
 | DRC | no class of error beyond a stock block's | no marker outside the stock rules, on the 149 of 741 windows that sign-off draws | met on the windows drawn |
 | LVS | every pin on its net | passes (black-box SRAMs, no device extraction on ASAP7) | met |
-| gate simulation | every bench run on both netlists from three random starts and all ones | 24 of 24 (twelve runs, the random mixed stop test among them); the ten directed stop tests pass on the routed ECO netlist (`make eco-bench-gates`) | met |
+| gate simulation | every bench run on both netlists from three random starts and all ones | 24 of 24 (twelve runs, the random mixed stop test among them); the ten directed stop tests pass on the final netlist (own check) | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, and 17 of 20 (survivors 22, 104, 105, 106, see r13) | met |
-| coverage | 90% of lines and branches | 99.76% lines, 99.41% branches | met |
-| spare cells (plan, section Spare cells) | about 1% of the placed cells, every control register within 45 um of a spare register of its clock | 1,123 cells (1.1%) in 64 clusters; the ECO took 16, 1,107 are left, worst distance 34.4 um to an unused spare register; `make spare-report` passes | met |
-| metal-only change (release 1.4) | the base's cells, places, pins, clock tree and M5 to M7 with V4 to V6 unchanged; equal to the patched RTL | sign-off's frozen check: 0 changes in every kept item and held layer, 36 nets rerouted on M2 to M4; equivalence and sign-off's equiv and rtl checks pass | met |
+| coverage | 90% of lines and branches | 99.76% lines, 99.40% branches | met |
+| spare cells (plan, section Spare cells) | about 1% of the placed cells, every control register within 45 um of a spare register of its clock | 1,054 cells (1.1%) in 60 clusters, worst distance 37.4 um; `make spare-report` passes | met |
+| power and area (plan, section Power and area (release 1.5)) | aims: standard cells 27.2 mW, leakage 3.10 mW, clock network 7.10 mW, 2,950 hold buffers, 95,000 placed cells, 14,000 um2, skew 52.6 ps, insertion 380 ps | 26.91 mW, 2.90 mW, 6.86 mW, 4,075, 95,895, 14,070 um2, 50.8 ps, 394.0 ps | six met, four missed (r17, section Where the aims stand) |
 
-## Release 1.5, in progress
+## Release 1.5
 
-Release 1.5 is the next full-mask revision: stop on reject in the
-mainline, and the power and area that the layout spends without need
-recovered at their causes, with the function, ports, pins, pin order,
-outline and port budgets of release 1.4. Landed so far:
+Release 1.5 is a full-mask revision of release 1.4: the same function,
+ports, pins, pin order, outline and port budgets, with a new layout.
+Against release 1.4 (record [r17](runs/r17_power_area.rst)):
 
-- `rtl/`, `model/` and `tb/` hold stop on reject (interface
-  specification, section Stop on reject); `tb/` is the locked bench.
-- The spare stage finds the write-data bits that the RTL reads on the
-  netlist (now bits 0 and 1) and gives spare gates to bits 31 to 2 only;
-  the sign-off configuration's unread inputs and its crossing entry for
-  `u_apb.core_wdata_q[1]` follow.
-- The random mixed stop test is the twelfth run of the sign-off bench's
-  list. The ten directed tests run on the RTL in `make stop-bench` and on
-  the final netlist in `make stop-bench-gates`, and `make
-  stop-bench-selftest` runs them against eight broken copies of the RTL,
-  two of which (a CONTROL write or a core reset no longer clears STOPPED)
-  release 1.4 lacked (plan, section Tests of stop on reject).
+- Stop on reject is in `rtl/`, `model/` and `tb/` (interface
+  specification, section Stop on reject); `tb/` is the locked bench. The
+  spare stage finds the write-data bits that the RTL reads on the netlist
+  (bits 0 and 1) and gives spare gates to bits 31 to 2 only; the sign-off
+  configuration's unread inputs and its crossing entry for
+  `u_apb.core_wdata_q[1]` follow. The random mixed stop test is the
+  twelfth run of the sign-off bench's list, and the ten directed tests run
+  on the RTL (`make stop-bench`, with eight broken copies in `make
+  stop-bench-selftest`) and on the final netlist (`make
+  stop-bench-gates`, an own check of `make signoff`).
+- Seven finer clock gates in the scheduler, ingest and fold; the scan
+  chains stitched by clock head after timing-driven placement, with 50
+  DLLx1 lockup latches where a chain passes from one head to another
+  (checked by `scripts/scan_chains.py`); the threshold swap after the ECO
+  rounds (stage `8_vt`), which moves cells with setup margin to LVT and
+  RVT.
+- The flow repairs the scan-enable tree's slews with the port free, as
+  sign-off reads them; fixes the leaves whose loads all lie far away amid
+  them (a lockup latch had 81 ps of clock slew); and repeats each ECO
+  stage's round on its own extracted wires, up to three rounds.
+- Power on the workload 77.87 mW (1.4: 81.20), the standard cells 26.91
+  mW (30.24), leakage 2.90 mW (3.92), the clock network 6.86 mW (7.10);
+  95,895 placed cells (99,790), 4,075 hold buffers (5,898), 14,070 um2 of
+  cells (14,634.9); own-check skew 50.8 ps at SS (62.1).
+- The scan order, chain lengths and latches change, so test patterns for
+  1.4 do not serve 1.5 (`doc/integration.rst`, section Scan). The
+  register clock arrivals at SS now average 394.0 ps (1.3 and 1.4: 372.8),
+  against which the top's tree is balanced again.
 - Release 1.4's patch, register table, base sums and ECO configuration
-  left main; `eco/` keeps the scripts as the kit for the next metal-only
-  ECO (`eco/README.rst`). `make eco-base-check` does not run until the
-  sums of release 1.5's layout are committed, since there is no released
-  base of these sources yet; its self-test runs in CI on the layout that
-  CI builds.
-- `make signoff` now judges one layout: the sign-off command on it and
-  seven own checks (the six of before and the directed tests on the final
-  netlist).
-- The study of release 1.4's layout (record
-  [r17](runs/r17_power_area.rst); `make cell-study power-study
-  clock-idle`) and the plan's section Power and area (release 1.5), with
-  its review (design review, rows F1 to F5 and G1 to G10).
-- Three changes that the trials kept, now in the flow and the RTL: the
-  threshold swap after the ECO rounds (stage `8_vt`, `flow/vt_swap.tcl`),
-  scan chains stitched by clock head after timing-driven placement with
-  lockup latches where a chain changes head, and seven finer clock gates in
-  the scheduler, ingest and fold (the slots' write data stay ungated).
-  Setup repair reaching LVT first, delay cells for hold repair and an SRAM
-  clock lead are in the flow as settings that are off; placement without
-  its own buffers was tried and dropped (record r17, Trials).
-- Found on the way: the tree stage could fix a far-register buffer over a
-  locked tap, and stopped when balancing had delayed every tree net near an
-  SRAM; both are mended.
-
-Release 1.5 is not yet signed off: no recorded sign-off run of these
-sources has been made, their layout's figures in record r17 are trials,
-and the aims of the plan's section Power and area (release 1.5) are not yet
-shown (see Status). `make eco-base-check` has no release 1.5 sums to
-compare with until that release.
+  left main (commit 493914b keeps release 1.4); `eco/` is the kit for the
+  next metal-only ECO (`eco/README.rst`), and `eco/base.sha256` holds the
+  sums of release 1.5's DEF and GDS.
+- Tried and not kept (r17, Trials): placement without its own buffers,
+  gating the slots' write data, and the delay cells for hold repair
+  (detailed routing left one violation). Setup repair reaching LVT first
+  stays off, since the threshold swap met the leakage aim (design review
+  row G1); the SRAM clock lead was not tried. Both are settings in
+  `flow/settings.tcl`.
 
 ## What changed since release 1.3
 
@@ -215,75 +205,67 @@ testbench (record r14; plan, section Clocks, resets and modes):
 
 ## Status
 
-Closed: everything that the specification asks of the block, review row
-C3, the recorded sign-off of release 1.4 on both layouts with its own
-checks, release 1.3's aims for setup, hold, insertion delay, clock slew,
-port registers, IR drop, SLVT share and utilization (record r15, section
-Aims), which the ECO keeps (record r16, section Aims), and the ECO itself:
-metal only, frozen check passed, equal to the patched RTL, its directed
-tests passing on the RTL and the routed netlist. Release 1.4 is this
-layout with its hand-off views (`make eco-handoff`), pin order
-(`doc/pin_order.rst`, unchanged), the interface change
-(`doc/interface.rst`, section Stop on reject) and integration notes
-(`doc/integration.rst`, with how the next metal-only ECO is made).
+Closed: everything that the specification asks of the block; the
+recorded sign-off of release 1.5 (commit eec77d0) with its seven own
+checks; the release run (`signoff run signoff/fqv_slice.toml --release`
+at commit 094f591, on the recorded layout in the same checkout), which
+ended in SIGNOFF PASS with 29 checks passed, the record among them (18 of
+18 figures agree with `runs/signoff.csv`), and nothing open, in 65
+minutes; the hand-off views, timing report, port paths and pin order,
+made by `make views timing-report pin-order port-paths` in the recorded
+checkout on the same layout (every timing model within 1 ps of flat
+timing at SS, TT and FF; `doc/pin_order.rst` unchanged); the sums of its
+DEF and GDS in `eco/base.sha256`; and the plan's aims for standard-cell
+power, leakage, clock network, setup, hold, skew, clock pin slew and port
+registers (record r17, section Where the aims stand).
+Release 1.4 (commit 493914b, the metal-only ECO on release 1.3's layout)
+stays signed off as it was (record r16).
 
 Open:
 
-- Release 1.5 (plan, section Power and area (release 1.5)): no recorded
-  sign-off, release run or hand-off views of these sources yet; the aims
-  for standard-cell power (27.2 mW), leakage (3.10 mW), hold buffers
-  (2,950), placed cells (95,000) and area (14,000 um2), insertion delay
-  (380 ps), skew (52.6 ps) and global-route overflow are not yet shown on
-  a layout; the best trial figures are in record r17. Sign-off's timing
-  on the layout of commit 71717cf (trial t9) fails two checks that come
-  from the chains by head: the clock slew at one lockup latch
-  (`scan_lockup_0_3`, 66.5 ps at TT against 60) and the slew of 49
-  scan-enable pins at SS (up to 353.5 ps against 320). The integration
-  notes do not yet give the new chain table with its latches, and
-  `runs/timing_ss.rst` still traces release 1.2's worst paths.
-- Three aims of release 1.3 are missed, and the ECO leaves them as they
-  are (record r15, sections Aims and Clock tree): the own check's skew at
-  SS is 62.1 ps against the aim of 52.6 (47.6 on an earlier layout of the
-  same clock plan; the read gates' trees in the macro channels spread 46
-  to 52 ps), the layout holds 5,898 hold buffers against 1.2's 5,232, and
-  global route ends with 8 gcell edges one track over their adjusted
-  capacity (7 in the column that straddles slot 2's west edge above the
-  descriptor macro). More congestion
-  rounds, a lower reserve on M2 to M4, padding around the gcells (record
-  r14), padding on the linear layer's adders, density strips at the macro
-  edges, cutting M2 to M4 over the macros and a lower reserve again (record
-  r15) left 2 to 12 edges. The detailed router leaves no violation. The
-  overflow is listed in `signoff/pending` as a project row.
-- The ECO costs `s_axis_tready`'s register 64.7 ps of setup (flow's timer)
-  and the `verdict_data[31]` output up to 117 ps of clock-to-output at SS,
-  which the timing models carry (`doc/integration.rst`, section Changes
-  from release 1.3). One spare AO32x1 (`spare_c07_ao32x1_1`) is left out
-  of every mapping, because the router found no clean way into its pins.
-- Sign-off's mutant draw put no mutant into the stop logic, so the change
-  rests on its directed tests and their broken copies (plan, section Tests
-  of stop on reject, which lists what no copy breaks).
-- The hand-off views and `make eco-image` of release 1.4 were built in a
-  scratch checkout on the same layout (same DEF and GDS sums), not in the
-  recorded checkout.
+- Four aims of the plan's section Power and area (release 1.5) are
+  missed (record r17, section Where the aims stand): 4,075 hold buffers
+  against 2,950 (most on the SRAMs' write data; the delay cells that would
+  have taken about 900 cells off left a routing violation, trial t11),
+  95,895 placed cells against 95,000, 14,070 um2 of cells against 14,000,
+  and a mean register clock arrival of 394.0 ps at SS against 380 (own
+  check's register mean 420.9 ps). The SRAM clock lead, which addresses
+  the write-data hold buffers, was not tried.
+- Global route ends with 3 gcell edges one track over their adjusted
+  capacity (release 1.4: 8). More congestion rounds, a lower reserve on
+  M2 to M4, padding around the gcells (record r14), padding on the linear
+  layer's adders, density strips at the macro edges, cutting M2 to M4 over
+  the macros and a lower reserve again (record r15) left 2 to 12 edges on
+  earlier layouts. The detailed router leaves no violation. The overflow
+  is listed in `signoff/pending` as a project row.
+- Sign-off's skew figure is 66.1 ps (1.4: 57.8; limit 80) while the own
+  check's fell to 50.8 ps at SS; the two readings were not taken apart.
+- Each ECO stage ends after three rounds even if a margin is still
+  missed: on this layout the func stage ended at +1.7 ps of hold against
+  its 3 ps margin, and the shift stage then brought both modes to +3.2 ps.
+- The flow's shift ECO round holds `scan_en` at 1, so its timer sees no
+  path through a clock gate (sign-off times them).
 - Mutants 22, 104, 105 and 106 survive sign-off's mutant check. 22 (the
   ring's write enable stuck at 1) shows at no port of the slice and is
   caught by the ring's directed unit test; 104 differs only in data while
   no verdict is valid, and 105 and 106 are proved equal (records r10, r13).
   Mutant 101 is caught only at four lanes. A mutant that holds the digest
   read gate open cannot be caught at two lanes by the slice's bench; the
-  directed unit test catches it.
-- `runs/timing_ss.rst` still traces release 1.2's worst paths beside a
-  1.3 column; the timing report of release 1.4 was read only for the
-  changed paths (record r16).
+  directed unit test catches it. Sign-off's mutant draw put no mutant into
+  the stop logic, so stop on reject rests on its directed tests and their
+  broken copies (plan, section Tests of stop on reject, which lists what
+  no copy breaks).
+- `runs/timing_ss.rst` gives release 1.5's classes beside 1.0 to 1.3; its
+  worst-path narrative still traces release 1.2's paths.
 - The SRAM views are typical only, so their paths and power are estimates.
 - No scan test patterns have been generated.
 - DRC ran on the 149 of 741 windows that sign-off draws.
 - The cell count is well above the planned 50,000, because the linear layer
   and the context state do not fit their estimate at this clock (see
   doc/plan.rst, section Size and lane count).
-- The clock network draws 7.10 mW (1.2: 6.77) and leakage is 3.92 mW
-  (3.46), from the setup repair's SLVT cells and the spare registers'
-  clock pins.
+- The locked `[power]` limit adds 3.5 mW a macro on top of each macro's
+  own Liberty power, so sign-off's macros read 50.96 mW against the
+  specification's 49 mW (see `signoff/pending`).
 
 ## Layout of the repository
 
@@ -328,9 +310,13 @@ spare checks on the final layout, the self-test of the base-sum
 comparison, the hand-off views with their checks, and the directed
 stop-on-reject tests with their broken copies (`make stop-bench
 stop-bench-selftest`). It passed 20 of 20 steps on a clean checkout of
-commit 71717cf with an empty HOME, in 26.5 minutes (the flow 22 of them,
-the threshold swap 7); the commits after it change documents and records
-only.
+commit eec77d0 with an empty HOME, in 38 minutes (the flow 33 of them)
+while the recorded sign-off run shared the machine; the CI run of 71717cf,
+alone on it, took 26.5 minutes. Both are over the 20-minute aim, since CI
+takes the flow through routing, the ECO rounds and the threshold swap to
+the GDS and checks the views. Its layout equals the recorded run's byte
+for byte. The commits after eec77d0 change a study script, documents and
+records only.
 
 `make signoff` builds the platform and the GDS from a clean checkout, runs
 the base-sum comparison's self-test, then the full sign-off
@@ -349,7 +335,7 @@ slow-corner timing with parasitics, `make pin-order` the pin order of both
 edges, and `make handoff` all of these. The views are not committed.
 `make spare-report` lists every spare and checks it, and `make
 eco-base-check` compares a rebuilt layout with the released base's sums
-(none are committed for release 1.5 yet). `make power-breakdown
+(`eco/base.sha256`, release 1.5). `make power-breakdown
 ir-breakdown` take sign-off's power and IR tables apart, and `make
 bench-long` and `make mutant-proofs` run the long S4 batches and the
 mutant proofs outside CI. `make clock-study` reports the clock tree and
