@@ -71,7 +71,7 @@ step xcheck-netlist make xcheck-netlist xcheck-netlist-selftest
 step gds-layers make check-gds-layers
 step cells make check-cells
 step spares make spare-report spare-report-selftest
-step eco-base make eco-base-check-selftest
+step eco-base make eco-base-check eco-base-check-selftest
 step clock-tree-selftest make check-clock-tree-selftest
 step views make views check-abstract-selftest pin-order-selftest views-ports-selftest
 
