@@ -88,8 +88,47 @@ tree (record r14) gives it back and more. Its mean insertion delay at SS is
 and the register paths inside one level-3 span of the trunk share that
 level's buffer, and often a shared delay chain below it.
 
-What limits the worst paths
----------------------------
+Release 1.5's worst paths
+-------------------------
+
+The worst register path at SS in ``func`` (+50.0 ps, several endpoints at
+the swap's floor) runs from the scheduler's transport registers across the
+strip to the fold's capture registers, the long path that the chains by
+head had cost slack when stitched before timing-driven placement (record
+r17, trials t3 and t5). The launch clock comes from tap 10 behind three
+delay buffers (418.8 ps); the capture clock from the fold's capture gate,
+fed at the trunk's level 3 behind three delay buffers of its own (367.4
+ps). Both share the trunk down to ``clk_trunk_2_2`` (185.6 ps), which
+gives back 21.6 ps of reconvergence pessimism. The capture clock arrives
+51.4 ps before the launch clock, and the data path takes 802.6 ps through
+nine cells, two of them an inverter pair of setup repair moved to RVT by
+the swap.
+
+.. code-block:: text
+
+   Startpoint: u_scheduler.transport_q[374]$_DFF_P_
+   Endpoint: u_fold.capture_first_q[2]$_DFF_P_
+        2   18.6   26.0   41.3  185.6 ^ clk_trunk_2_2/Y (BUFx12f_ASAP7_75t_SL)
+       30   18.0   32.5   36.4  416.5 ^ clkbuf_leaf_27_clk_tap_10_net/Y (BUFx8_ASAP7_75t_SL)
+                  33.0    2.3  418.8 ^ u_scheduler.transport_q[374]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                              1221.4   data arrival time
+        1    1.5   14.0   19.3 1201.3 ^ clk_delay_173/Y (BUFx2_ASAP7_75t_L)
+        1   13.8   43.3   26.8 1228.1 ^ u_fold.u_capture_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+                  13.1    1.2 1310.4 ^ u_fold.capture_first_q[2]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+                         21.6 1304.0   clock reconvergence pessimism
+                                50.0   slack (MET)
+
+The worst hold path at FF is a write-data register of slot 3 into its
+SRAM's ``wd_in[108]`` (+3.2 ps), at the ECO's 3 ps margin, against the
+SRAM's own 50 ps hold at its clock pin. The register's clock arrives at
+237.1 ps through tap 14, the macro's at 259.0 ps through its SRAM buffer
+and clock gate, 21.9 ps later; the data take 66.6 ps through the register
+and one inverter, with no hold buffer on this path. The SRAM write data
+are the class that holds 2,895 of the 4,075 hold buffers (record r17). The
+worst register pair holds +5.9 ps.
+
+What limited the worst paths of release 1.2
+-------------------------------------------
 
 The worst register path at SS launches behind the linear layer's external
 gate and captures behind its middle gate, both on the level-3 net

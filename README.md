@@ -255,8 +255,13 @@ Open:
   the stop logic, so stop on reject rests on its directed tests and their
   broken copies (plan, section Tests of stop on reject, which lists what
   no copy breaks).
-- `runs/timing_ss.rst` gives release 1.5's classes beside 1.0 to 1.3; its
-  worst-path narrative still traces release 1.2's paths.
+- `runs/timing_ss.rst` gives release 1.5's classes beside 1.0 to 1.3 and
+  traces its worst setup and hold paths; its port-class section still
+  takes apart releases 1.0 to 1.2 only.
+- CI takes 26.5 to 38 minutes against its 20-minute aim, because it runs
+  the flow past placement to the GDS and checks the views. In the CI run
+  of eec77d0 the layout stages through placement took about half a minute,
+  the ECO stages 9 minutes and the threshold swap 9 minutes.
 - The SRAM views are typical only, so their paths and power are estimates.
 - No scan test patterns have been generated.
 - DRC ran on the 149 of 741 windows that sign-off draws.
@@ -306,8 +311,8 @@ tree, routing and ECO to the GDS, the floorplan check and its self-test, the
 feed-lattice check, the scan shift simulation through every chain of the
 stitched netlist, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed DEF, the GDS layer, cell and
-spare checks on the final layout, the self-test of the base-sum
-comparison, the hand-off views with their checks, and the directed
+spare checks on the final layout, the base-sum comparison of that layout
+with release 1.5's sums and its self-test, the hand-off views with their checks, and the directed
 stop-on-reject tests with their broken copies (`make stop-bench
 stop-bench-selftest`). It passed 20 of 20 steps on a clean checkout of
 commit eec77d0 with an empty HOME, in 38 minutes (the flow 33 of them)
@@ -315,8 +320,8 @@ while the recorded sign-off run shared the machine; the CI run of 71717cf,
 alone on it, took 26.5 minutes. Both are over the 20-minute aim, since CI
 takes the flow through routing, the ECO rounds and the threshold swap to
 the GDS and checks the views. Its layout equals the recorded run's byte
-for byte. The commits after eec77d0 change a study script, documents and
-records only.
+for byte. The commits after eec77d0 change a study script, documents,
+records, the release sums and the base-sum step of CI.
 
 `make signoff` builds the platform and the GDS from a clean checkout, runs
 the base-sum comparison's self-test, then the full sign-off
@@ -335,7 +340,10 @@ slow-corner timing with parasitics, `make pin-order` the pin order of both
 edges, and `make handoff` all of these. The views are not committed.
 `make spare-report` lists every spare and checks it, and `make
 eco-base-check` compares a rebuilt layout with the released base's sums
-(`eco/base.sha256`, release 1.5). `make power-breakdown
+(`eco/base.sha256`, release 1.5). CI runs it on the layout that it builds,
+so a change that moves the layout renews the sums at its release or takes
+them out in its first landing, as the fold of release 1.5 did with 1.3's
+(design review row F2). `make power-breakdown
 ir-breakdown` take sign-off's power and IR tables apart, and `make
 bench-long` and `make mutant-proofs` run the long S4 batches and the
 mutant proofs outside CI. `make clock-study` reports the clock tree and
