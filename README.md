@@ -258,7 +258,7 @@ Open:
 - `runs/timing_ss.rst` gives release 1.5's classes beside 1.0 to 1.3 and
   traces its worst setup and hold paths; its port-class section still
   takes apart releases 1.0 to 1.2 only.
-- CI takes 26.5 to 38 minutes against its 20-minute aim, because it runs
+- CI takes 31 to 38 minutes against its 20-minute aim, because it runs
   the flow past placement to the GDS and checks the views. In the CI run
   of eec77d0 the layout stages through placement took about half a minute,
   the ECO stages 9 minutes and the threshold swap 9 minutes.
@@ -312,16 +312,18 @@ feed-lattice check, the scan shift simulation through every chain of the
 stitched netlist, the equivalence check of the placed netlist against the
 RTL, `signoff run --early` on the placed DEF, the GDS layer, cell and
 spare checks on the final layout, the base-sum comparison of that layout
-with release 1.5's sums and its self-test, the hand-off views with their checks, and the directed
+with release 1.5's sums and its self-test, the hand-off views with their
+checks, and the directed
 stop-on-reject tests with their broken copies (`make stop-bench
-stop-bench-selftest`). It passed 20 of 20 steps on a clean checkout of
-commit eec77d0 with an empty HOME, in 38 minutes (the flow 33 of them)
-while the recorded sign-off run shared the machine; the CI run of 71717cf,
-alone on it, took 26.5 minutes. Both are over the 20-minute aim, since CI
-takes the flow through routing, the ECO rounds and the threshold swap to
-the GDS and checks the views. Its layout equals the recorded run's byte
-for byte. The commits after eec77d0 change a study script, documents,
-records, the release sums and the base-sum step of CI.
+stop-bench-selftest`). It passed 20 of 20 steps on clean checkouts with
+an empty HOME of commit eec77d0 (38 minutes, the flow 33, beside the
+recorded sign-off run) and of commit 274fe42 (31 minutes, the flow 26).
+Both are over the 20-minute aim, since CI takes the flow through routing,
+the ECO rounds and the threshold swap to the GDS and checks the views.
+Both built the recorded run's DEF and GDS byte for byte, and `make
+eco-base-check`, which CI runs since commit bd8b496, passed on the second
+one's layout. The commits after 274fe42 change that CI step, documents and
+records.
 
 `make signoff` builds the platform and the GDS from a clean checkout, runs
 the base-sum comparison's self-test, then the full sign-off
